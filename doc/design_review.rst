@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and saw only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second review of
+the plan later added cases S1 to S5. Each row gives the failing case, its
+severity, the fix, and the test or run that covers it. Bench runs are
+named as in the testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The next packet's step arrives while the current pass still needs
+       its own, and the parameter macro takes a later context's A and D
+       while the gate still finishes rows 56 to 63.
+     - serious
+     - Step, decay and D are held in current and next register sets. D
+       of a pass retires after the gate releases its last row.
+     - ``workload``: back-to-back contexts with different A, D and step,
+       every output compared with the model
+   * - R2
+     - A lane count chosen by cell count alone can miss a fixed pass
+       limit.
+     - serious
+     - The goal is ``4096 / LANES + 512`` cycles. x and z come by row
+       quad at any lane count.
+     - ``workload`` prints ``pass_cycles`` and ``lanes``; the first
+       synthesis at each lane count is recorded in the runs
+   * - R3
+     - Two readings of the partition utilization give two outlines.
+     - serious
+     - Utilization is standard-cell area over the core less the macro
+       footprints.
+     - floorplan check on the placed partition
+   * - R4
+     - After a core reset alone, old L2 responses are taken as new ones.
+     - serious
+     - Tags carry a generation that steps at every core reset. Older
+       responses are discarded.
+     - ``core_reset``
+   * - R5
+     - A core reset cuts token packets without telling the neighbor.
+     - serious
+     - ``tok_reset`` is high while the core is in reset.
+     - ``core_reset``
+   * - R6
+     - A ring reset in mid-packet misframes the node.
+     - serious
+     - ``ring_*_first`` marks first flits. A node leaving reset drops
+       flits until the next first flit.
+     - ``ring_reset``
+   * - R7
+     - Leaving scan with only the core reset asserted lets scan data act
+       as a register access.
+     - serious
+     - ``test_mode`` and ``mbist_mode`` change only while both resets
+       are asserted.
+     - scan shift simulation, ending with random chain contents
+   * - R8
+     - A matrix engine that sends a whole packet before it reads the last
+       results deadlocks.
+     - minor
+     - The interface forbids making ``tok_out_ready`` wait for
+       ``tok_in``.
+     - ``outhold``
+   * - R9
+     - The parameter image was miscounted, and sent back to back it
+       stalls the read responses.
+     - minor
+     - 242 words. At most one parameter or history beat in two between
+       state beats.
+     - ``workload`` (``pass_cycles``)
+   * - R10
+     - FP32 convolution outputs do not fit the buffers.
+     - minor
+     - The convolution rounds x, B and C to BF16.
+     - ``numerics`` and exact comparison in every run
+   * - R11
+     - Registered test pins capture a cycle late or toggle during shift.
+     - minor
+     - ``test_mode``, ``mbist_mode`` and ``scan_en`` enter the partition
+       unregistered and are timed as ports.
+     - scan shift simulation and ``shift`` timing
+   * - R12
+     - A core reset shorter than three ring periods races the ring's
+       abort.
+     - minor
+     - Every reset lasts at least 20 ns.
+     - reset runs at the minimum width
+   * - R13
+     - The top's scan capacity is close.
+     - minor
+     - The budget lists the top's flop limits.
+     - flop count at the first synthesis, scan check
+   * - R14
+     - The cell ceiling was read as 1.5 times the estimate.
+     - none
+     - No fault. The limit is twice the estimate.
+     - sign-off size check
+   * - R15
+     - The same context in consecutive paged passes reads stale state.
+     - serious
+     - A context's page-in starts only after the write responses of its
+       last page-out. Single-context use runs resident.
+     - ``repeat``, ``resident``
+   * - R16
+     - The bench cannot check broadcast alignment without reaching into
+       the design.
+     - minor
+     - An assertion in ``ssm_top``, and a check on the netlist.
+     - every bench run; broadcast check at sign-off
+   * - R17
+     - Only ``FIGURE cycles`` was read as a figure.
+     - none
+     - No fault. Every ``FIGURE`` line becomes a figure.
+     - sign-off goals
+   * - S1
+     - An asynchronously asserted reset reaches the flip-flops of an L2
+       write at different times, and gated ready outputs fall mid-cycle.
+     - serious
+     - Both edges of every reset are synchronized. Port flip-flops are
+       cleared one cycle before the logic behind them.
+     - ``core_reset``
+   * - S2
+     - Leaving resident mode loses the resident context's state.
+     - serious
+     - The engine flushes resident state before another page-in, and on
+       ``CMD.flush``.
+     - ``mode_switch``
+   * - S3
+     - Back-to-back ring accesses overrun the crossing.
+     - serious
+     - Every access is answered. A master keeps one access outstanding.
+       An overrun is dropped and flagged.
+     - ``regs``
+   * - S4
+     - The top's IR check carries no partition load.
+     - serious
+     - The top's IR run loads each partition with its full power.
+     - top IR run
+   * - S5
+     - After a core reset, older L2 writes may land after a restore.
+     - serious
+     - Outstanding counts survive a core reset, and ``STATUS.l2_idle``
+       shows when older requests are answered.
+     - ``core_reset``

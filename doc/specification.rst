@@ -1,0 +1,235 @@
+Stitchbird-SSM specification
+============================
+
+Stitchbird-SSM is the selective state-space decode engine of the
+accelerator. It runs the recurrent layers of hybrid language models at
+token decode. One pass takes one token's packet for four heads of one
+layer, updates each head's 64 x 64 FP32 state, and returns the token's
+256 gated outputs. The engine is built in ASAP7 and runs at 937.5 MHz
+(1066.67 ps), the CK of the chip's LPDDR5X-7500 interface, which it
+shares with the paging DMA.
+
+The ports, packet formats, memory images and registers are given in the
+companion document *Stitchbird-SSM interface*. The arithmetic is given
+below in section "Arithmetic".
+
+Levels
+------
+
+The engine has two levels. The partition is hardened once and placed four
+times. The top holds everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros
+   * - partition
+     - ``ssm_part``
+     - ``u_part0`` to ``u_part3``, west to east
+     - four ``fakeram_256x128``
+   * - top
+     - ``ssm_top``
+     - one
+     - two ``fakeram7_64x256``, one ``fakeram_256x128``, one
+       ``fakeram7_256x32``, one ``fakeregfile_64x64``
+
+Partition ``p`` holds head ``p``. ``LANES`` in ``ssm_pkg`` sets the number
+of lanes in each partition. It is 2, which gives a state update of 2,048
+cycles per pass (section "Lane schedule").
+
+Clocks are ``clk`` (937.5 MHz) and ``ring_clk`` (200 MHz, asynchronous).
+The timing modes are ``func``, ``shift`` (scan shift, every clock at
+100 MHz) and ``mbist`` (``clk`` at 937.5 MHz with the BIST paths
+selected).
+
+One pass
+--------
+
+A pass has five steps. In steady state they overlap, and the state update
+of the partitions sets the pace.
+
+1. The DMA pages in the next context's history and parameters and pages
+   out the previous history. During the state update it pages in the
+   next pass's state behind the reads of the current pass, and pages out
+   the new state as the lanes produce it.
+2. The front end takes the token packet, convolves x, B and C with four
+   taps and applies SiLU, writes B and C into the free half of the B/C
+   buffer, and x and z into the x/z buffer.
+3. The discretization forms each head's decay ``exp(step * A)`` once per
+   pass, and the FP32 products ``step * x[p]`` for each round, which the
+   broadcast carries to the partitions.
+4. The partitions update the state in lock-step on one broadcast. Each
+   lane reads ``h[p][n]``, forms ``h'``, sends it to the page-out link (or
+   writes it back in resident mode) and accumulates ``y[p]``.
+5. The gate takes ``y[p]`` from the result links, adds ``D * x[p]``,
+   multiplies by ``silu(z[p])``, rounds to BF16 and returns 32 beats.
+
+Lane schedule
+-------------
+
+A 128-bit state word holds four FP32 values of one column ``n`` in one row
+quad (rows ``4q`` to ``4q+3``). A lane takes one word every four cycles
+and processes one element a cycle, so the four rows of a quad are
+interleaved. The accumulator of each row sees a new term every fourth
+cycle, and the FP32 adder in that loop has four pipeline stages, so the
+loop never has to close in one cycle.
+
+A pass runs in rounds. In round ``k`` lane ``l`` works on quad
+``k * LANES + l``, and all lanes of all partitions step through columns 0
+to 63 together on the same ``B[n]`` and ``C[n]``. At ``LANES = 2`` a pass
+has 8 rounds of 256 cycles, 2,048 cycles in all. After each round the
+partition sends the finished ``y`` of its ``4 * LANES`` rows to the gate.
+
+The state is not written back in a paged pass. The lane reads ``h`` from
+the macro and streams ``h'`` to the page-out link. The page-in of the next
+pass writes each word after the current pass has read it and before the
+next pass reads it, so four macros hold one head and still overlap paging
+with compute. Per pass and partition that is 1,024 reads and 1,024
+writes over four single-port macros, behind one 128-bit read bus and one
+128-bit write bus.
+
+Throughput
+----------
+
+Per pass the L2 read port carries 2,048 beats of state, 72 of history and
+121 of parameters, 2,241 in all, and the write port 2,120. The read port,
+not the lanes, bounds a sustained paged pass at about 2,241 cycles at
+``LANES = 2``. The DMA sends at most one parameter or history beat in two
+between state beats, because a 128-bit macro takes half a beat a cycle
+and the in-order read responses must not stall behind it.
+
+The specification's throughput figure is the sustained interval between
+pass completions with all paging, which the workload run of the testbench
+prints as ``FIGURE pass_cycles N``, with ``FIGURE lanes N``. Its limit is
+``4096 / LANES + 512`` cycles, 2,560 at two lanes.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``ssm_sram_*``) with its BIST collar.
+Macro inputs are driven straight from flip-flops, with the BIST input
+multiplexers in front of those flip-flops. Each macro's read data goes
+straight into its own read register, which nothing but that macro loads.
+The functional read select and the BIST comparator both read that
+register. A request reaches the read register three cycles after it is
+presented to the wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - level
+     - holds
+     - word
+   * - ``fakeram_256x128``
+     - 16
+     - partition
+     - one head's state
+     - four FP32 of one column and one row quad
+   * - ``fakeram7_64x256``
+     - 2
+     - top
+     - convolution history of one context
+     - 16 BF16 of one tap
+   * - ``fakeram_256x128``
+     - 1
+     - top
+     - parameters of one pass, 242 of 256 words
+     - 8 BF16 or 4 FP32
+   * - ``fakeram7_256x32``
+     - 1
+     - top
+     - x and z of one pass, 256 channels
+     - x and z, BF16
+   * - ``fakeregfile_64x64``
+     - 1
+     - top
+     - B and C of two passes
+     - 4 BF16
+
+The shipped simulation models of ``fakeram7_64x256`` and
+``fakeregfile_64x64`` are unusable and the others OR writes into the
+array, so the project keeps its own models of all four types in
+``models/``.
+
+Shared resources
+----------------
+
+Requests from different steps meet on a few memories and registers. The
+outcome in each case is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - rule
+   * - state macros
+     - The page-in of pass k+1 writes word j only after pass k has read
+       word j. Pass k+1 reads word j only after it has been written.
+   * - x/z buffer
+     - The front end of pass k+1 overwrites the entry of a row only after
+       the gate of pass k has read it.
+   * - B/C buffer
+     - Pass k reads one half while the front end of pass k+1 writes the
+       other.
+   * - parameter macro
+     - A and D of a packet are copied into the next register set before
+       the macro takes the next packet's parameters.
+   * - step, decay and D
+     - Two register sets, current and next. The discretization switches
+       sets when a pass starts. D of a pass retires only when the gate
+       has released that pass's last row.
+   * - registers
+     - ``CTRL``, ``CTX_BASE`` and ``CTX_STRIDE`` are sampled when a
+       packet's first beat is taken, so a write during a pass applies
+       from the next packet.
+   * - memory BIST
+     - Runs only in ``mbist_mode``, in which no pass can start. A start
+       in functional mode is ignored.
+
+Clocks and resets
+-----------------
+
+``clk`` feeds the top's tree and the four partitions' clock pins. The
+top's tree is balanced against the partitions' own insertion delay.
+``ring_clk`` clocks only the ring node. A register access crosses from
+the ring node to the core domain through a request and acknowledge
+handshake with two-flop synchronizers, with its data held stable.
+
+Each reset is synchronized to its own clock on both edges, and every
+flip-flop has a synchronous reset, because ASAP7's scan flip-flops have
+no asynchronous reset. The core reset tree gives two resets one cycle
+apart. The first clears the valid and ready flip-flops at the ports, the
+second the logic behind them. Port outputs therefore change only on
+``clk`` edges, and no L2 request leaves with a half-reset address.
+
+A reset of one domain alone leaves the other running. Ring flits keep
+passing while the core is in reset, and a register access then gets an
+error response. The L2 outstanding counters and the tag generation are
+reset only when both resets are asserted together, so that after a core
+reset the DMA can wait for every older response and discard it.
+
+Test
+----
+
+Scan has 8 chains in each partition and 8 in the top (one of them for
+the ``ring_clk`` flip-flops), none over 1,000 flip-flops, each on one
+clock. In ``shift`` both clocks run at 100 MHz, and ``test_mode``
+bypasses the clock gates and the reset synchronizers. ``test_mode`` and
+``mbist_mode`` change only while both resets are asserted, so no scan
+state survives into functional operation.
+
+The March C- controller in the top broadcasts each operation to all 21
+collars through the broadcast pipeline, so every collar acts in the same
+cycle. The 64-word macros act only at addresses below 64, which keeps
+their march order. A full run is 10 x 256 operations plus the pipeline.
+
+Arithmetic
+----------
+
+.. include:: arithmetic.rst
+   :start-line: 3
