@@ -25,9 +25,20 @@ package ssm_pkg;
   localparam int FP_ADD_LAT = 4;
   localparam int EXP_LAT = 8;
   localparam int SILU_LAT = 8;
+  localparam int CONV_LAT = FP_MUL_LAT + 4 * FP_ADD_LAT + SILU_LAT + 1;
+  localparam int GATE_LAT = SILU_LAT + FP_MUL_LAT + 1;
+  localparam int DISC_LAT = FP_MUL_LAT;
 
   // wrapper request to read register
   localparam int RAM_RD_LAT = 3;
+
+  // partition links in 64-bit flits
+  localparam int PGIN_DEPTH = 16;
+  localparam int PGOUT_DEPTH = 32;
+  localparam int TOP_PGOUT_FLITS = 12;
+
+  // rounds of results the gate can hold
+  localparam int GATE_ROUNDS = 1;
 
   // broadcast commands
   typedef enum logic [2:0] {

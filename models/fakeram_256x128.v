@@ -1,0 +1,58 @@
+// fakeram_256x128 simulation model
+
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0]  mem [0:255];
+  reg          stuck_bit5;
+  reg [1023:0] fault_text;
+  reg [2047:0] path;
+  integer      text_length;
+  integer      i;
+  integer      j;
+
+  // arm the fault hook when +ram_fault names part of this instance path
+  initial begin
+    stuck_bit5 = 1'b0;
+    if ($value$plusargs("ram_fault=%s", fault_text)) begin
+      $sformat(path, "%m");
+      text_length = 0;
+      for (i = 0; i < 128; i = i + 1)
+        if (fault_text[8*i +: 8] != 8'd0)
+          text_length = i + 1;
+      for (i = 0; i + text_length <= 256; i = i + 1) begin
+        if (text_length > 0 && path[8*i +: 8] != 8'd0) begin
+          j = 0;
+          while (j < text_length && path[8*(i+j) +: 8] == fault_text[8*j +: 8])
+            j = j + 1;
+          if (j == text_length)
+            stuck_bit5 = 1'b1;
+        end
+      end
+      if (stuck_bit5)
+        $display("%m: ram_fault armed, bit 5 at address 17 stuck at 1");
+    end
+  end
+
+  // write replaces the word
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+  end
+
+  // read at every access, so a write returns the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (stuck_bit5 && addr_in == 17)
+        rd_out[5] <= 1'b1;
+    end
+  end
+
+endmodule
