@@ -3,7 +3,7 @@
 package ssm_pkg;
 
   // lanes per partition
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // geometry
   localparam int HEADS = 4;

@@ -1,0 +1,67 @@
+// Register FIFO
+
+module ssm_part_fifo #(
+  parameter int WIDTH = 128,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_mode,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             empty,
+  output logic             full
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+
+  // store, one clock gate an entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    ssm_part_hold #(
+      .WIDTH(WIDTH)
+    ) u_entry (
+      .clk(clk),
+      .test_mode(test_mode),
+      .enable(push && write_pointer == POINTER_BITS'(index)),
+      .d(push_data),
+      .q(entry[index])
+    );
+  end
+
+  // move the pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + POINTER_BITS'(1);
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + POINTER_BITS'(1);
+      end
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  assign head = entry[read_pointer];
+  assign empty = count == '0;
+  assign full = count == (POINTER_BITS+1)'(DEPTH);
+
+  // overflow and underflow
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && full && !pop));
+      assert (!(pop && empty));
+    end
+  end
+
+endmodule
