@@ -5,7 +5,7 @@ module ssm_gate_datapath (
   input  logic [31:0] y,
   input  logic [31:0] d,
   input  logic [15:0] x,
-  input  logic [15:0] z,
+  input  logic [31:0] gate,
   output logic [15:0] out
 );
 
@@ -14,10 +14,10 @@ module ssm_gate_datapath (
   // Scale the skip input
   logic [31:0] skip;
 
-  ssm_fp_mul u_skip (
+  ssm_fp_mul_narrow u_skip (
     .clk(clk),
     .a(d),
-    .b(bf16_to_fp32(x)),
+    .b(x),
     .product(skip)
   );
 
@@ -41,16 +41,8 @@ module ssm_gate_datapath (
     .sum(total)
   );
 
-  // Gate with SiLU of z
-  logic [31:0] gate;
-
-  ssm_silu u_silu (
-    .clk(clk),
-    .value(bf16_to_fp32(z)),
-    .result(gate)
-  );
-
-  // Hold the sum for the gate
+  // Hold the sum until SiLU of z arrives
+  // The shared SiLU unit returns silu(z) SILU_LAT cycles after y, d and x.
   logic [31:0] total_delay [SILU_LAT-FP_MUL_LAT-FP_ADD_LAT];
 
   always_ff @(posedge clk) begin
@@ -60,6 +52,7 @@ module ssm_gate_datapath (
     end
   end
 
+  // Gate
   logic [31:0] gated;
 
   ssm_fp_mul u_gate (

@@ -40,6 +40,9 @@ package ssm_pkg;
   // rounds of results the gate can hold
   localparam int GATE_ROUNDS = 1;
 
+  // issue flop, two band stages, partition input flop
+  localparam int BC_DEPTH = 3;
+
   // broadcast commands
   typedef enum logic [2:0] {
     BC_NOP = 3'd0,

@@ -1,0 +1,82 @@
+// Partition link band
+
+module ssm_band_link (
+  input  logic        clk,
+  input  logic        rst,
+  // page in, towards the partition
+  input  logic        pg_in_valid,
+  input  logic [63:0] pg_in_data,
+  output logic        pg_in_credit,
+  output logic        part_pg_in_valid,
+  output logic [63:0] part_pg_in_data,
+  input  logic        part_pg_in_credit,
+  // page out, from the partition
+  output logic        pg_out_valid,
+  output logic [63:0] pg_out_data,
+  input  logic        pg_out_credit,
+  input  logic        part_pg_out_valid,
+  input  logic [63:0] part_pg_out_data,
+  output logic        part_pg_out_credit,
+  // results and BIST status, from the partition
+  output logic        res_valid,
+  output logic [5:0]  res_row,
+  output logic [31:0] res_y,
+  output logic [3:0]  bist_fail,
+  output logic        bist_done,
+  input  logic        part_res_valid,
+  input  logic [5:0]  part_res_row,
+  input  logic [31:0] part_res_y,
+  input  logic [3:0]  part_bist_fail,
+  input  logic        part_bist_done
+);
+
+  ssm_band_stage #(
+    .WIDTH (64)
+  ) u_pg_in (
+    .clk       (clk),
+    .rst       (rst),
+    .valid_in  (pg_in_valid),
+    .data_in   (pg_in_data),
+    .valid_out (part_pg_in_valid),
+    .data_out  (part_pg_in_data)
+  );
+
+  ssm_band_stage #(
+    .WIDTH (64)
+  ) u_pg_out (
+    .clk       (clk),
+    .rst       (rst),
+    .valid_in  (part_pg_out_valid),
+    .data_in   (part_pg_out_data),
+    .valid_out (pg_out_valid),
+    .data_out  (pg_out_data)
+  );
+
+  ssm_band_stage #(
+    .WIDTH (38)
+  ) u_res (
+    .clk       (clk),
+    .rst       (rst),
+    .valid_in  (part_res_valid),
+    .data_in   ({part_res_row, part_res_y}),
+    .valid_out (res_valid),
+    .data_out  ({res_row, res_y})
+  );
+
+  // credits and sticky BIST status need no data path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pg_in_credit <= 1'b0;
+      part_pg_out_credit <= 1'b0;
+    end else begin
+      pg_in_credit <= part_pg_in_credit;
+      part_pg_out_credit <= pg_out_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_fail <= part_bist_fail;
+    bist_done <= part_bist_done;
+  end
+
+endmodule

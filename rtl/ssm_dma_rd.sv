@@ -1,0 +1,372 @@
+// Paging DMA read side
+
+module ssm_dma_rd #(
+  parameter int PGIN_DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         l2_init,
+  input  logic         port_active,
+  input  logic [3:0]   generation,
+  input  logic [6:0]   wr_outstanding,
+  input  logic         mbist_mode,
+  output logic         hold,
+  // state page-in
+  input  logic         state_start,
+  input  logic [31:0]  state_addr,
+  output logic         state_done,
+  // history and parameter load
+  input  logic         load_start,
+  input  logic         load_hist,
+  input  logic [31:0]  load_addr,
+  output logic         load_done,
+  // write ordering check
+  output logic [31:0]  state_check_addr,
+  input  logic         state_pending,
+  output logic [31:0]  load_check_addr,
+  input  logic         load_pending,
+  // L2 read request
+  output logic         l2_rd_req_valid,
+  input  logic         l2_rd_req_ready,
+  output logic [31:0]  l2_rd_req_addr,
+  output logic [7:0]   l2_rd_req_tag,
+  // L2 read response
+  input  logic         l2_rd_rsp_valid,
+  output logic         l2_rd_rsp_ready,
+  input  logic [255:0] l2_rd_rsp_data,
+  input  logic [7:0]   l2_rd_rsp_tag,
+  // page-in links
+  output logic [3:0]   pg_valid,
+  output logic [63:0]  pg_data [4],
+  input  logic [3:0]   pg_credit,
+  // history and parameter writes
+  output logic         hist_wr_valid,
+  input  logic         hist_wr_ready,
+  output logic         param_wr_valid,
+  input  logic         param_wr_ready,
+  output logic [6:0]   load_wr_index,
+  output logic [255:0] load_wr_data,
+  // counters
+  output logic [6:0]   rd_outstanding,
+  output logic         stale
+);
+
+  import ssm_pkg::*;
+
+  localparam logic [3:0] STREAM_STATE = 4'd0;
+  localparam logic [3:0] STREAM_HIST = 4'd1;
+  localparam logic [3:0] STREAM_PARAM = 4'd2;
+
+  // request side state
+  logic [31:0] state_base;
+  logic [31:0] load_base;
+  logic        req_valid;
+  logic        req_accept;
+  logic        req_slot;
+  logic        state_active;
+  logic        state_wait;
+  logic [11:0] state_issued;
+  logic        load_active;
+  logic        load_wait;
+  logic        load_with_hist;
+  logic [6:0]  hist_issued;
+  logic [6:0]  param_issued;
+  logic        last_load;
+  logic        state_can;
+  logic        load_can;
+  logic        hist_can;
+  logic        pick_state;
+  logic        pick_load;
+
+  // response side state
+  logic         rsp_ready_q;
+  logic         rsp_accept;
+  logic         rsp_fresh;
+  logic [3:0]   rsp_stream;
+  logic [1:0]   state_part;
+  logic [1:0]   state_part_next;
+  logic [3:0]   stage_load;
+  logic [3:0]   stage_take_next;
+  logic [11:0]  returned [4];
+  logic         load_valid;
+  logic         load_valid_next;
+  logic         load_param;
+  logic         load_taken;
+  logic [6:0]   hist_received;
+  logic [6:0]   param_received;
+  logic [6:0]   hist_written;
+  logic [6:0]   param_written;
+
+  // kind of each open request, set for a load beat
+  logic [63:0]  kind_ring;
+  logic [6:0]   kind_write;
+  logic [6:0]   kind_read;
+  logic [6:0]   kind_read_next;
+  logic         next_is_load;
+
+  assign l2_rd_req_valid = req_valid & port_active;
+  assign req_accept = l2_rd_req_valid & l2_rd_req_ready;
+  assign l2_rd_rsp_ready = rsp_ready_q & port_active;
+  assign rsp_accept = l2_rd_rsp_valid & l2_rd_rsp_ready;
+  assign rsp_fresh = rsp_accept && (l2_rd_rsp_tag[7:4] == generation);
+  assign rsp_stream = l2_rd_rsp_tag[3:0];
+  assign stale = rsp_accept && (l2_rd_rsp_tag[7:4] != generation);
+
+  assign state_check_addr = state_base;
+  assign load_check_addr = load_base;
+
+  // latch job addresses
+  always_ff @(posedge clk) begin
+    if (state_start) begin
+      state_base <= state_addr;
+    end
+    if (load_start) begin
+      load_base <= load_addr;
+    end
+  end
+
+  // hold requests after a core reset until the older ones are answered
+  always_ff @(posedge clk) begin
+    if (rst || mbist_mode) begin
+      hold <= 1'b1;
+    end else if (rd_outstanding == 7'd0 && wr_outstanding == 7'd0) begin
+      hold <= 1'b0;
+    end
+  end
+
+  // count outstanding reads through a core reset
+  always_ff @(posedge clk) begin
+    if (l2_init) begin
+      rd_outstanding <= 7'd0;
+    end else begin
+      rd_outstanding <= rd_outstanding + (req_accept ? 7'd1 : 7'd0) - (rsp_accept ? 7'd1 : 7'd0);
+    end
+  end
+
+  // start and finish jobs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_active <= 1'b0;
+      state_wait <= 1'b0;
+      load_active <= 1'b0;
+      load_wait <= 1'b0;
+      load_with_hist <= 1'b0;
+    end else begin
+      if (state_start) begin
+        state_active <= 1'b1;
+        state_wait <= 1'b1;
+      end else if (state_wait && !state_pending) begin
+        state_wait <= 1'b0;
+      end else if (state_done) begin
+        state_active <= 1'b0;
+      end
+      if (load_start) begin
+        load_active <= 1'b1;
+        load_wait <= 1'b1;
+        load_with_hist <= load_hist;
+      end else if (load_wait && !load_pending) begin
+        load_wait <= 1'b0;
+      end else if (load_done) begin
+        load_active <= 1'b0;
+      end
+    end
+  end
+
+  // choose the next read, at most one load beat in two requests
+  assign req_slot = (!req_valid || req_accept) && !hold && ((rd_outstanding + (req_accept ? 7'd1 : 7'd0)) < 7'd64);
+  assign state_can = state_active && !state_wait && (state_issued != 12'd2048);
+  assign hist_can = load_with_hist && (hist_issued != 7'(HISTORY_BEATS));
+  assign load_can = load_active && !load_wait && (hist_can || (param_issued != 7'(PARAM_BEATS)));
+  assign pick_load = req_slot && load_can && (!last_load || !state_can);
+  assign pick_state = req_slot && state_can && !pick_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+      last_load <= 1'b0;
+    end else if (pick_state || pick_load) begin
+      req_valid <= 1'b1;
+      last_load <= pick_load;
+    end else if (req_accept) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_state) begin
+      l2_rd_req_addr <= state_base + {16'd0, state_issued[1:0], state_issued[10:2], 5'd0};
+      l2_rd_req_tag <= {generation, STREAM_STATE};
+    end else if (pick_load && hist_can) begin
+      l2_rd_req_addr <= load_base + 32'h0001_0000 + {20'd0, hist_issued, 5'd0};
+      l2_rd_req_tag <= {generation, STREAM_HIST};
+    end else if (pick_load) begin
+      l2_rd_req_addr <= load_base + 32'h0001_1000 + {20'd0, param_issued, 5'd0};
+      l2_rd_req_tag <= {generation, STREAM_PARAM};
+    end
+  end
+
+  // count issued beats
+  always_ff @(posedge clk) begin
+    if (rst || state_start) begin
+      state_issued <= 12'd0;
+    end else if (pick_state) begin
+      state_issued <= state_issued + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || load_start) begin
+      hist_issued <= 7'd0;
+      param_issued <= 7'd0;
+    end else if (pick_load && hist_can) begin
+      hist_issued <= hist_issued + 7'd1;
+    end else if (pick_load) begin
+      param_issued <= param_issued + 7'd1;
+    end
+  end
+
+  // record the kind of every accepted request
+  always_ff @(posedge clk) begin
+    if (req_accept) begin
+      kind_ring[kind_write[5:0]] <= (l2_rd_req_tag[3:0] != STREAM_STATE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kind_write <= 7'd0;
+      kind_read <= 7'd0;
+    end else begin
+      if (req_accept) begin
+        kind_write <= kind_write + 7'd1;
+      end
+      kind_read <= kind_read_next;
+    end
+  end
+
+  // Responses of older generations are dropped without a kind entry, because
+  // the ring restarts empty at the core reset.
+  assign kind_read_next = kind_read + (rsp_fresh ? 7'd1 : 7'd0);
+
+  // an empty ring takes the kind of the request accepted now
+  always_comb begin
+    if (kind_read_next == kind_write) begin
+      next_is_load = req_accept && (l2_rd_req_tag[3:0] != STREAM_STATE);
+    end else begin
+      next_is_load = kind_ring[kind_read_next[5:0]];
+    end
+  end
+
+  // steer fresh responses
+  assign state_part_next = state_part + ((rsp_fresh && rsp_stream == STREAM_STATE) ? 2'd1 : 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_part <= 2'd0;
+    end else begin
+      state_part <= state_part_next;
+    end
+  end
+
+  always_comb begin
+    stage_load = 4'd0;
+    if (rsp_fresh && rsp_stream == STREAM_STATE) begin
+      stage_load[state_part] = 1'b1;
+    end
+  end
+
+  // stage state beats per partition
+  for (genvar p = 0; p < 4; p++) begin : g_stage
+    ssm_dma_pgin #(
+      .DEPTH (PGIN_DEPTH)
+    ) u_stage (
+      .clk         (clk),
+      .rst         (rst),
+      .load        (stage_load[p]),
+      .beat        (l2_rd_rsp_data),
+      .take_next   (stage_take_next[p]),
+      .flit_valid  (pg_valid[p]),
+      .flit_data   (pg_data[p]),
+      .credit      (pg_credit[p]),
+      .clear_count (state_start),
+      .returned    (returned[p])
+    );
+  end
+
+  assign state_done = state_active && !state_wait
+                    && (returned[0] == 12'd2048) && (returned[1] == 12'd2048)
+                    && (returned[2] == 12'd2048) && (returned[3] == 12'd2048);
+
+  // hold one history or parameter beat for the token path
+  assign hist_wr_valid = load_valid && !load_param;
+  assign param_wr_valid = load_valid && load_param;
+  assign load_taken = (hist_wr_valid && hist_wr_ready) || (param_wr_valid && param_wr_ready);
+
+  always_comb begin
+    load_valid_next = load_valid && !load_taken;
+    if (rsp_fresh && (rsp_stream == STREAM_HIST || rsp_stream == STREAM_PARAM)) begin
+      load_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= load_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_fresh && rsp_stream == STREAM_HIST) begin
+      load_param <= 1'b0;
+      load_wr_index <= hist_received;
+      load_wr_data <= l2_rd_rsp_data;
+    end else if (rsp_fresh && rsp_stream == STREAM_PARAM) begin
+      load_param <= 1'b1;
+      load_wr_index <= param_received;
+      load_wr_data <= l2_rd_rsp_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || load_start) begin
+      hist_received <= 7'd0;
+      param_received <= 7'd0;
+      hist_written <= 7'd0;
+      param_written <= 7'd0;
+    end else begin
+      if (rsp_fresh && rsp_stream == STREAM_HIST) begin
+        hist_received <= hist_received + 7'd1;
+      end
+      if (rsp_fresh && rsp_stream == STREAM_PARAM) begin
+        param_received <= param_received + 7'd1;
+      end
+      if (hist_wr_valid && hist_wr_ready) begin
+        hist_written <= hist_written + 7'd1;
+      end
+      if (param_wr_valid && param_wr_ready) begin
+        param_written <= param_written + 7'd1;
+      end
+    end
+  end
+
+  assign load_done = load_active && !load_wait
+                   && (hist_written == (load_with_hist ? 7'(HISTORY_BEATS) : 7'd0))
+                   && (param_written == 7'(PARAM_BEATS));
+
+  // Predict the response ready from the kind of the next response, so that a
+  // state beat never waits behind a parameter write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_ready_q <= 1'b0;
+    end else if (hold) begin
+      rsp_ready_q <= 1'b1;
+    end else if (next_is_load) begin
+      rsp_ready_q <= !load_valid_next;
+    end else begin
+      rsp_ready_q <= stage_take_next[state_part_next];
+    end
+  end
+
+endmodule

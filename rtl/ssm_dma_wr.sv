@@ -1,0 +1,366 @@
+// Paging DMA write side
+
+module ssm_dma_wr #(
+  parameter int PGOUT_BEATS = 3
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         l2_init,
+  input  logic         port_active,
+  input  logic [3:0]   generation,
+  input  logic         hold,
+  // state page-out streams, one a pass or flush
+  input  logic         stream_push,
+  input  logic [31:0]  stream_addr,
+  output logic         stream_full,
+  output logic         stream_busy,
+  // history page-out
+  input  logic         hist_start,
+  input  logic [31:0]  hist_addr,
+  output logic         hist_done,
+  output logic         hist_rd_valid,
+  input  logic         hist_rd_ready,
+  output logic [6:0]   hist_rd_index,
+  input  logic         hist_rd_data_valid,
+  input  logic [255:0] hist_rd_data,
+  // write ordering check
+  input  logic [31:0]  check_addr [3],
+  output logic [2:0]   pending,
+  // page-out links
+  input  logic [3:0]   pg_valid,
+  input  logic [63:0]  pg_data [4],
+  output logic [3:0]   pg_credit,
+  // L2 write request
+  output logic         l2_wr_req_valid,
+  input  logic         l2_wr_req_ready,
+  output logic [31:0]  l2_wr_req_addr,
+  output logic [255:0] l2_wr_req_data,
+  output logic [7:0]   l2_wr_req_tag,
+  // L2 write response
+  input  logic         l2_wr_rsp_valid,
+  output logic         l2_wr_rsp_ready,
+  input  logic [7:0]   l2_wr_rsp_tag,
+  // counters
+  input  logic         rd_stale,
+  output logic [31:0]  stale_count,
+  output logic [6:0]   wr_outstanding
+);
+
+  localparam logic [3:0] STREAM_STATE = 4'd0;
+  localparam logic [3:0] STREAM_HIST = 4'd1;
+
+  // stream queue
+  logic         stream_valid [2];
+  logic [31:0]  stream_base [2];
+  logic         push_slot;
+  logic [3:0]   finished [2];
+  logic         retire [2];
+
+  // per partition beats
+  logic [3:0]   beat_valid;
+  logic [255:0] beat_data [4];
+  logic [3:0]   beat_take;
+  logic [3:0]   beat_ready;
+  logic [8:0]   beat_index [4];
+  logic         part_slot [4];
+
+  // history page-out
+  logic         hist_active;
+  logic [31:0]  hist_base;
+  logic [6:0]   hist_requested;
+  logic [6:0]   hist_written;
+  logic         hist_in_flight;
+  logic         hist_full;
+  logic         hist_can;
+
+  // write port
+  logic         wr_valid;
+  logic         wr_accept;
+  logic         wr_slot;
+  logic         last_hist;
+  logic         pick_hist;
+  logic         pick_state;
+  logic [1:0]   pick_part;
+  logic [1:0]   round_robin;
+  logic [15:0]  written;
+  logic [15:0]  answered;
+  logic         rsp_accept;
+  logic         rsp_fresh;
+  logic         rsp_stale;
+
+  // recently finished writers, for the page-in ordering rule
+  logic         recent_valid [3];
+  logic [31:0]  recent_base [3];
+  logic [15:0]  recent_mark [3];
+
+  assign l2_wr_req_valid = wr_valid & port_active;
+  assign wr_accept = l2_wr_req_valid & l2_wr_req_ready;
+  assign l2_wr_rsp_ready = port_active;
+  assign rsp_accept = l2_wr_rsp_valid & l2_wr_rsp_ready;
+  assign rsp_fresh = rsp_accept && (l2_wr_rsp_tag[7:4] == generation);
+  assign rsp_stale = rsp_accept && (l2_wr_rsp_tag[7:4] != generation);
+
+  // count outstanding writes through a core reset
+  always_ff @(posedge clk) begin
+    if (l2_init) begin
+      wr_outstanding <= 7'd0;
+    end else begin
+      wr_outstanding <= wr_outstanding + (wr_accept ? 7'd1 : 7'd0) - (rsp_accept ? 7'd1 : 7'd0);
+    end
+  end
+
+  // count stale responses, saturating
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_count <= 32'd0;
+    end else if (stale_count < 32'hFFFF_FFFE) begin
+      stale_count <= stale_count + {31'd0, rd_stale} + {31'd0, rsp_stale};
+    end else if (rd_stale || rsp_stale) begin
+      stale_count <= 32'hFFFF_FFFF;
+    end
+  end
+
+  // queue page-out streams
+  assign stream_full = stream_valid[0] && stream_valid[1];
+  assign stream_busy = stream_valid[0] || stream_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_valid[0] <= 1'b0;
+      stream_valid[1] <= 1'b0;
+      push_slot <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (retire[s]) begin
+          stream_valid[s] <= 1'b0;
+        end
+      end
+      if (stream_push) begin
+        stream_valid[push_slot] <= 1'b1;
+        push_slot <= !push_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_push) begin
+      stream_base[push_slot] <= stream_addr;
+    end
+  end
+
+  // buffer the partitions' flits into beats
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    ssm_dma_pgout #(
+      .BEATS (PGOUT_BEATS)
+    ) u_buffer (
+      .clk        (clk),
+      .rst        (rst),
+      .flit_valid (pg_valid[p]),
+      .flit_data  (pg_data[p]),
+      .credit     (pg_credit[p]),
+      .beat_valid (beat_valid[p]),
+      .beat_data  (beat_data[p]),
+      .take       (beat_take[p])
+    );
+
+    assign beat_ready[p] = beat_valid[p] && stream_valid[part_slot[p]];
+    assign beat_take[p] = pick_state && (pick_part == 2'(p));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        beat_index[p] <= 9'd0;
+        part_slot[p] <= 1'b0;
+      end else if (beat_take[p]) begin
+        beat_index[p] <= beat_index[p] + 9'd1;
+        if (beat_index[p] == 9'd511) begin
+          part_slot[p] <= !part_slot[p];
+        end
+      end
+    end
+  end
+
+  // retire a stream when every partition has passed it
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      retire[s] = stream_valid[s] && (finished[s] == 4'hF);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished[0] <= 4'd0;
+      finished[1] <= 4'd0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (retire[s]) begin
+          finished[s] <= 4'd0;
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (beat_take[p] && beat_index[p] == 9'd511) begin
+          finished[part_slot[p]][p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // request one history beat at a time
+  assign hist_can = hist_active && (hist_requested != 7'(ssm_pkg::HISTORY_BEATS))
+                  && !hist_rd_valid && !hist_in_flight && !hist_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hist_active <= 1'b0;
+      hist_rd_valid <= 1'b0;
+      hist_requested <= 7'd0;
+      hist_in_flight <= 1'b0;
+    end else begin
+      if (hist_start) begin
+        hist_active <= 1'b1;
+        hist_requested <= 7'd0;
+      end else if (hist_done) begin
+        hist_active <= 1'b0;
+      end
+      if (hist_rd_valid && hist_rd_ready) begin
+        hist_rd_valid <= 1'b0;
+      end else if (hist_can) begin
+        hist_rd_valid <= 1'b1;
+        hist_rd_index <= hist_requested;
+        hist_requested <= hist_requested + 7'd1;
+      end
+      if (hist_rd_valid && hist_rd_ready) begin
+        hist_in_flight <= 1'b1;
+      end else if (hist_rd_data_valid) begin
+        hist_in_flight <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hist_start) begin
+      hist_base <= hist_addr;
+    end
+  end
+
+  // The token path holds the returned history beat until the next history
+  // read, so the write port takes it from there.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hist_full <= 1'b0;
+    end else if (hist_rd_data_valid) begin
+      hist_full <= 1'b1;
+    end else if (pick_hist) begin
+      hist_full <= 1'b0;
+    end
+  end
+
+  // arbitrate the write port, at most one history beat in two
+  assign wr_slot = (!wr_valid || wr_accept) && !hold && ((wr_outstanding + (wr_accept ? 7'd1 : 7'd0)) < 7'd64);
+
+  always_comb begin
+    pick_part = round_robin;
+    for (int k = 3; k >= 0; k--) begin
+      if (beat_ready[2'(round_robin + 2'(k))]) begin
+        pick_part = 2'(round_robin + 2'(k));
+      end
+    end
+  end
+
+  assign pick_hist = wr_slot && hist_full && (!last_hist || beat_ready == 4'd0);
+  assign pick_state = wr_slot && !pick_hist && (beat_ready != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+      last_hist <= 1'b0;
+      round_robin <= 2'd0;
+      hist_written <= 7'd0;
+      written <= 16'd0;
+    end else begin
+      if (pick_hist || pick_state) begin
+        wr_valid <= 1'b1;
+        last_hist <= pick_hist;
+        written <= written + 16'd1;
+      end else if (wr_accept) begin
+        wr_valid <= 1'b0;
+      end
+      if (pick_state) begin
+        round_robin <= pick_part + 2'd1;
+      end
+      if (hist_start) begin
+        hist_written <= 7'd0;
+      end else if (pick_hist) begin
+        hist_written <= hist_written + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_hist) begin
+      l2_wr_req_addr <= hist_base + 32'h0001_0000 + {20'd0, hist_written, 5'd0};
+      l2_wr_req_data <= hist_rd_data;
+      l2_wr_req_tag <= {generation, STREAM_HIST};
+    end else if (pick_state) begin
+      l2_wr_req_addr <= stream_base[part_slot[pick_part]] + {16'd0, pick_part, beat_index[pick_part], 5'd0};
+      l2_wr_req_data <= beat_data[pick_part];
+      l2_wr_req_tag <= {generation, STREAM_STATE};
+    end
+  end
+
+  assign hist_done = hist_active && pick_hist && (hist_written == 7'(ssm_pkg::HISTORY_BEATS - 1));
+
+  // count answered writes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answered <= 16'd0;
+    end else if (rsp_fresh) begin
+      answered <= answered + 16'd1;
+    end
+  end
+
+  // Remember the last write of each finished stream, and of the last history
+  // page-out, until it is answered. Entries 0 and 1 take streams, entry 2 history.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int r = 0; r < 3; r++) begin
+        recent_valid[r] <= 1'b0;
+      end
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        if (recent_valid[r] && answered == recent_mark[r]) begin
+          recent_valid[r] <= 1'b0;
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (retire[s]) begin
+          recent_valid[s] <= 1'b1;
+          recent_base[s] <= stream_base[s];
+          recent_mark[s] <= written;
+        end
+      end
+      if (hist_done) begin
+        recent_valid[2] <= 1'b1;
+        recent_base[2] <= hist_base;
+        recent_mark[2] <= written + 16'd1;
+      end
+    end
+  end
+
+  // flag an address that still has writes in progress
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      pending[c] = (hist_active && hist_base == check_addr[c]);
+      for (int s = 0; s < 2; s++) begin
+        if (stream_valid[s] && stream_base[s] == check_addr[c]) begin
+          pending[c] = 1'b1;
+        end
+      end
+      for (int r = 0; r < 3; r++) begin
+        if (recent_valid[r] && recent_base[r] == check_addr[c]) begin
+          pending[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,579 @@
+// Token front end
+
+module ssm_front
+  import ssm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         port_rst,
+  input  logic         tok_in_valid,
+  output logic         tok_in_ready,
+  input  logic [127:0] tok_in_data,
+  input  logic         tok_in_last,
+  input  logic         enable,
+  input  logic         mbist_mode,
+  output logic         error_framing,
+  output logic         header_push,
+  output logic [15:0]  header_ctx,
+  output logic         front_set,
+  input  logic [1:0]   set_free,
+  output logic         alloc,
+  output logic [63:0]  alloc_step,
+  output logic         d_write,
+  output logic [127:0] d_value,
+  output logic         a_valid,
+  output logic [1:0]   a_head,
+  output logic [31:0]  a_value,
+  output logic         load_free,
+  input  logic         hist_wr_valid,
+  output logic         hist_wr_ready,
+  input  logic [6:0]   hist_wr_index,
+  input  logic [255:0] hist_wr_data,
+  input  logic         param_wr_valid,
+  output logic         param_wr_ready,
+  input  logic [6:0]   param_wr_index,
+  input  logic [255:0] param_wr_data,
+  input  logic         load_done,
+  output logic         hist_dirty,
+  input  logic         hist_rd_valid,
+  output logic         hist_rd_ready,
+  input  logic [6:0]   hist_rd_index,
+  output logic         hist_rd_data_valid,
+  output logic [255:0] hist_rd_data,
+  input  logic         hist_out_done,
+  input  logic [1:0]   gate_pass,
+  input  logic [7:0]   gate_index,
+  output logic         xz_alloc,
+  output logic [5:0]   xz_alloc_base,
+  output logic [63:0]  xz_alloc_z,
+  input  logic         xz_room,
+  output logic         bc_out_valid,
+  output logic         bc_out_set,
+  output logic [6:0]   bc_out_index,
+  output logic         x_out_valid,
+  output logic [15:0]  conv_out,
+  input  bist_op_t     bist,
+  output logic [2:0]   bist_fail
+);
+
+  typedef enum logic [1:0] {
+    HEAD = 2'd0,
+    LOAD = 2'd1,
+    PARAM = 2'd2,
+    CONV = 2'd3
+  } front_state_t;
+
+  localparam logic [6:0] LAST_BEAT = 7'(TOKEN_BEATS - 1);
+
+  front_state_t state;
+
+  // port register
+  logic         in_valid;
+  logic [127:0] in_data;
+  logic [6:0]   port_beat;
+  logic         accept;
+  logic         in_release;
+  logic         in_valid_next;
+  logic [6:0]   port_beat_next;
+
+  // load window
+  logic         load_seen;
+  logic         dma_window;
+  logic         param_high;
+  logic [1:0]   packet;
+  logic [2:0]   param_count;
+
+  // beat in fetch
+  logic         half;
+  logic         last_half;
+  logic         fetch_busy;
+  logic [3:0]   fetch_count;
+  logic         beat_is_x;
+  logic [3:0]   bc_beat;
+  logic [5:0]   x_beat;
+  logic         last_x_beat;
+  logic [3:0]   quad;
+  logic [1:0]   head;
+  logic [5:0]   param_group;
+  logic         param_high_half;
+  logic [4:0]   hist_group;
+  logic [1:0]   hist_quarter;
+  logic [15:0]  hist_mask;
+  logic [1:0]   gate_lag;
+  logic [7:0]   gate_needed;
+  logic         x_entries_free;
+  logic         beat_start;
+  logic         conv_end;
+
+  // staged operands
+  logic [63:0]  beat_data;
+  logic [3:0][63:0] weight_stage;
+  logic [63:0]  tap0_stage;
+  logic [63:0]  param_half;
+  logic [63:0]  tap1_quarter;
+  logic [63:0]  tap2_quarter;
+
+  // launch
+  logic         launch_active;
+  logic [1:0]   launch_count;
+  logic         launch_param_high;
+  logic [1:0]   launch_hist_quarter;
+  logic [CONV_LAT-1:0] conv_pipe;
+  logic [8:0]   out_count;
+  logic         out_set;
+  logic [15:0]  bias;
+  logic [15:0]  weight0;
+  logic [15:0]  weight1;
+  logic [15:0]  weight2;
+  logic [15:0]  weight3;
+  logic [15:0]  input0;
+  logic [15:0]  input1;
+  logic [15:0]  input2;
+  logic [15:0]  input3;
+
+  // memories
+  logic         param_ce;
+  logic         param_we;
+  logic [7:0]   param_addr;
+  logic [127:0] param_wdata;
+  logic [127:0] param_rdata;
+  logic         hist0_ce;
+  logic         hist0_we;
+  logic [5:0]   hist0_addr;
+  logic [255:0] hist0_wdata;
+  logic [255:0] hist0_rdata;
+  logic         hist1_ce;
+  logic         hist1_we;
+  logic [5:0]   hist1_addr;
+  logic [255:0] hist1_wdata;
+  logic [255:0] hist1_rdata;
+  logic         dma_hist_write;
+  logic         dma_hist_access;
+  logic [6:0]   dma_hist_index;
+  logic         dma_hist_macro;
+  logic [5:0]   dma_hist_addr;
+  logic [255:0] new_tap0;
+  logic [255:0] new_tap1;
+  logic [255:0] new_tap2;
+  logic [RAM_RD_LAT-1:0] hist_read_pipe;
+  logic [RAM_RD_LAT-2:0] hist_macro_pipe;
+  logic         hist_select;
+
+  // take token beats
+  assign accept = tok_in_valid && tok_in_ready;
+  assign in_release = (state == LOAD && load_seen && set_free[packet[0]])
+                   || (state == CONV && fetch_busy && fetch_count == 4'd2 && last_half);
+  assign in_valid_next = (in_valid && !in_release) || accept;
+  assign port_beat_next = accept ? (port_beat == LAST_BEAT ? 7'd0 : port_beat + 7'd1) : port_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      port_beat <= 7'd0;
+      error_framing <= 1'b0;
+      header_push <= 1'b0;
+    end else begin
+      in_valid <= in_valid_next;
+      port_beat <= port_beat_next;
+      error_framing <= accept && (tok_in_last != (port_beat == LAST_BEAT));
+      header_push <= accept && port_beat == 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      in_data <= tok_in_data;
+    end
+  end
+
+  // offer a beat only to an empty register
+  // Beat 0 waits for enable, so CTRL.enable acts at packet boundaries only.
+  always_ff @(posedge clk) begin
+    if (port_rst || rst) begin
+      tok_in_ready <= 1'b0;
+    end else begin
+      tok_in_ready <= !in_valid_next && (port_beat_next != 7'd0 || (enable && !mbist_mode));
+    end
+  end
+
+  assign header_ctx = in_data[79:64];
+
+  // sequence a packet
+  assign dma_window = (state == HEAD || state == LOAD) && !load_seen;
+  assign load_free = dma_window && !hist_dirty;
+  assign front_set = packet[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= HEAD;
+      load_seen <= 1'b0;
+      hist_dirty <= 1'b0;
+      packet <= 2'd0;
+      param_count <= 3'd0;
+    end else begin
+      if (load_done) begin
+        load_seen <= 1'b1;
+      end
+      if (hist_out_done) begin
+        hist_dirty <= 1'b0;
+      end
+      case (state)
+        HEAD: begin
+          if (in_valid) begin
+            state <= LOAD;
+          end
+        end
+        LOAD: begin
+          if (load_seen && set_free[packet[0]]) begin
+            state <= PARAM;
+            load_seen <= 1'b0;
+            param_count <= 3'd0;
+          end
+        end
+        PARAM: begin
+          param_count <= param_count + 3'd1;
+          if (param_count == 3'd7) begin
+            state <= CONV;
+          end
+        end
+        CONV: begin
+          if (conv_end) begin
+            state <= HEAD;
+            hist_dirty <= 1'b1;
+            packet <= packet + 2'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // claim the register set
+  // Packet k takes set k mod 2 (step, D and its half of the B/C buffer) only when the gate
+  // has released the last row of pass k-2, whose lookups all ended before. A and D leave the
+  // parameter macro next, before any weight is read, so the macro can take the next
+  // packet's parameters as soon as this packet's convolution has ended.
+  assign alloc = state == LOAD && load_seen && set_free[packet[0]];
+  assign alloc_step = in_data[63:0];
+  assign d_write = state == PARAM && param_count == 3'd3;
+  assign d_value = param_rdata;
+  assign a_valid = state == PARAM && param_count[2];
+  assign a_head = param_count[1:0];
+  assign a_value = param_rdata[32*param_count[1:0] +: 32];
+
+  // decode the beat in fetch
+  // Every fetch covers four channels: a B or C beat is taken in two halves, an x beat whole.
+  assign quad = x_beat[5:2];
+  assign head = x_beat[1:0];
+  assign last_half = beat_is_x || half;
+  assign param_group = beat_is_x ? {1'b0, head, quad[3:1]} : {2'b10, bc_beat};
+  assign param_high_half = beat_is_x ? quad[0] : half;
+  assign hist_group = beat_is_x ? {1'b0, head, quad[3:2]} : {2'b10, bc_beat[3:1]};
+  assign hist_quarter = beat_is_x ? quad[1:0] : {bc_beat[0], half};
+  assign hist_mask = 16'h000F << {hist_quarter, 2'b00};
+
+  // keep x/z entries until the gate has read them
+  // An x beat of packet k overwrites rows 4q to 4q+3 of one head. It starts only when the
+  // gate has read those rows for pass k-1, or has moved past pass k-1 altogether.
+  assign gate_lag = gate_pass - packet + 2'd1;
+  assign gate_needed = {quad, 2'b11, head};
+  assign x_entries_free = gate_lag == 2'd1 || gate_lag == 2'd2 || (gate_lag == 2'd0 && gate_index > gate_needed);
+
+  // start a fetch every eight cycles at most
+  assign last_x_beat = beat_is_x && x_beat == 6'd63;
+  assign beat_start = state == CONV && !fetch_busy && in_valid
+                   && (!beat_is_x || (x_entries_free && xz_room));
+  assign conv_end = state == CONV && fetch_busy && last_x_beat && fetch_count == 4'd11;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_is_x <= 1'b0;
+      bc_beat <= 4'd0;
+      x_beat <= 6'd0;
+      half <= 1'b0;
+      fetch_busy <= 1'b0;
+      fetch_count <= 4'd0;
+    end else begin
+      if (beat_start) begin
+        fetch_busy <= 1'b1;
+        fetch_count <= 4'd0;
+      end else if (conv_end) begin
+        fetch_busy <= 1'b0;
+        beat_is_x <= 1'b0;
+        bc_beat <= 4'd0;
+        x_beat <= 6'd0;
+      end else if (fetch_busy) begin
+        fetch_count <= fetch_count + 4'd1;
+        if (fetch_count == 4'd7 && !last_x_beat) begin
+          fetch_busy <= 1'b0;
+          half <= !last_half;
+          if (beat_is_x) begin
+            x_beat <= x_beat + 6'd1;
+          end else if (half) begin
+            bc_beat <= bc_beat + 4'd1;
+            beat_is_x <= bc_beat == 4'd15;
+          end
+        end
+      end
+    end
+  end
+
+  assign xz_alloc = beat_start && beat_is_x;
+  assign xz_alloc_base = {quad, head};
+  assign xz_alloc_z = in_data[127:64];
+
+  // stage operands
+  // The bias, tap 1 and tap 2 words are used straight from the macro read registers, which
+  // hold until the next fetch's reads land three cycles after its start.
+  assign param_half = param_high_half ? param_rdata[127:64] : param_rdata[63:0];
+
+  always_ff @(posedge clk) begin
+    if (fetch_busy && fetch_count == 4'd2) begin
+      beat_data <= half ? in_data[127:64] : in_data[63:0];
+    end
+    if (fetch_busy && fetch_count >= 4'd3 && fetch_count <= 4'd6) begin
+      weight_stage[2'(fetch_count - 4'd3)] <= param_half;
+    end
+    if (fetch_busy && fetch_count == 4'd3) begin
+      tap0_stage <= hist0_rdata[64*hist_quarter +: 64];
+    end
+  end
+
+  // shift history by one token
+  // Tap 0 takes tap 1, tap 1 takes tap 2 and tap 2 takes the token, in the four channels
+  // of this fetch only. The quarter offset is a multiple of four, so element e of the token
+  // lands in element e mod 4 of its group.
+  always_comb begin
+    for (int element = 0; element < 16; element++) begin
+      new_tap0[16*element +: 16] = hist_mask[element] ? hist1_rdata[16*element +: 16] : hist0_rdata[16*element +: 16];
+      new_tap1[16*element +: 16] = hist_mask[element] ? hist0_rdata[16*element +: 16] : hist1_rdata[16*element +: 16];
+      new_tap2[16*element +: 16] = hist_mask[element] ? beat_data[16*(element%4) +: 16] : hist0_rdata[16*element +: 16];
+    end
+  end
+
+  // launch four channels
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      launch_active <= 1'b0;
+      launch_count <= 2'd0;
+    end else if (fetch_busy && fetch_count == 4'd6) begin
+      launch_active <= 1'b1;
+      launch_count <= 2'd0;
+    end else if (launch_active) begin
+      launch_count <= launch_count + 2'd1;
+      if (launch_count == 2'd3) begin
+        launch_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_busy && fetch_count == 4'd6) begin
+      launch_param_high <= param_high_half;
+      launch_hist_quarter <= hist_quarter;
+    end
+  end
+
+  assign tap1_quarter = hist1_rdata[64*launch_hist_quarter +: 64];
+  assign tap2_quarter = hist0_rdata[64*launch_hist_quarter +: 64];
+  assign bias = param_rdata[16*{launch_param_high, launch_count} +: 16];
+  assign weight0 = weight_stage[0][16*launch_count +: 16];
+  assign weight1 = weight_stage[1][16*launch_count +: 16];
+  assign weight2 = weight_stage[2][16*launch_count +: 16];
+  assign weight3 = weight_stage[3][16*launch_count +: 16];
+  assign input0 = tap0_stage[16*launch_count +: 16];
+  assign input1 = tap1_quarter[16*launch_count +: 16];
+  assign input2 = tap2_quarter[16*launch_count +: 16];
+  assign input3 = beat_data[16*launch_count +: 16];
+
+  ssm_conv_datapath u_conv (
+    .clk(clk),
+    .bias(bias),
+    .w0(weight0),
+    .w1(weight1),
+    .w2(weight2),
+    .w3(weight3),
+    .u0(input0),
+    .u1(input1),
+    .u2(input2),
+    .u3(input3),
+    .out(conv_out)
+  );
+
+  // route convolution outputs
+  // Channels leave in launch order: B 0 to 63, C 0 to 63, then x in token order.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      conv_pipe <= '0;
+      out_count <= 9'd0;
+      out_set <= 1'b0;
+    end else begin
+      conv_pipe <= {conv_pipe[CONV_LAT-2:0], launch_active};
+      if (conv_pipe[CONV_LAT-1]) begin
+        if (out_count == 9'(CHANNELS - 1)) begin
+          out_count <= 9'd0;
+          out_set <= !out_set;
+        end else begin
+          out_count <= out_count + 9'd1;
+        end
+      end
+    end
+  end
+
+  assign bc_out_valid = conv_pipe[CONV_LAT-1] && !out_count[8] && !out_count[7];
+  assign bc_out_set = out_set;
+  assign bc_out_index = out_count[6:0];
+  assign x_out_valid = conv_pipe[CONV_LAT-1] && (out_count[8] || out_count[7]);
+
+  // map history beats to macros
+  // Taps 0 and 2 share macro 0 (words 0 to 23 and 32 to 55), tap 1 is in macro 1.
+  assign dma_hist_write = hist_wr_valid && hist_wr_ready;
+  assign dma_hist_access = dma_hist_write || (hist_rd_valid && hist_rd_ready);
+  assign dma_hist_index = dma_hist_write ? hist_wr_index : hist_rd_index;
+  assign dma_hist_macro = dma_hist_index >= 7'd24 && dma_hist_index < 7'd48;
+  assign dma_hist_addr = dma_hist_index < 7'd24 ? dma_hist_index[5:0]
+                       : dma_hist_index < 7'd48 ? 6'(dma_hist_index - 7'd24)
+                       : 6'(dma_hist_index - 7'd16);
+
+  assign hist_wr_ready = load_free;
+  assign hist_rd_ready = dma_window && !hist_wr_valid;
+  assign param_wr_ready = load_free && param_high;
+
+  // drive the history macros
+  always_comb begin
+    hist0_ce = 1'b0;
+    hist0_we = 1'b0;
+    hist0_addr = {1'b0, hist_group};
+    hist0_wdata = new_tap0;
+    hist1_ce = 1'b0;
+    hist1_we = 1'b0;
+    hist1_addr = {1'b0, hist_group};
+    hist1_wdata = new_tap1;
+    if (state == CONV && fetch_busy) begin
+      case (fetch_count)
+        4'd0: begin
+          hist0_ce = 1'b1;
+          hist1_ce = 1'b1;
+        end
+        4'd1: begin
+          hist0_ce = 1'b1;
+          hist0_addr = {1'b1, hist_group};
+        end
+        4'd3: begin
+          hist0_ce = 1'b1;
+          hist0_we = 1'b1;
+        end
+        4'd4: begin
+          hist0_ce = 1'b1;
+          hist0_we = 1'b1;
+          hist0_addr = {1'b1, hist_group};
+          hist0_wdata = new_tap2;
+          hist1_ce = 1'b1;
+          hist1_we = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end else if (dma_hist_access) begin
+      hist0_ce = !dma_hist_macro;
+      hist1_ce = dma_hist_macro;
+      hist0_we = dma_hist_write;
+      hist1_we = dma_hist_write;
+      hist0_addr = dma_hist_addr;
+      hist1_addr = dma_hist_addr;
+      hist0_wdata = hist_wr_data;
+      hist1_wdata = hist_wr_data;
+    end
+  end
+
+  // return history reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hist_read_pipe <= '0;
+    end else begin
+      hist_read_pipe <= {hist_read_pipe[RAM_RD_LAT-2:0], hist_rd_valid && hist_rd_ready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist_macro_pipe <= {hist_macro_pipe[RAM_RD_LAT-3:0], dma_hist_macro};
+    if (hist_read_pipe[RAM_RD_LAT-2]) begin
+      hist_select <= hist_macro_pipe[RAM_RD_LAT-2];
+    end
+  end
+
+  // hold read data until the next read returns
+  // The select moves only with a history read, and the read registers change only on
+  // reads, so the DMA can take the data in any later cycle.
+  assign hist_rd_data_valid = hist_read_pipe[RAM_RD_LAT-1];
+  assign hist_rd_data = hist_select ? hist1_rdata : hist0_rdata;
+
+  // drive the parameter macro
+  // A parameter beat is two macro words. The low word is written in the first cycle of
+  // the beat and the high word in the second, in which the beat is taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      param_high <= 1'b0;
+    end else if (param_wr_valid && load_free) begin
+      param_high <= !param_high;
+    end
+  end
+
+  always_comb begin
+    param_ce = 1'b0;
+    param_we = 1'b0;
+    param_addr = 8'd0;
+    param_wdata = param_high ? param_wr_data[255:128] : param_wr_data[127:0];
+    if (state == PARAM) begin
+      param_ce = param_count == 3'd0 || param_count == 3'd1;
+      param_addr = param_count[0] ? 8'd240 : 8'd241;
+    end else if (state == CONV && fetch_busy && fetch_count <= 4'd4) begin
+      param_ce = 1'b1;
+      param_addr = {2'b00, param_group} + 8'(48 * fetch_count);
+    end else if (param_wr_valid && load_free) begin
+      param_ce = 1'b1;
+      param_we = 1'b1;
+      param_addr = {param_wr_index, param_high};
+    end
+  end
+
+  // memories
+  ssm_sram_256x128 u_param_ram (
+    .clk(clk),
+    .rst(rst),
+    .ce(param_ce),
+    .we(param_we),
+    .addr(param_addr),
+    .wdata(param_wdata),
+    .rdata(param_rdata),
+    .mbist_mode(mbist_mode),
+    .bist(bist),
+    .bist_fail(bist_fail[2])
+  );
+
+  ssm_sram_64x256 u_hist0_ram (
+    .clk(clk),
+    .rst(rst),
+    .ce(hist0_ce),
+    .we(hist0_we),
+    .addr(hist0_addr),
+    .wdata(hist0_wdata),
+    .rdata(hist0_rdata),
+    .mbist_mode(mbist_mode),
+    .bist(bist),
+    .bist_fail(bist_fail[0])
+  );
+
+  ssm_sram_64x256 u_hist1_ram (
+    .clk(clk),
+    .rst(rst),
+    .ce(hist1_ce),
+    .we(hist1_we),
+    .addr(hist1_addr),
+    .wdata(hist1_wdata),
+    .rdata(hist1_rdata),
+    .mbist_mode(mbist_mode),
+    .bist(bist),
+    .bist_fail(bist_fail[1])
+  );
+
+endmodule

@@ -1,0 +1,251 @@
+// Output gate
+
+module ssm_gate
+  import ssm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  port_rst,
+  input  logic                  res_valid,
+  input  logic [5:0]            res_row,
+  input  logic [3:0][31:0]      res_y,
+  output logic                  read_request,
+  output logic [7:0]            read_addr,
+  input  logic [31:0]           rdata,
+  output logic [1:0]            read_pass,
+  output logic [7:0]            read_index,
+  input  logic [1:0][3:0][31:0] d,
+  output logic                  gate_done,
+  output logic                  gate_set,
+  output logic                  tok_out_valid,
+  input  logic                  tok_out_ready,
+  output logic [127:0]          tok_out_data,
+  output logic                  tok_out_last,
+  output logic                  gate_free,
+  output logic                  pass_done
+);
+
+  localparam int POINTER_BITS = $clog2(GATE_ROUNDS * 2 * LANES);
+  localparam int DEPTH = 1 << POINTER_BITS;
+  localparam int ROUND_BEATS = 2 * LANES;
+
+  logic [3:0][31:0]       y_hold;
+  logic                   reading;
+  logic [5:0]             row;
+  logic [5:0]             expected_row;
+  logic [1:0]             head;
+  logic [RAM_RD_LAT-1:0]  read_pipe;
+  logic [RAM_RD_LAT-1:0]  last_pipe;
+  logic [RAM_RD_LAT-1:0][1:0]  head_pipe;
+  logic [RAM_RD_LAT-1:0][31:0] y_pipe;
+  logic                   op_set;
+  logic [31:0]            d_value;
+  logic [15:0]            gated;
+  logic [GATE_LAT-1:0]    gate_pipe;
+  logic [1:0]             out_row;
+  logic [1:0]             out_head;
+  logic [3:0]             out_quad;
+  logic [POINTER_BITS-1:0] write_base;
+  logic [POINTER_BITS-1:0] write_slot;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]  count;
+  logic                   commit;
+  logic                   pop;
+  logic [DEPTH-1:0][127:0] beats;
+  logic [DEPTH-1:0]       last_flags;
+  logic [4:0]             beat_number;
+  logic [$clog2(ROUND_BEATS)-1:0] round_beat;
+
+  // read x and z for each head of a result row
+  // Results come at least four cycles apart, so the four reads of a row end before the
+  // next row is captured.
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      y_hold <= res_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+      row <= 6'd0;
+      head <= 2'd0;
+      read_pass <= 2'd0;
+    end else begin
+      if (res_valid) begin
+        reading <= 1'b1;
+        head <= 2'd0;
+      end else if (reading) begin
+        head <= head + 2'd1;
+        if (head == 2'd3) begin
+          reading <= 1'b0;
+        end
+      end
+      if (reading && head == 2'd3) begin
+        row <= row + 6'd1;
+        if (row == 6'd63) begin
+          read_pass <= read_pass + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign read_request = reading;
+  assign read_addr = {row, head};
+  assign read_index = {row, head};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[RAM_RD_LAT-2:0], reading};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_pipe <= {last_pipe[RAM_RD_LAT-2:0], row == 6'd63 && head == 2'd3};
+    head_pipe <= {head_pipe[RAM_RD_LAT-2:0], head};
+    y_pipe <= {y_pipe[RAM_RD_LAT-2:0], y_hold[head]};
+  end
+
+  // gate one value a cycle
+  // D of a pass is released when its last row enters the datapath. Until then the front end
+  // cannot claim the register set for the packet two passes later.
+  assign d_value = d[op_set][head_pipe[RAM_RD_LAT-1]];
+
+  ssm_gate_datapath u_gate (
+    .clk(clk),
+    .y(y_pipe[RAM_RD_LAT-1]),
+    .d(d_value),
+    .x(rdata[31:16]),
+    .z(rdata[15:0]),
+    .out(gated)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_set <= 1'b0;
+      gate_done <= 1'b0;
+    end else begin
+      gate_done <= read_pipe[RAM_RD_LAT-1] && last_pipe[RAM_RD_LAT-1];
+      if (read_pipe[RAM_RD_LAT-1] && last_pipe[RAM_RD_LAT-1]) begin
+        op_set <= !op_set;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gate_set <= op_set;
+  end
+
+  // place results into output beats
+  // Beat 2q holds heads 0 and 1 of quad q and beat 2q+1 heads 2 and 3, four rows each.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gate_pipe <= '0;
+    end else begin
+      gate_pipe <= {gate_pipe[GATE_LAT-2:0], read_pipe[RAM_RD_LAT-1]};
+    end
+  end
+
+  assign write_slot = write_base + POINTER_BITS'(out_head[1]);
+  assign commit = gate_pipe[GATE_LAT-1] && out_row == 2'd3 && out_head == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (gate_pipe[GATE_LAT-1]) begin
+      beats[write_slot][16*{out_head[0], out_row} +: 16] <= gated;
+    end
+    if (commit) begin
+      last_flags[write_base] <= 1'b0;
+      last_flags[write_slot] <= out_quad == 4'd15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_row <= 2'd0;
+      out_head <= 2'd0;
+      out_quad <= 4'd0;
+      write_base <= '0;
+    end else if (gate_pipe[GATE_LAT-1]) begin
+      out_head <= out_head + 2'd1;
+      if (out_head == 2'd3) begin
+        out_row <= out_row + 2'd1;
+        if (out_row == 2'd3) begin
+          out_quad <= out_quad + 4'd1;
+          write_base <= write_base + POINTER_BITS'(2);
+        end
+      end
+    end
+  end
+
+  // send beats
+  assign pop = count != '0 && (!tok_out_valid || tok_out_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+      read_pointer <= '0;
+    end else begin
+      count <= count + (commit ? (POINTER_BITS+1)'(2) : '0) - (POINTER_BITS+1)'(pop);
+      if (pop) begin
+        read_pointer <= read_pointer + POINTER_BITS'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst || rst) begin
+      tok_out_valid <= 1'b0;
+    end else if (pop) begin
+      tok_out_valid <= 1'b1;
+    end else if (tok_out_ready) begin
+      tok_out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      tok_out_data <= beats[read_pointer];
+      tok_out_last <= last_flags[read_pointer];
+    end
+  end
+
+  // return a credit per round of beats
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_number <= 5'd0;
+      round_beat <= '0;
+      gate_free <= 1'b0;
+    end else begin
+      gate_free <= pop && (round_beat == $bits(round_beat)'(ROUND_BEATS - 1) || beat_number == 5'd31);
+      if (pop) begin
+        beat_number <= beat_number + 5'd1;
+        if (round_beat == $bits(round_beat)'(ROUND_BEATS - 1) || beat_number == 5'd31) begin
+          round_beat <= '0;
+        end else begin
+          round_beat <= round_beat + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_done <= 1'b0;
+    end else begin
+      pass_done <= tok_out_valid && tok_out_ready && tok_out_last;
+    end
+  end
+
+  // check row order and spacing
+  assign expected_row = row + {5'd0, reading && head == 2'd3};
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!res_valid || res_row == expected_row);
+      assert (!(res_valid && reading && head != 2'd3));
+    end
+  end
+
+endmodule
