@@ -37,8 +37,10 @@ times. The top holds everything else.
        ``fakeram7_256x32``, one ``fakeregfile_64x64``
 
 Partition ``p`` holds head ``p``. ``LANES`` in ``ssm_pkg`` sets the number
-of lanes in each partition. It is 2, which gives a state update of 2,048
-cycles per pass (section "Lane schedule").
+of lanes in each partition. It was set to 1 after the first synthesis,
+because one lane came nearest the plan's estimate of 22,000 cells a
+partition (31,124 cells, against 50,294 at two lanes and 69,329 at three).
+One lane gives a state update of 4,096 cycles per pass.
 
 Clocks are ``clk`` (937.5 MHz) and ``ring_clk`` (200 MHz, asynchronous).
 The timing modes are ``func``, ``shift`` (scan shift, every clock at
@@ -79,8 +81,8 @@ loop never has to close in one cycle.
 
 A pass runs in rounds. In round ``k`` lane ``l`` works on quad
 ``k * LANES + l``, and all lanes of all partitions step through columns 0
-to 63 together on the same ``B[n]`` and ``C[n]``. At ``LANES = 2`` a pass
-has 8 rounds of 256 cycles, 2,048 cycles in all. After each round the
+to 63 together on the same ``B[n]`` and ``C[n]``. At ``LANES = 1`` a pass
+has 16 rounds of 256 cycles, 4,096 cycles in all. After each round the
 partition sends the finished ``y`` of its ``4 * LANES`` rows to the gate.
 
 The state is not written back in a paged pass. The lane reads ``h`` from
@@ -95,16 +97,17 @@ Throughput
 ----------
 
 Per pass the L2 read port carries 2,048 beats of state, 72 of history and
-121 of parameters, 2,241 in all, and the write port 2,120. The read port,
-not the lanes, bounds a sustained paged pass at about 2,241 cycles at
-``LANES = 2``. The DMA sends at most one parameter or history beat in two
+121 of parameters, 2,241 in all, and the write port 2,120. At two lanes
+the read port, not the lanes, would bound a sustained paged pass at about
+2,241 cycles. At ``LANES = 1`` the lanes bound it at 4,096 cycles, and the
+L2 ports run about half full. The DMA sends at most one parameter or history beat in two
 between state beats, because a 128-bit macro takes half a beat a cycle
 and the in-order read responses must not stall behind it.
 
 The specification's throughput figure is the sustained interval between
 pass completions with all paging, which the workload run of the testbench
 prints as ``FIGURE pass_cycles N``, with ``FIGURE lanes N``. Its limit is
-``4096 / LANES + 512`` cycles, 2,560 at two lanes.
+``4096 / LANES + 512`` cycles, 4,608 at one lane.
 
 Memories
 --------
@@ -227,6 +230,93 @@ The March C- controller in the top broadcasts each operation to all 21
 collars through the broadcast pipeline, so every collar acts in the same
 cycle. The 64-word macros act only at addresses below 64, which keeps
 their march order. A full run is 10 x 256 operations plus the pipeline.
+
+Floorplan
+---------
+
+The engine is a strip about five times as long as it is wide. The matrix
+engine sits on the north long edge with the token streams, and the L2
+slice on the south long edge with the state ports. The ring and scan
+ports sit on the short edges, ``ring_in`` to the west and ``ring_out`` to
+the east.
+
+The row reads P0, channel, P1, top tile, P2, channel, P3 from west to
+east, so the top's logic sits in the middle and the farthest partition is
+two tiles away. The partitions share one orientation (R0) along the north
+edge, with plain channels of at most 12 um between P0 and P1 and between
+P2 and P3. A band along the south edge, under the partitions, carries the
+broadcast, page and result links and their pipeline flip-flops. The band
+is needed because the top's only routing layer above the partitions is
+M7, which is vertical, while M8 and M9 carry power. The top tile spans
+the full height and holds the five top macros, the front end and the gate
+near the token pins, and the DMA near the L2 pins.
+
+Inside a partition the four state macros stand in two facing pairs (MY,
+then R0), so that their pin edges face the logic between them. The
+interface logic, page-link buffers and BIST sequencing sit in a strip
+along the south edge beside the pins. Every partition pin is on the south
+edge. Macro pins are on M4 on one long side only, and M5 and M6 cross the
+macros. Partitions route on M1 to M6 with their supply pins on M6. The
+top routes signals up to M7 and carries power on M7 straps over the
+partitions and on M8 and M9.
+
+The outline follows from the partition's utilization, which is the
+standard-cell area (taps, buffers and clock cells included, fill and
+decap excluded) over the core area less the macro footprints, at 52%.
+Sign-off's own utilization figure counts the macros and is only reported.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - derivation
+   * - core clock
+     - 1066.67 ps
+     - 937.5 MHz, setup uncertainty 32 ps, hold 10 ps, 5% OCV, SS
+       0.63 V 100 C, hold also at FF
+   * - token ports
+     - 604 ps inside
+     - 1066.67 ps less 430 ps outside and 32 ps uncertainty
+   * - L2 ports
+     - 504 ps inside
+     - 1066.67 ps less 530 ps outside and 32 ps uncertainty
+   * - ring ports
+     - 2718 ps inside
+     - 5000 ps less 2250 ps outside and 32 ps uncertainty
+   * - partition ports
+     - 266 ps each side
+     - 25% of the period from an input pin to its first flip-flop and
+       from the last flip-flop to an output pin, leaving at least 60% of
+       the period to the band between two flip-flops
+   * - broadcast
+     - 3 cycles
+     - issue flip-flop, two band stages, partition input flip-flop; the
+       limit is 4 cycles, and all partitions load in the same cycle
+   * - static IR drop
+     - 1.0% partition, 2.0% top
+     - the levels' drops add, so the 3.0% limit is shared; 3 mW for each
+       256x128 macro and 1.5 mW for each other macro
+   * - Vt mix
+     - SLVT at most 25% of cells
+     - at each level and in total
+   * - scan
+     - 8 chains a level, at most 1,000 flip-flops each
+     - at most 8,000 flip-flops in a partition, and 7,000 on ``clk`` and
+       1,000 on ``ring_clk`` in the top (one chain a clock at least)
+   * - pass interval
+     - at most 4,608 cycles
+     - ``4096 / LANES + 512`` at ``LANES = 1``, sustained with paging
+   * - memory BIST
+     - under 12,000 cycles
+     - 10 operations on each of 256 addresses, plus the pipeline
+   * - cells
+     - 22,000 a partition, 16,000 in the top
+     - the plan's estimates; the limits set twice these, and the size
+       check allows 1.5 times the limits
 
 Arithmetic
 ----------

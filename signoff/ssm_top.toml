@@ -1,0 +1,49 @@
+# Stitchbird-SSM top
+include = "signoff/ssm_top.limits.toml"
+design = "designs/ssm_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/ssm_top/1_synth.v"
+odb = "build/flow/ssm_top/6_final.odb"
+gds = "build/flow/ssm_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "ssm_part"
+lef = "build/flow/ssm_part/ssm_part.lef"
+gds = "build/flow/ssm_part/6_final.gds"
+lib = { slow = "build/flow/ssm_part/ssm_part_SS.lib", typical = "build/flow/ssm_part/ssm_part_TT.lib", fast = "build/flow/ssm_part/ssm_part_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ssm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssm_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ssm_top/mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after synthesis"
