@@ -122,8 +122,19 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +case=tests/cases/workload"
-  ]
+   "+test=workload",
+   "+test=stalls +seed=1",
+   "+test=numerics",
+   "+test=outhold",
+   "+test=core_reset",
+   "+test=ring_reset",
+   "+test=regs",
+   "+test=mbist",
+   "+test=mbist_fault +ram_fault=u_part2.u_state_mem.u_mem1 +fault_bit=9",
+   "+test=resident",
+   "+test=mode_switch"
+  ],
+  "timescale": "1ns/1ps"
  },
  "macros": [
   "fakeram_256x128",

@@ -223,7 +223,9 @@ every older request has been answered, and ``STATUS.l2_idle`` shows this.
 A host that restores a context in L2 after a core reset must wait for
 ``STATUS.l2_idle`` first, since an older write may still be in flight.
 
-At most 64 reads and 64 writes are outstanding.
+At most 64 reads and 64 writes are outstanding. The engine never reads
+an address while a write to it is outstanding, so the L2 may complete
+the two ports in any order relative to each other.
 
 Context images
 ^^^^^^^^^^^^^^
@@ -340,7 +342,9 @@ unless its hop count is zero.
 The node takes a packet whose hop count is zero and whose type is a read
 or a write, and answers every one of them, writes included, with one
 packet of the matching response type and the same address and reserved
-bits. A response to a read holds the data, a write response holds zero.
+bits. The response's hop count is the request's return hop count, and its
+return hop count field is zero. A response to a read holds the data, a
+write response holds zero.
 A packet of any other type with a hop count of zero is dropped.
 
 The node keeps one access in progress. A master must wait for the
@@ -350,13 +354,18 @@ arrives while another is in progress is dropped and sets
 
 The node sends its response between two packets that it passes on. It
 keeps up to two flits of through traffic while it does, and passes them
-on afterwards, so through traffic is delayed and never lost.
+on afterwards, so through traffic is delayed and never lost. The buffered
+flits drain only through idle ring cycles, so a master must leave at
+least two idle cycles on the ring for every response it expects.
 
 While the core is in reset, the node answers every access at once with
 an error response whose data is zero, and no register changes.
 
-A node leaving ring reset drops flits until the next flit with
-``ring_in_first`` high.
+The node enters ring reset on the third ``ring_clk`` edge after
+``ring_rst_n`` falls at the latest, and takes flits again from the third
+edge after it rises. A flit sampled earlier is ignored. A node leaving
+ring reset then drops flits until the next flit with ``ring_in_first``
+high.
 
 Registers
 ---------
@@ -394,8 +403,8 @@ writes.
      - R
      - see text
      - bit 0 ``busy``, bit 1 ``dirty``, bit 2 ``l2_idle``,
-       bit 3 ``mbist_mode``, bits 15:8 the resident context
-       (valid while ``dirty``)
+       bit 3 ``mbist_mode``, bits 15:8 the low bits of the context
+       that the memories hold (meaningful while ``dirty``)
    * - 0x004
      - ``CTX_BASE``
      - RW

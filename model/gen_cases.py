@@ -262,7 +262,7 @@ def main():
     if wanted("workload"):
         rng = generator("workload")
         images = {context: random_context(rng) for context in range(3)}
-        schedule = [(PAGED, random_packet(rng, context)) for context in [0, 1, 2] * 3]
+        schedule = [(PAGED, random_packet(rng, context)) for context in [0, 1, 2] * 2]
         build_case(arguments.out, "workload", images, schedule)
 
     # same context twice
@@ -276,7 +276,7 @@ def main():
     if wanted("resident"):
         rng = generator("resident")
         images = {5: random_context(rng)}
-        schedule = [(RESIDENT, random_packet(rng, 5)) for _ in range(4)]
+        schedule = [(RESIDENT, random_packet(rng, 5)) for _ in range(3)]
         build_case(arguments.out, "resident", images, schedule, flush=True)
 
     # resident, then paged

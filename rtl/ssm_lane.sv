@@ -28,9 +28,9 @@ module ssm_lane #(
 
   // Element stages, counted from the cycle in which row r enters the first multiplier.
   localparam int STAGE_STATE = FP_MUL_LAT + FP_ADD_LAT;
-  localparam int STAGE_ACCUMULATE = STAGE_STATE + FP_MUL_LAT;
-  localparam int STAGE_EXIT = STAGE_ACCUMULATE + FP_ADD_LAT;
-  localparam int BUSY_CYCLES = PRODUCT_DELAY + STAGE_EXIT + 8;
+  localparam int STAGE_PRODUCT = STAGE_STATE + FP_MUL_LAT;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int BUSY_CYCLES = PRODUCT_DELAY + STAGE_PRODUCT + QUEUE_DEPTH + FP_ADD_LAT + 8;
 
   typedef struct packed {
     logic       valid;
@@ -49,18 +49,19 @@ module ssm_lane #(
   logic         word_last;
   logic         word_pass_start;
   logic [31:0]  lane_decay;
-  element_t     element [STAGE_EXIT+1];
+  element_t     element [STAGE_PRODUCT+1];
   logic [31:0]  decayed;
   logic [31:0]  input_product;
   logic [31:0]  input_delay [PRODUCT_DELAY];
   logic [31:0]  new_state;
   logic [31:0]  output_product;
-  logic         bypass_next;
-  logic         bypass;
-  logic [31:0]  stored_sum;
+  logic [1:0]   slot;
+  logic [1:0]   position;
+  element_t     queue_tag [QUEUE_DEPTH];
+  logic [31:0]  queue_term [QUEUE_DEPTH];
+  element_t     adder_tag [FP_ADD_LAT+1];
   logic [31:0]  previous_sum;
   logic [31:0]  sum;
-  logic [31:0]  held_sum [4];
 
   // run the lane clock from a step until its last sum has left
   always_ff @(posedge clk) begin
@@ -124,7 +125,7 @@ module ssm_lane #(
   assign element[0].pass_start = word_pass_start && row == 2'd0;
 
   always_ff @(posedge lane_clk) begin
-    for (int stage = 1; stage <= STAGE_EXIT; stage++) begin
+    for (int stage = 1; stage <= STAGE_PRODUCT; stage++) begin
       if (rst) begin
         element[stage].valid <= 1'b0;
       end else begin
@@ -146,10 +147,10 @@ module ssm_lane #(
   );
 
   // step*x times B, ahead of the state by the read latency
-  ssm_fp_mul u_input_mul (
+  ssm_fp_mul_narrow u_input_mul (
     .clk(lane_clk),
     .a(stepx),
-    .b(bf16_to_fp32(b)),
+    .b(b),
     .product(input_product)
   );
 
@@ -180,59 +181,82 @@ module ssm_lane #(
   );
 
   // C times new state
-  ssm_fp_mul u_output_mul (
+  ssm_fp_mul_narrow u_output_mul (
     .clk(lane_clk),
-    .a(bf16_to_fp32(c)),
-    .b(new_state),
+    .a(new_state),
+    .b(c),
     .product(output_product)
   );
 
-  // pick the running sum of the entering row
-  // The adder takes four cycles, so with steps four cycles apart a row's sum leaves the adder
-  // in the cycle its next term enters and is taken straight from the output. Every other
-  // choice is made a cycle ahead and the stored sum is zero when the output is taken, so a
-  // single AND-OR gate stands in the loop.
-  assign bypass_next = !element[STAGE_ACCUMULATE-1].first
-                       && element[STAGE_EXIT-1].valid
-                       && element[STAGE_EXIT-1].row == element[STAGE_ACCUMULATE-1].row;
-
+  // Every row's running sum circulates through the adder, and a cycle without a term adds -0,
+  // which leaves any adder output unchanged. A term waits in the queue until its row's slot comes
+  // round, so only the clear at the first column stands in the loop. The adder reads a zero
+  // exponent as +0.
   always_ff @(posedge lane_clk) begin
-    bypass <= bypass_next;
-    if (element[STAGE_ACCUMULATE-1].first || bypass_next) begin
-      stored_sum <= 32'd0;
-    end else if (element[STAGE_EXIT].valid && element[STAGE_EXIT].row == element[STAGE_ACCUMULATE-1].row) begin
-      stored_sum <= sum;
+    if (rst) begin
+      slot <= 2'd0;
     end else begin
-      stored_sum <= held_sum[element[STAGE_ACCUMULATE-1].row];
+      slot <= slot + 2'd1;
     end
   end
 
-  assign previous_sum = (sum & {32{bypass}}) | stored_sum;
+  // queue each term for its row's slot
+  assign position = element[STAGE_PRODUCT].row + ~slot;
+
+  always_ff @(posedge lane_clk) begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (element[STAGE_PRODUCT].valid && position == 2'(index)) begin
+        queue_tag[index] <= element[STAGE_PRODUCT];
+        queue_term[index] <= output_product;
+      end else if (index < QUEUE_DEPTH - 1) begin
+        queue_tag[index] <= queue_tag[index+1];
+        queue_term[index] <= queue_term[index+1];
+      end else begin
+        queue_tag[index] <= '0;
+        queue_term[index] <= 32'h8000_0000;
+      end
+      if (rst) begin
+        queue_tag[index].valid <= 1'b0;
+      end
+    end
+  end
+
+  // clear the running sum at the first column
+  assign previous_sum = {sum[31:23] & {9{!queue_tag[0].first}}, sum[22:0]};
 
   // accumulate y
   ssm_fp_add u_output_add (
     .clk(lane_clk),
     .a(previous_sum),
-    .b(output_product),
+    .b(queue_term[0]),
     .sum(sum)
   );
 
-  for (genvar index = 0; index < 4; index++) begin : g_held
-    ssm_part_hold #(
-      .WIDTH(32)
-    ) u_held (
-      .clk(clk),
-      .test_mode(test_mode),
-      .enable(element[STAGE_EXIT].valid && element[STAGE_EXIT].row == 2'(index)),
-      .d(sum),
-      .q(held_sum[index])
-    );
+  assign adder_tag[0] = queue_tag[0];
+
+  always_ff @(posedge lane_clk) begin
+    for (int stage = 1; stage <= FP_ADD_LAT; stage++) begin
+      adder_tag[stage] <= adder_tag[stage-1];
+      if (rst) begin
+        adder_tag[stage].valid <= 1'b0;
+      end
+    end
   end
 
-  assign exit_valid = element[STAGE_EXIT].valid;
-  assign exit_row = element[STAGE_EXIT].row;
-  assign exit_last = element[STAGE_EXIT].last;
-  assign exit_pass_start = element[STAGE_EXIT].pass_start;
+  assign exit_valid = adder_tag[FP_ADD_LAT].valid;
+  assign exit_row = adder_tag[FP_ADD_LAT].row;
+  assign exit_last = adder_tag[FP_ADD_LAT].last;
+  assign exit_pass_start = adder_tag[FP_ADD_LAT].pass_start;
   assign exit_sum = sum;
+
+  // one term a slot
+  always_ff @(posedge lane_clk) begin
+    if (!rst) begin
+      for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
+        assert (!(element[STAGE_PRODUCT].valid && position == 2'(index) && queue_tag[index+1].valid));
+      end
+      assert (!(queue_tag[0].valid && queue_tag[0].row != slot));
+    end
+  end
 
 endmodule

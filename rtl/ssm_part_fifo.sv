@@ -43,10 +43,10 @@ module ssm_part_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + POINTER_BITS'(1);
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + POINTER_BITS'(1);
       end
       if (pop) begin
-        read_pointer <= read_pointer + POINTER_BITS'(1);
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + POINTER_BITS'(1);
       end
       count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
     end

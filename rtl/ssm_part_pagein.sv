@@ -112,10 +112,13 @@ module ssm_part_pagein (
     end
   end
 
+  // Clear the order when a stream is armed instead of selecting word 0 in that cycle, which keeps
+  // the broadcast decode out of the write request. No word is taken in that cycle, because the
+  // mode is still idle.
   ssm_part_order u_order (
     .clk(clk),
-    .rst(rst),
-    .start(stream_start),
+    .rst(rst || stream_start),
+    .start(1'b0),
     .advance(word_taken),
     .quad(word_quad),
     .column(word_column),

@@ -33,8 +33,8 @@ package ssm_pkg;
   localparam int RAM_RD_LAT = 3;
 
   // partition links in 64-bit flits
-  localparam int PGIN_DEPTH = 16;
-  localparam int PGOUT_DEPTH = 32;
+  localparam int PGIN_DEPTH = 8;
+  localparam int PGOUT_DEPTH = 16;
   localparam int TOP_PGOUT_FLITS = 12;
 
   // rounds of results the gate can hold

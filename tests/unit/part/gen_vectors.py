@@ -74,6 +74,15 @@ def main():
     first_state = random_state(generator, True)
     second_state = random_state(generator, False)
     passes = [pass_inputs(generator), pass_inputs(generator)]
+
+    # Make every C of the second pass negative and zero four of its rows, so that those rows
+    # add only -0 terms and must end at +0 whatever sign the running sum had before column 0.
+    second_c = passes[1][3]
+    for column in range(COLUMNS):
+        second_c[column] |= 0x8000
+    for row in (5, 22, 39, 56):
+        passes[1][1][row] = 0
+        second_state[row] = [0] * COLUMNS
     print(f"gen_vectors: LANES = {lanes}, two head passes")
     first_new, first_y = ssm_model.head_pass(first_state, *passes[0])
     second_new, second_y = ssm_model.head_pass(second_state, *passes[1])

@@ -3,7 +3,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/part
+build=${PART_BUILD:-$root/build/part}
 package=${PART_PACKAGE:-$root/rtl/ssm_pkg.sv}
 fp_sources=$(ls "$root"/rtl/ssm_fp_*.sv)
 sources="$root/tests/unit/infra/ICGx1_ASAP7_75t_R.v $root/rtl/ssm_clock_gate.sv
@@ -31,7 +31,7 @@ run() {
   failed=$((failed + fail_count))
 }
 
-for lanes in 2 1 3; do
+for lanes in ${PART_LANES:-2 1 3}; do
   work=$build/lanes$lanes
   mkdir -p "$work"
 

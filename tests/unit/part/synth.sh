@@ -3,7 +3,7 @@
 
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/part
+build=${PART_BUILD:-$root/build/part}
 package=${PART_PACKAGE:-$root/rtl/ssm_pkg.sv}
 mkdir -p "$build/lib"
 
@@ -17,7 +17,7 @@ for group in AO INVBUF OA SIMPLE SEQ; do
   done
 done
 
-for lanes in 1 2 3; do
+for lanes in ${PART_LANES:-1 2 3}; do
   work=$build/synth$lanes
   mkdir -p "$work"
   sed "s/localparam int LANES = [0-9]*;/localparam int LANES = $lanes;/" "$package" > "$work/ssm_pkg.sv"
