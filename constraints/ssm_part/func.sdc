@@ -1,0 +1,12 @@
+# Partition constraints, functional mode
+
+set period 1066.66
+create_clock -name clk -period $period [get_ports clk]
+
+# Hold the test pins at their functional values, since they are static
+# outside test and change only while both resets are asserted.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports mbist_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/ssm_part/interface.sdc

@@ -1,0 +1,33 @@
+# Partition clock and interface
+
+# clock
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Drive every input from a BUFx4, as the top's band flops do through their
+# buffers, and load every output with 10 fF of band flop and wire. The
+# timing views leave the driver out, because write_timing_model would count
+# it into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the state macros by 10%, because they have only a typical view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Give each port path a quarter of the period inside the partition, and
+# leave the rest to the top's band.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {0.75 * $period}]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,14 @@
+# Top constraints, functional mode
+
+set period 1066.66
+set ring_period 5000
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# Hold the test pins at their functional values, since they are static
+# outside test and change only while both resets are asserted.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports mbist_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/ssm_top/interface.sdc

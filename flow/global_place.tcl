@@ -1,0 +1,34 @@
+# Global placement
+
+source flow/settings.tcl
+set level $::env(LEVEL)
+set out_dir build/flow/$level
+set report_dir $out_dir/reports
+read_db $out_dir/4_scan.odb
+read_kit_libs $level SS
+read_constraints constraints/$level/func.sdc
+set_level_layers $level
+set_dont_use $dont_use_cells
+
+# Stop on any endpoint that the constraints leave untimed.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set problems [utl::teeStringEnd]
+if {[string trim $problems] ne ""} {
+  stop_flow "check_setup is not clean"
+}
+
+# place for timing
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# spread tie cells to their loads
+repair_tie_fanout -separation 10 [lindex $tie_cells 0]/H
+repair_tie_fanout -separation 10 [lindex $tie_cells 1]/L
+
+connect_supplies
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+write_db $out_dir/5_1_global.odb
+puts "global placement of $level done"

@@ -1,0 +1,87 @@
+# Synthesis of one level
+
+yosys -import
+source flow/settings.tcl
+
+set level $::env(LEVEL)
+set out_dir build/flow/$level
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set rtl_files [split [string trim $::env(RTL_FILES)]]
+
+# Map for the slow corner, the one that sets the clock.
+set libs [corner_libs SS]
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell $synth_dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+
+# read cells and macros as black boxes
+foreach lib $libs {
+  read_liberty -lib $lib
+}
+foreach macro $level_macros($level) {
+  read_liberty -lib $lib_dir/$macro.lib
+}
+
+# elaborate
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $level]
+if {$level eq "ssm_top"} {
+  lappend slang_args --blackboxed-module ssm_part
+}
+read_slang {*}$slang_args {*}$rtl_files
+hierarchy -check -top $level
+
+# Clear the parameters that the front end hangs on partition instances,
+# generate variables among them, which the netlist readers reject.
+if {$level eq "ssm_top"} {
+  set cells [tee -q -s result.string dump t:ssm_part]
+  set names {}
+  foreach {line name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:ssm_part
+  }
+}
+
+# generic synthesis
+synth -top $level -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Name every flop after the register it holds, so that equivalence can match them.
+splitnets
+yosys rename -wire t:*DFF*
+
+# Map flops to DFFHQN only, because DFFHQx4 has no scan twin.
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
+opt
+
+# map logic for speed, adders included
+setundef -zero
+# ABC's own load is four BUFx2 inputs.
+set constraints $out_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.898"
+close $handle
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $constraints -D $::env(PERIOD_PS)
+
+# clean up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+insbuf -buf BUFx2_ASAP7_75t_R A Y
+
+# report and write
+tee -o $report_dir/synth_check.rpt check -mapped
+tee -o $report_dir/synth_stat.rpt stat {*}$lib_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
+puts "synthesis of $level done"

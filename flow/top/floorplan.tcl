@@ -1,0 +1,186 @@
+# Top floorplan
+
+source flow/settings.tcl
+set level ssm_top
+set out_dir build/flow/$level
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# read the netlist
+read_kit_lefs $level
+read_kit_libs $level SS
+read_verilog $out_dir/1_synth.v
+link_design $level
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sort instances by master: partitions, top macros and cells.
+set partitions {}
+set memories {}
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "ssm_part"} {
+    lappend partitions $inst
+    continue
+  }
+  if {[$master isBlock]} {
+    lappend memories $inst
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w)$} [$master getName] -> drive flavor]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    set scan_area [expr {$scan_area + $twin_area - $area}]
+  }
+}
+if {[llength $partitions] != 4 || [llength $memories] != 5} {
+  stop_flow "expected four partitions and five top macros, found [llength $partitions] and [llength $memories]"
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+
+proc width_of {inst} {
+  return [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc height_of {inst} {
+  return [expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc by_master {instances name} {
+  set found {}
+  foreach inst $instances {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# The top tile holds two macro columns: the history pair and the parameter
+# macro on the west, the x/z and B/C buffers on the east, with the logic
+# between them.
+set history [by_master $memories fakeram7_64x256]
+set west_column [list [lindex $history 0] MY]
+foreach inst [by_master $memories fakeram_256x128] {
+  lappend west_column $inst MY
+}
+set east_column [list [lindex $history 1] R0]
+foreach name {fakeram7_256x32 fakeregfile_64x64} {
+  foreach inst [by_master $memories $name] {
+    lappend east_column $inst R0
+  }
+}
+
+# Fix the height from the partitions and the south band, grown if a macro
+# column needs more.
+set halo 2.0
+set part_width [width_of [lindex $partitions 0]]
+set part_height [height_of [lindex $partitions 0]]
+set band_height 30.0
+set column_height 0.0
+foreach column [list $west_column $east_column] {
+  set height $halo
+  foreach {inst orientation} $column {
+    set height [expr {$height + [height_of $inst] + $halo}]
+  }
+  set column_height [expr {max($column_height, $height)}]
+}
+set core_height [expr {ceil(max($part_height + $band_height, $column_height) / $row_height) * $row_height}]
+set band_height [expr {$core_height - $part_height}]
+
+# Size the logic between the macro columns for half its area in cells,
+# with the same allowance for repair and the tree as the partition. The
+# south band under the partitions is counted at the same density, since
+# the placer spreads the top's logic into it.
+set repair_allowance 0.15
+set logic_density 0.50
+set channel 5.184
+set planned_area [expr {($cell_area + $scan_area) * (1 + $repair_allowance)}]
+set macro_columns 0.0
+foreach column [list $west_column $east_column] {
+  set widest 0.0
+  foreach {inst orientation} $column {
+    set widest [expr {max($widest, [width_of $inst])}]
+  }
+  set macro_columns [expr {$macro_columns + $widest + 2 * $halo}]
+}
+set band_area [expr {$band_height * (4 * $part_width + 2 * $channel)}]
+set logic_width [expr {max(0.0, $planned_area / $logic_density - $band_area) / $core_height}]
+set tile_width [expr {ceil(($macro_columns + $logic_width) / 0.432) * 0.432}]
+set core_width [expr {4 * $part_width + 2 * $channel + $tile_width}]
+
+# write the derivation
+set report [open $report_dir/outline.rpt w]
+puts $report "synthesized cell area        [format %9.1f $cell_area] um2"
+puts $report "scan flop growth             [format %9.1f $scan_area] um2"
+puts $report "planned cell area            [format %9.1f $planned_area] um2 ([expr {round($repair_allowance * 100)}]% for repair and tree)"
+puts $report "partition                    [format %9.3f $part_width] x [format %.3f $part_height] um"
+puts $report "south band height            [format %9.3f $band_height] um"
+puts $report "top tile width               [format %9.3f $tile_width] um ([format %.1f $macro_columns] um of macro columns)"
+puts $report "channel width                [format %9.3f $channel] um"
+puts $report "core                         [format %9.3f $core_width] x [format %.3f $core_height] um"
+puts $report "aspect ratio                 [format %9.2f [expr {$core_width / $core_height}]]"
+close $report
+puts "outline [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# Create rows and tracks, with a margin that keeps the edge rails and
+# their vias inside the die. Every x stays on a 0.432 um grid, common to
+# the sites and the M5 tracks, so that place_macro snaps nothing.
+set margin_x 1.296
+set margin_y 1.08
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# Place the partitions in a row along the north edge, with the top tile
+# between the second and the third.
+set tile_x [expr {$margin_x + 2 * $part_width + $channel}]
+set part_y [expr {$margin_y + $core_height - $part_height}]
+set part_x [list \
+  $margin_x \
+  [expr {$margin_x + $part_width + $channel}] \
+  [expr {$tile_x + $tile_width}] \
+  [expr {$tile_x + $tile_width + $part_width + $channel}]]
+foreach inst $partitions x $part_x {
+  place_macro -macro_name [$inst getName] -location [list $x $part_y] -orientation R0
+}
+
+# Stack each macro column down from the north edge, pins toward the logic.
+set y [expr {$margin_y + $core_height - $halo}]
+foreach {inst orientation} $west_column {
+  set y [expr {$y - [height_of $inst]}]
+  place_macro -macro_name [$inst getName] -location [list [expr {$tile_x + $halo}] $y] -orientation $orientation
+  set y [expr {$y - $halo}]
+}
+set y [expr {$margin_y + $core_height - $halo}]
+foreach {inst orientation} $east_column {
+  set y [expr {$y - [height_of $inst]}]
+  set x [expr {$tile_x + $tile_width - $halo - [width_of $inst]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set y [expr {$y - $halo}]
+}
+
+# cut rows around the macros, block their halos and add taps
+add_halo_blockages $halo
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Put the token ports north over the top tile and the L2 ports south under
+# it, the clock and reset south, and the ring and test ports on the short
+# edges at the height of the band.
+set tile_range "[expr {$tile_x}]-[expr {$tile_x + $tile_width}]"
+set band_range "0-[expr {$margin_y + $band_height}]"
+set_io_pin_constraint -region top:$tile_range -pin_names [get_ports tok_*]
+set_io_pin_constraint -region bottom:$tile_range -pin_names [get_ports {l2_* clk rst_n}]
+set_io_pin_constraint -region left:$band_range -pin_names [get_ports {ring_clk ring_rst_n ring_in_* scan_in* test_mode scan_en mbist_mode}]
+set_io_pin_constraint -region right:$band_range -pin_names [get_ports {ring_out_* scan_out*}]
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+write_db $out_dir/2_floorplan.odb
+puts "floorplan of $level done"

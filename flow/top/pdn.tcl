@@ -1,0 +1,64 @@
+# Top power grid
+
+source flow/settings.tcl
+set level ssm_top
+set out_dir build/flow/$level
+read_db $out_dir/2_floorplan.odb
+
+connect_supplies
+set_voltage_domain -power VDD -ground VSS
+
+# M1 and M2 rails, M5 and M6 straps for the top's own cells, M7 straps
+# across the whole strip and an M8 and M9 mesh, with pins on M9.
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the vias above M6 as the DRC deck wants, since pdngen's default
+# arrays break its cut spacing there.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the partitions' M6 supply pins from the M7 straps that cross them.
+define_pdn_grid -name partitions -voltage_domains Core -macro -cells ssm_part
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Drop vias from each top macro's M4 supply bars to the M5 straps.
+set memories [lsearch -all -inline -not [macro_masters] ssm_part]
+define_pdn_grid -name memory -voltage_domains Core -macro -cells $memories -halo {2 2 2 2}
+add_pdn_connect -grid memory -layers {M4 M5}
+
+pdngen
+
+# check every supply net
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Keep top signals off M1 to M6 over the partitions, which route there
+# themselves, but leave their south edge open for pin access.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set pin_reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ssm_part"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$box xMin] [expr {[$box yMin] + $pin_reach}] [$box xMax] [$box yMax]
+  }
+}
+
+write_db $out_dir/3_pdn.odb
+puts "power grid of $level done"

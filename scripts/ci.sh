@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+jobs=${JOBS:-4}
+passed=0
+failed=0
+failures=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name"
+  mkdir -p build/ci
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# reference model and its cases
+step cases make check-cases
+step model make test-model
+
+# testbench, mutants and constraints through the sign-off command
+for level in ssm_part ssm_top; do
+  step "$level-bench" bash -c "signoff run signoff/$level.toml -j $jobs --only lock,design,bench,mutants --out build/signoff/$level.ci | tee build/ci/$level-bench.out; exit \${PIPESTATUS[0]}"
+done
+
+# flow through global placement of the partition, synthesis of the top
+step flow make flow-ci JOBS="$jobs"
+
+# constraints and taps before routing
+step ssm_part-early bash -c "signoff run signoff/ssm_part.toml -j $jobs --early build/flow/ssm_part/5_1_global.odb --out build/signoff/ssm_part.early"
+step ssm_top-early bash -c "signoff run signoff/ssm_top.toml -j $jobs --early build/flow/ssm_top/1_synth.v --out build/signoff/ssm_top.early"
+
+# summary
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
