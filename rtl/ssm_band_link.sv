@@ -1,6 +1,8 @@
 // Partition link band
 
-module ssm_band_link (
+module ssm_band_link #(
+  parameter bit PAGE_STAGE = 1'b1
+) (
   input  logic        clk,
   input  logic        rst,
   // page in, towards the partition
@@ -18,62 +20,64 @@ module ssm_band_link (
   input  logic [63:0] part_pg_out_data,
   output logic        part_pg_out_credit,
   // results and BIST status, from the partition
-  output logic        res_valid,
-  output logic [5:0]  res_row,
   output logic [31:0] res_y,
   output logic [3:0]  bist_fail,
   output logic        bist_done,
-  input  logic        part_res_valid,
-  input  logic [5:0]  part_res_row,
   input  logic [31:0] part_res_y,
   input  logic [3:0]  part_bist_fail,
   input  logic        part_bist_done
 );
 
-  ssm_band_stage #(
-    .WIDTH (64)
-  ) u_pg_in (
-    .clk       (clk),
-    .rst       (rst),
-    .valid_in  (pg_in_valid),
-    .data_in   (pg_in_data),
-    .valid_out (part_pg_in_valid),
-    .data_out  (part_pg_in_data)
-  );
+  // A partition beside the top tile connects its page links straight to the
+  // DMA. A farther one gets one band stage each way.
+  if (PAGE_STAGE) begin : g_stage
+    ssm_band_stage #(
+      .WIDTH (64)
+    ) u_pg_in (
+      .clk       (clk),
+      .rst       (rst),
+      .valid_in  (pg_in_valid),
+      .data_in   (pg_in_data),
+      .valid_out (part_pg_in_valid),
+      .data_out  (part_pg_in_data)
+    );
 
-  ssm_band_stage #(
-    .WIDTH (64)
-  ) u_pg_out (
-    .clk       (clk),
-    .rst       (rst),
-    .valid_in  (part_pg_out_valid),
-    .data_in   (part_pg_out_data),
-    .valid_out (pg_out_valid),
-    .data_out  (pg_out_data)
-  );
+    ssm_band_stage #(
+      .WIDTH (64)
+    ) u_pg_out (
+      .clk       (clk),
+      .rst       (rst),
+      .valid_in  (part_pg_out_valid),
+      .data_in   (part_pg_out_data),
+      .valid_out (pg_out_valid),
+      .data_out  (pg_out_data)
+    );
 
-  ssm_band_stage #(
-    .WIDTH (38)
-  ) u_res (
-    .clk       (clk),
-    .rst       (rst),
-    .valid_in  (part_res_valid),
-    .data_in   ({part_res_row, part_res_y}),
-    .valid_out (res_valid),
-    .data_out  ({res_row, res_y})
-  );
-
-  // credits and sticky BIST status need no data path
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pg_in_credit <= 1'b0;
-      part_pg_out_credit <= 1'b0;
-    end else begin
-      pg_in_credit <= part_pg_in_credit;
-      part_pg_out_credit <= pg_out_credit;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pg_in_credit <= 1'b0;
+        part_pg_out_credit <= 1'b0;
+      end else begin
+        pg_in_credit <= part_pg_in_credit;
+        part_pg_out_credit <= pg_out_credit;
+      end
     end
+  end else begin : g_direct
+    assign part_pg_in_valid = pg_in_valid;
+    assign part_pg_in_data = pg_in_data;
+    assign pg_in_credit = part_pg_in_credit;
+    assign pg_out_valid = part_pg_out_valid;
+    assign pg_out_data = part_pg_out_data;
+    assign part_pg_out_credit = pg_out_credit;
   end
 
+  // Every partition result passes one stage, so that the four heads of a row
+  // reach the gate in the same cycle.
+  always_ff @(posedge clk) begin
+    res_y <= part_res_y;
+  end
+
+  // sticky BIST status
   always_ff @(posedge clk) begin
     bist_fail <= part_bist_fail;
     bist_done <= part_bist_done;

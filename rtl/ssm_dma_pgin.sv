@@ -1,33 +1,35 @@
-// Page-in link staging
+// Page-in link staging for two partitions
 
 module ssm_dma_pgin #(
   parameter int DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst,
-  // beat from the read response
+  // beat from the read response, for the two partitions in turn
   input  logic         load,
   input  logic [255:0] beat,
   output logic         take_next,
-  // link towards the partition
-  output logic         flit_valid,
+  // links towards the partitions
+  output logic [1:0]   flit_valid,
   output logic [63:0]  flit_data,
-  input  logic         credit,
+  input  logic [1:0]   credit,
   // credits returned since the last clear
   input  logic         clear_count,
-  output logic [11:0]  returned
+  output logic [11:0]  returned [2]
 );
 
   logic [255:0]  held;
+  logic          target;
   logic [2:0]    remaining;
   logic [2:0]    remaining_next;
-  logic [5:0]    credits;
-  logic [5:0]    credits_next;
+  logic [5:0]    credits [2];
+  logic [5:0]    credits_next [2];
   logic          send;
 
-  // send the low flit while a credit is held
-  assign send = (remaining != 3'd0) && (credits != 6'd0);
-  assign flit_valid = send;
+  // send the low flit while the target partition holds a credit
+  assign send = (remaining != 3'd0) && (credits[target] != 6'd0);
+  assign flit_valid[0] = send && !target;
+  assign flit_valid[1] = send && target;
   assign flit_data = held[63:0];
 
   // count remaining flits and link credits
@@ -41,25 +43,29 @@ module ssm_dma_pgin #(
   end
 
   always_comb begin
-    credits_next = credits;
-    if (send && !credit) begin
-      credits_next = credits - 6'd1;
-    end else if (!send && credit) begin
-      credits_next = credits + 6'd1;
+    for (int side = 0; side < 2; side++) begin
+      credits_next[side] = credits[side] + 6'(credit[side]) - 6'(flit_valid[side]);
     end
   end
 
   // Predict from the next state whether a beat can be loaded at the following
-  // edge, because the response ready is a flop.
-  assign take_next = (remaining_next == 3'd0) || ((remaining_next == 3'd1) && (credits_next != 6'd0));
+  // edge, because the response ready is a flop. The next beat goes to the
+  // other partition of the pair.
+  assign take_next = (remaining_next == 3'd0) || ((remaining_next == 3'd1) && (credits_next[target] != 6'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       remaining <= 3'd0;
-      credits <= 6'(DEPTH);
+      target <= 1'b1;
+      credits[0] <= 6'(DEPTH);
+      credits[1] <= 6'(DEPTH);
     end else begin
       remaining <= remaining_next;
-      credits <= credits_next;
+      credits[0] <= credits_next[0];
+      credits[1] <= credits_next[1];
+      if (load) begin
+        target <= !target;
+      end
     end
   end
 
@@ -73,11 +79,13 @@ module ssm_dma_pgin #(
   end
 
   // count credits of the running page-in
-  always_ff @(posedge clk) begin
-    if (rst || clear_count) begin
-      returned <= 12'd0;
-    end else if (credit) begin
-      returned <= returned + 12'd1;
+  for (genvar side = 0; side < 2; side++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (rst || clear_count) begin
+        returned[side] <= 12'd0;
+      end else if (credit[side]) begin
+        returned[side] <= returned[side] + 12'd1;
+      end
     end
   end
 

@@ -1,7 +1,7 @@
 // Page-out link buffer
 
 module ssm_dma_pgout #(
-  parameter int BEATS = 3
+  parameter int FLITS = 8
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -15,58 +15,66 @@ module ssm_dma_pgout #(
   input  logic         take
 );
 
-  logic [255:0] slots [BEATS];
-  logic [1:0]   write_slot;
-  logic [1:0]   write_flit;
-  logic [1:0]   read_slot;
-  logic [2:0]   full_beats;
-  logic [3:0]   owed;
-  logic         beat_complete;
+  localparam int POINTER_BITS = $clog2(FLITS);
+  localparam int COUNT_BITS = $clog2(FLITS + 1);
 
-  assign beat_complete = flit_valid && (write_flit == 2'd3);
-  assign beat_valid = (full_beats != 3'd0);
-  assign beat_data = slots[read_slot];
+  logic [63:0]             slots [FLITS];
+  logic [POINTER_BITS-1:0] write_slot;
+  logic [POINTER_BITS-1:0] read_slot;
+  logic [COUNT_BITS-1:0]   held;
+  logic [COUNT_BITS-1:0]   owed;
 
-  // store each flit in its quarter of the slot
+  // step a ring pointer
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] slot, input int step);
+    int sum;
+    sum = int'(slot) + step;
+    if (sum >= FLITS) begin
+      sum = sum - FLITS;
+    end
+    return POINTER_BITS'(sum);
+  endfunction
+
+  // store each flit in the next slot
   always_ff @(posedge clk) begin
     if (flit_valid) begin
-      slots[write_slot][64*write_flit +: 64] <= flit_data;
+      slots[write_slot] <= flit_data;
+    end
+  end
+
+  // offer the four oldest flits as one beat
+  assign beat_valid = (held >= COUNT_BITS'(4));
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      beat_data[64*k +: 64] = slots[advance(read_slot, k)];
     end
   end
 
   // advance the pointers
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= 2'd0;
-      write_flit <= 2'd0;
-      read_slot <= 2'd0;
-      full_beats <= 3'd0;
+      write_slot <= '0;
+      read_slot <= '0;
+      held <= '0;
     end else begin
       if (flit_valid) begin
-        write_flit <= write_flit + 2'd1;
-      end
-      if (beat_complete) begin
-        write_slot <= (write_slot == 2'(BEATS - 1)) ? 2'd0 : write_slot + 2'd1;
+        write_slot <= advance(write_slot, 1);
       end
       if (take) begin
-        read_slot <= (read_slot == 2'(BEATS - 1)) ? 2'd0 : read_slot + 2'd1;
+        read_slot <= advance(read_slot, 4);
       end
-      if (beat_complete && !take) begin
-        full_beats <= full_beats + 3'd1;
-      end else if (!beat_complete && take) begin
-        full_beats <= full_beats - 3'd1;
-      end
+      held <= held + COUNT_BITS'(flit_valid) - (take ? COUNT_BITS'(4) : COUNT_BITS'(0));
     end
   end
 
   // return four credits per beat taken, one a cycle
-  assign credit = (owed != 4'd0);
+  assign credit = (owed != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      owed <= 4'd0;
+      owed <= '0;
     end else begin
-      owed <= owed + (take ? 4'd4 : 4'd0) - (credit ? 4'd1 : 4'd0);
+      owed <= owed + (take ? COUNT_BITS'(4) : COUNT_BITS'(0)) - COUNT_BITS'(credit);
     end
   end
 

@@ -58,8 +58,9 @@ module ssm_dma_rd #(
   localparam logic [3:0] STREAM_PARAM = 4'd2;
 
   // request side state
-  logic [31:0] state_base;
-  logic [31:0] load_base;
+  logic [31:5] state_base;
+  logic [31:5] load_base;
+  logic [31:5] rd_addr;
   logic        req_valid;
   logic        req_accept;
   logic        req_slot;
@@ -86,7 +87,7 @@ module ssm_dma_rd #(
   logic [1:0]   state_part;
   logic [1:0]   state_part_next;
   logic [3:0]   stage_load;
-  logic [3:0]   stage_take_next;
+  logic [1:0]   stage_take_next;
   logic [11:0]  returned [4];
   logic         load_valid;
   logic         load_valid_next;
@@ -105,6 +106,7 @@ module ssm_dma_rd #(
   logic         next_is_load;
 
   assign l2_rd_req_valid = req_valid & port_active;
+  assign l2_rd_req_addr = {rd_addr, 5'd0};
   assign req_accept = l2_rd_req_valid & l2_rd_req_ready;
   assign l2_rd_rsp_ready = rsp_ready_q & port_active;
   assign rsp_accept = l2_rd_rsp_valid & l2_rd_rsp_ready;
@@ -112,16 +114,16 @@ module ssm_dma_rd #(
   assign rsp_stream = l2_rd_rsp_tag[3:0];
   assign stale = rsp_accept && (l2_rd_rsp_tag[7:4] != generation);
 
-  assign state_check_addr = state_base;
-  assign load_check_addr = load_base;
+  assign state_check_addr = {state_base, 5'd0};
+  assign load_check_addr = {load_base, 5'd0};
 
   // latch job addresses
   always_ff @(posedge clk) begin
     if (state_start) begin
-      state_base <= state_addr;
+      state_base <= state_addr[31:5];
     end
     if (load_start) begin
-      load_base <= load_addr;
+      load_base <= load_addr[31:5];
     end
   end
 
@@ -194,13 +196,13 @@ module ssm_dma_rd #(
 
   always_ff @(posedge clk) begin
     if (pick_state) begin
-      l2_rd_req_addr <= state_base + {16'd0, state_issued[1:0], state_issued[10:2], 5'd0};
+      rd_addr <= state_base + {16'd0, state_issued[1:0], state_issued[10:2]};
       l2_rd_req_tag <= {generation, STREAM_STATE};
     end else if (pick_load && hist_can) begin
-      l2_rd_req_addr <= load_base + 32'h0001_0000 + {20'd0, hist_issued, 5'd0};
+      rd_addr <= load_base + 27'h000_0800 + {20'd0, hist_issued};
       l2_rd_req_tag <= {generation, STREAM_HIST};
     end else if (pick_load) begin
-      l2_rd_req_addr <= load_base + 32'h0001_1000 + {20'd0, param_issued, 5'd0};
+      rd_addr <= load_base + 27'h000_0880 + {20'd0, param_issued};
       l2_rd_req_tag <= {generation, STREAM_PARAM};
     end
   end
@@ -275,22 +277,30 @@ module ssm_dma_rd #(
     end
   end
 
-  // stage state beats per partition
-  for (genvar p = 0; p < 4; p++) begin : g_stage
+  // Stage state beats in two registers, one for partitions 0 and 2 and one for
+  // 1 and 3, taking turns. At one lane the partitions take half a beat a cycle
+  // in all, which is what two registers of four flits deliver.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_stage
+    logic [11:0] pair_returned [2];
+
     ssm_dma_pgin #(
       .DEPTH (PGIN_DEPTH)
     ) u_stage (
       .clk         (clk),
       .rst         (rst),
-      .load        (stage_load[p]),
+      .load        (stage_load[pair] || stage_load[pair+2]),
       .beat        (l2_rd_rsp_data),
-      .take_next   (stage_take_next[p]),
-      .flit_valid  (pg_valid[p]),
-      .flit_data   (pg_data[p]),
-      .credit      (pg_credit[p]),
+      .take_next   (stage_take_next[pair]),
+      .flit_valid  ({pg_valid[pair+2], pg_valid[pair]}),
+      .flit_data   (pg_data[pair]),
+      .credit      ({pg_credit[pair+2], pg_credit[pair]}),
       .clear_count (state_start),
-      .returned    (returned[p])
+      .returned    (pair_returned)
     );
+
+    assign pg_data[pair+2] = pg_data[pair];
+    assign returned[pair] = pair_returned[0];
+    assign returned[pair+2] = pair_returned[1];
   end
 
   assign state_done = state_active && !state_wait
@@ -365,7 +375,7 @@ module ssm_dma_rd #(
     end else if (next_is_load) begin
       rsp_ready_q <= !load_valid_next;
     end else begin
-      rsp_ready_q <= stage_take_next[state_part_next];
+      rsp_ready_q <= stage_take_next[state_part_next[0]];
     end
   end
 

@@ -1,7 +1,7 @@
 // Paging DMA write side
 
 module ssm_dma_wr #(
-  parameter int PGOUT_BEATS = 3
+  parameter int PGOUT_FLITS = 8
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -51,7 +51,7 @@ module ssm_dma_wr #(
 
   // stream queue
   logic         stream_valid [2];
-  logic [31:0]  stream_base [2];
+  logic [31:5]  stream_base [2];
   logic         push_slot;
   logic [3:0]   finished [2];
   logic         retire [2];
@@ -66,7 +66,7 @@ module ssm_dma_wr #(
 
   // history page-out
   logic         hist_active;
-  logic [31:0]  hist_base;
+  logic [31:5]  hist_base;
   logic [6:0]   hist_requested;
   logic [6:0]   hist_written;
   logic         hist_in_flight;
@@ -82,20 +82,24 @@ module ssm_dma_wr #(
   logic         pick_state;
   logic [1:0]   pick_part;
   logic [1:0]   round_robin;
-  logic [15:0]  written;
-  logic [15:0]  answered;
+  logic [6:0]   written;
+  logic [6:0]   answered;
+  logic [31:5]  wr_addr;
   logic         rsp_accept;
   logic         rsp_fresh;
   logic         rsp_stale;
 
   // recently finished writers, for the page-in ordering rule
   logic         recent_valid [3];
-  logic [31:0]  recent_base [3];
-  logic [15:0]  recent_mark [3];
+  logic [31:5]  recent_base [3];
+  logic [6:0]   recent_mark [3];
 
   assign l2_wr_req_valid = wr_valid & port_active;
+  assign l2_wr_req_addr = {wr_addr, 5'd0};
   assign wr_accept = l2_wr_req_valid & l2_wr_req_ready;
-  assign l2_wr_rsp_ready = port_active;
+  // Hold the response ready low until the core logic has left reset, so that
+  // L2_STALE counts a stale response taken in the first cycle.
+  assign l2_wr_rsp_ready = port_active && !rst;
   assign rsp_accept = l2_wr_rsp_valid & l2_wr_rsp_ready;
   assign rsp_fresh = rsp_accept && (l2_wr_rsp_tag[7:4] == generation);
   assign rsp_stale = rsp_accept && (l2_wr_rsp_tag[7:4] != generation);
@@ -144,14 +148,14 @@ module ssm_dma_wr #(
 
   always_ff @(posedge clk) begin
     if (stream_push) begin
-      stream_base[push_slot] <= stream_addr;
+      stream_base[push_slot] <= stream_addr[31:5];
     end
   end
 
   // buffer the partitions' flits into beats
   for (genvar p = 0; p < 4; p++) begin : g_part
     ssm_dma_pgout #(
-      .BEATS (PGOUT_BEATS)
+      .FLITS (PGOUT_FLITS)
     ) u_buffer (
       .clk        (clk),
       .rst        (rst),
@@ -238,7 +242,7 @@ module ssm_dma_wr #(
 
   always_ff @(posedge clk) begin
     if (hist_start) begin
-      hist_base <= hist_addr;
+      hist_base <= hist_addr[31:5];
     end
   end
 
@@ -275,12 +279,12 @@ module ssm_dma_wr #(
       last_hist <= 1'b0;
       round_robin <= 2'd0;
       hist_written <= 7'd0;
-      written <= 16'd0;
+      written <= 7'd0;
     end else begin
       if (pick_hist || pick_state) begin
         wr_valid <= 1'b1;
         last_hist <= pick_hist;
-        written <= written + 16'd1;
+        written <= written + 7'd1;
       end else if (wr_accept) begin
         wr_valid <= 1'b0;
       end
@@ -297,11 +301,11 @@ module ssm_dma_wr #(
 
   always_ff @(posedge clk) begin
     if (pick_hist) begin
-      l2_wr_req_addr <= hist_base + 32'h0001_0000 + {20'd0, hist_written, 5'd0};
+      wr_addr <= hist_base + 27'h000_0800 + {20'd0, hist_written};
       l2_wr_req_data <= hist_rd_data;
       l2_wr_req_tag <= {generation, STREAM_HIST};
     end else if (pick_state) begin
-      l2_wr_req_addr <= stream_base[part_slot[pick_part]] + {16'd0, pick_part, beat_index[pick_part], 5'd0};
+      wr_addr <= stream_base[part_slot[pick_part]] + {16'd0, pick_part, beat_index[pick_part]};
       l2_wr_req_data <= beat_data[pick_part];
       l2_wr_req_tag <= {generation, STREAM_STATE};
     end
@@ -309,12 +313,13 @@ module ssm_dma_wr #(
 
   assign hist_done = hist_active && pick_hist && (hist_written == 7'(ssm_pkg::HISTORY_BEATS - 1));
 
-  // count answered writes
+  // Count answered writes modulo 128. That is enough to find a marked write,
+  // because at most 64 writes are outstanding.
   always_ff @(posedge clk) begin
     if (rst) begin
-      answered <= 16'd0;
+      answered <= 7'd0;
     end else if (rsp_fresh) begin
-      answered <= answered + 16'd1;
+      answered <= answered + 7'd1;
     end
   end
 
@@ -341,7 +346,7 @@ module ssm_dma_wr #(
       if (hist_done) begin
         recent_valid[2] <= 1'b1;
         recent_base[2] <= hist_base;
-        recent_mark[2] <= written + 16'd1;
+        recent_mark[2] <= written + 7'd1;
       end
     end
   end
@@ -349,14 +354,14 @@ module ssm_dma_wr #(
   // flag an address that still has writes in progress
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      pending[c] = (hist_active && hist_base == check_addr[c]);
+      pending[c] = (hist_active && hist_base == check_addr[c][31:5]);
       for (int s = 0; s < 2; s++) begin
-        if (stream_valid[s] && stream_base[s] == check_addr[c]) begin
+        if (stream_valid[s] && stream_base[s] == check_addr[c][31:5]) begin
           pending[c] = 1'b1;
         end
       end
       for (int r = 0; r < 3; r++) begin
-        if (recent_valid[r] && recent_base[r] == check_addr[c]) begin
+        if (recent_valid[r] && recent_base[r] == check_addr[c][31:5]) begin
           pending[c] = 1'b1;
         end
       end

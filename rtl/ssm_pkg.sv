@@ -35,13 +35,13 @@ package ssm_pkg;
   // partition links in 64-bit flits
   localparam int PGIN_DEPTH = 8;
   localparam int PGOUT_DEPTH = 16;
-  localparam int TOP_PGOUT_FLITS = 12;
+  localparam int TOP_PGOUT_FLITS = 6;
 
   // rounds of results the gate can hold
   localparam int GATE_ROUNDS = 1;
 
-  // issue flop, two band stages, partition input flop
-  localparam int BC_DEPTH = 3;
+  // issue flop, one band stage, partition input flop
+  localparam int BC_DEPTH = 2;
 
   // broadcast commands
   typedef enum logic [2:0] {

@@ -52,7 +52,7 @@ module ssm_seq
   output logic [31:0] drain_check_addr,
   input  logic        drain_pending,
   input  logic        dma_busy,
-  // broadcast command at the issue flop's input
+  // broadcast command, issued from the last pipe stage
   output logic        issue_valid,
   output logic [2:0]  issue_cmd,
   output logic [7:0]  issue_arg,
@@ -104,11 +104,11 @@ module ssm_seq
   // memory contents
   logic        mem_holds;
   logic        mem_dirty;
-  logic [31:0] mem_base;
+  logic [31:5] mem_base;
   logic [7:0]  mem_ctx;
   logic        incoming_valid;
   logic        incoming_done;
-  logic [31:0] incoming_base;
+  logic [31:5] incoming_base;
   logic        pagein_armed;
 
   // running pass
@@ -116,7 +116,7 @@ module ssm_seq
   logic        run_paged;
   logic        run_flush;
   logic [15:0] run_ctx;
-  logic [31:0] run_base;
+  logic [31:5] run_base;
   logic [6:0]  hold_time;
   logic        header_seen;
   logic [11:0] steps_issued;
@@ -133,7 +133,7 @@ module ssm_seq
 
   // history
   logic        hist_resident;
-  logic [31:0] hist_base;
+  logic [31:5] hist_base;
   logic        hist_keep;
   logic        hist_dirty_data;
   logic        hist_flush_wait;
@@ -229,8 +229,8 @@ module ssm_seq
   // The next pass follows without a flush or fill when its state is already in
   // place or arriving behind the running pass.
   assign packet_direct = packet_resident
-                       ? (mem_holds && mem_base == packet_addr)
-                       : (incoming_valid && incoming_base == packet_addr);
+                       ? (mem_holds && mem_base == packet_addr[31:5])
+                       : (incoming_valid && incoming_base == packet_addr[31:5]);
 
   // page in the next context behind the running paged pass
   assign start_incoming = pagein_armed && packet_pending && !incoming_valid;
@@ -325,7 +325,7 @@ module ssm_seq
       if (start_incoming) begin
         incoming_valid <= 1'b1;
         incoming_done <= 1'b0;
-        incoming_base <= packet_addr;
+        incoming_base <= packet_addr[31:5];
         pagein_armed <= 1'b0;
       end
       case (state)
@@ -339,7 +339,7 @@ module ssm_seq
             state <= S_FILL;
             incoming_valid <= 1'b1;
             incoming_done <= 1'b0;
-            incoming_base <= packet_addr;
+            incoming_base <= packet_addr[31:5];
             mem_holds <= 1'b0;
           end else if (packet_pending && packet_direct) begin
             state <= S_PASS_WAIT;
@@ -521,16 +521,16 @@ module ssm_seq
   assign state_start = go_fill || start_incoming;
   assign state_addr = packet_addr;
   assign stream_push = (go_pass && run_paged) || go_flush;
-  assign stream_addr = go_flush ? mem_base : run_base;
+  assign stream_addr = {go_flush ? mem_base : run_base, 5'd0};
 
   always_ff @(posedge clk) begin
     if (go_pass_start) begin
-      run_base <= packet_addr;
+      run_base <= packet_addr[31:5];
     end
   end
 
   // load history and parameters of the next packet
-  assign hist_keep = packet_resident && hist_resident && (hist_base == packet_addr);
+  assign hist_keep = packet_resident && hist_resident && (hist_base == packet_addr[31:5]);
   assign load_start = packet_pending && !packet_loaded && load_free && !mbist_mode
                     && (hist_state == H_IDLE || hist_state == H_CLEAR);
   assign load_addr = packet_addr;
@@ -546,7 +546,7 @@ module ssm_seq
 
   always_ff @(posedge clk) begin
     if (load_start) begin
-      hist_base <= packet_addr;
+      hist_base <= packet_addr[31:5];
     end
   end
 
@@ -611,7 +611,7 @@ module ssm_seq
   end
 
   assign hist_start = (hist_state == H_OUT || hist_state == H_FLUSH) && !hist_started;
-  assign hist_addr = hist_base;
+  assign hist_addr = {hist_base, 5'd0};
 
   // pulse hist_out_done once, then wait for hist_dirty to fall
   always_ff @(posedge clk) begin
@@ -624,7 +624,7 @@ module ssm_seq
 
   assign hist_out_done = (hist_state == H_CLEAR) && !done_sent && hist_dirty;
 
-  assign drain_check_addr = (state == S_FLUSH_DRAIN) ? mem_base : hist_base;
+  assign drain_check_addr = {(state == S_FLUSH_DRAIN) ? mem_base : hist_base, 5'd0};
 
   // flush on command
   always_ff @(posedge clk) begin

@@ -159,8 +159,8 @@ module ssm_top
   logic [3:0]       pg_out_valid;
   logic [63:0]      pg_out_data [4];
   logic [3:0]       pg_out_credit;
-  logic [3:0]       res_valid;
-  logic [5:0]       res_row [4];
+  logic             result_valid;
+  logic [5:0]       result_row;
   logic [3:0][31:0] res_y;
   logic [3:0][3:0]  part_bist_fail;
   logic [3:0]       part_bist_done;
@@ -288,8 +288,8 @@ module ssm_top
     .bc_n               (bc_n),
     .b_value            (b_value),
     .c_value            (c_value),
-    .res_valid          (res_valid[0]),
-    .res_row            (res_row[0]),
+    .res_valid          (result_valid),
+    .res_row            (result_row),
     .res_y              (res_y),
     .gate_free          (gate_free),
     .pass_done          (pass_done),
@@ -331,7 +331,7 @@ module ssm_top
     .bc_n                (bc_n),
     .gate_free           (gate_free),
     .pass_done           (pass_done),
-    .res_valid           (res_valid[0]),
+    .res_valid           (result_valid),
     .pgout_seen          (pg_out_valid),
     .state_start         (state_start),
     .state_addr          (state_addr),
@@ -401,7 +401,7 @@ module ssm_top
 
   // DMA write side
   ssm_dma_wr #(
-    .PGOUT_BEATS (TOP_PGOUT_FLITS / 4)
+    .PGOUT_FLITS (TOP_PGOUT_FLITS)
   ) u_dma_wr (
     .clk                (clk),
     .rst                (core_rst),
@@ -472,9 +472,11 @@ module ssm_top
     .top_bist     (top_bist)
   );
 
-  // link band, one stage each way
+  // link band, with page stages for the partitions two tiles out
   for (genvar p = 0; p < 4; p++) begin : g_link
-    ssm_band_link u_link (
+    ssm_band_link #(
+      .PAGE_STAGE (p == 0 || p == 3)
+    ) u_link (
       .clk                (clk),
       .rst                (core_rst),
       .pg_in_valid        (pg_in_valid[p]),
@@ -489,18 +491,27 @@ module ssm_top
       .part_pg_out_valid  (part_pg_out_valid[p]),
       .part_pg_out_data   (part_pg_out_data[p]),
       .part_pg_out_credit (part_pg_out_credit[p]),
-      .res_valid          (res_valid[p]),
-      .res_row            (res_row[p]),
       .res_y              (res_y[p]),
       .bist_fail          (part_fail[p]),
       .bist_done          (part_done[p]),
-      .part_res_valid     (part_res_valid[p]),
-      .part_res_row       (part_res_row[p]),
       .part_res_y         (part_res_y[p]),
       .part_bist_fail     (part_bist_fail[p]),
       .part_bist_done     (part_bist_done[p])
     );
   end
+
+  // The partitions send results in the same cycles, so partition 0 alone
+  // gives the valid and row of each result.
+  ssm_band_stage #(
+    .WIDTH (6)
+  ) u_result_row (
+    .clk       (clk),
+    .rst       (core_rst),
+    .valid_in  (part_res_valid[0]),
+    .data_in   (part_res_row[0]),
+    .valid_out (result_valid),
+    .data_out  (result_row)
+  );
 
   // partitions, west to east
   ssm_part u_part0 (
@@ -643,9 +654,9 @@ module ssm_top
   // the gate takes the row of partition 0 for all four heads
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (res_valid == {4{res_valid[0]}});
-      if (res_valid[0]) begin
-        assert (res_row[1] == res_row[0] && res_row[2] == res_row[0] && res_row[3] == res_row[0]);
+      assert (part_res_valid == {4{part_res_valid[0]}});
+      if (part_res_valid[0]) begin
+        assert (part_res_row[1] == part_res_row[0] && part_res_row[2] == part_res_row[0] && part_res_row[3] == part_res_row[0]);
       end
     end
   end
