@@ -3,6 +3,7 @@
  "files": [
   "rtl/ssm_pkg.sv",
   "rtl/ssm_fp_prefix_add.sv",
+  "rtl/ssm_fp_int_mul.sv",
   "rtl/ssm_fp_add.sv",
   "rtl/ssm_fp_mul.sv",
   "rtl/ssm_fp_mul_bf16.sv",
@@ -25,8 +26,9 @@
   "rtl/ssm_sram_64x256.sv",
   "rtl/ssm_sram_256x32.sv",
   "rtl/ssm_sram_64x64.sv",
-  "rtl/ssm_exp.sv",
-  "rtl/ssm_silu.sv",
+  "rtl/ssm_fp_decay.sv",
+  "rtl/ssm_fp_logistic.sv",
+  "rtl/ssm_front_silu.sv",
   "rtl/ssm_conv_datapath.sv",
   "rtl/ssm_gate_datapath.sv",
   "rtl/ssm_disc_datapath.sv",

@@ -293,9 +293,10 @@ Budgets
        from the last flip-flop to an output pin, leaving at least 60% of
        the period to the band between two flip-flops
    * - broadcast
-     - 3 cycles
-     - issue flip-flop, two band stages, partition input flip-flop; the
-       limit is 4 cycles, and all partitions load in the same cycle
+     - 2 cycles
+     - issue flip-flop, one band stage beside each pair of partitions,
+       partition input flip-flop; the limit is 4 cycles, and all
+       partitions load in the same cycle
    * - static IR drop
      - 1.0% partition, 2.0% top
      - the levels' drops add, so the 3.0% limit is shared; 3 mW for each

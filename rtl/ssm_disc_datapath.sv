@@ -7,13 +7,11 @@ module ssm_disc_datapath (
   output logic [31:0] stepx
 );
 
-  import ssm_pkg::*;
-
-  // Multiply the widened operands
-  ssm_fp_mul u_multiply (
+  // Multiply exactly, since both operands are BF16
+  ssm_fp_mul_bf16 u_multiply (
     .clk(clk),
-    .a(bf16_to_fp32(step)),
-    .b(bf16_to_fp32(x)),
+    .a(step),
+    .b(x),
     .product(stepx)
   );
 

@@ -52,6 +52,11 @@ module ssm_front
   output logic [6:0]   bc_out_index,
   output logic         x_out_valid,
   output logic [15:0]  conv_out,
+  output logic         silu_valid,
+  output logic [31:0]  silu_value,
+  input  logic         silu_grant,
+  input  logic [15:0]  silu_result,
+  input  logic         silu_result_valid,
   input  bist_op_t     bist,
   output logic [2:0]   bist_fail
 );
@@ -64,6 +69,7 @@ module ssm_front
   } front_state_t;
 
   localparam logic [6:0] LAST_BEAT = 7'(TOKEN_BEATS - 1);
+  localparam int QUEUE_DEPTH = 8;
 
   front_state_t state;
 
@@ -83,11 +89,9 @@ module ssm_front
   logic [1:0]   packet;
   logic [2:0]   param_count;
 
-  // beat in fetch
+  // next group
   logic         half;
   logic         last_half;
-  logic         fetch_busy;
-  logic [3:0]   fetch_count;
   logic         beat_is_x;
   logic [3:0]   bc_beat;
   logic [5:0]   x_beat;
@@ -98,38 +102,55 @@ module ssm_front
   logic         param_high_half;
   logic [4:0]   hist_group;
   logic [1:0]   hist_quarter;
-  logic [15:0]  hist_mask;
   logic [1:0]   gate_lag;
   logic [7:0]   gate_needed;
   logic         x_entries_free;
   logic         beat_start;
   logic         conv_end;
 
-  // staged operands
-  logic [63:0]  beat_data;
-  logic [3:0][63:0] weight_stage;
-  logic [63:0]  tap0_stage;
-  logic [63:0]  param_half;
-  logic [63:0]  tap1_quarter;
-  logic [63:0]  tap2_quarter;
+  // group in fetch
+  logic         fetch_busy;
+  logic [3:0]   fetch_count;
+  logic         fetch_done;
+  logic [5:0]   fetch_param_group;
+  logic         fetch_param_high;
+  logic [4:0]   fetch_hist_group;
+  logic [1:0]   fetch_hist_quarter;
+  logic         fetch_half;
+  logic         fetch_last_half;
+  logic         fetch_last;
+  logic [15:0]  hist_mask;
 
-  // launch
+  // group in launch
   logic         launch_active;
-  logic [1:0]   launch_count;
+  logic [3:0]   launch_count;
+  logic [1:0]   term;
+  logic [1:0]   channel;
   logic         launch_param_high;
   logic [1:0]   launch_hist_quarter;
-  logic [CONV_LAT-1:0] conv_pipe;
+  logic         launch_last;
+  logic [63:0]  beat_stage;
+  logic [63:0]  bias_stage;
+  logic [63:0]  weight3_stage;
+  logic [63:0]  launch_param_half;
+  logic [63:0]  weight_word;
+  logic [63:0]  value_word;
+  logic         first;
+  logic [15:0]  bias;
+  logic [15:0]  weight;
+  logic [15:0]  value;
+  logic [31:0]  conv_sum;
+
+  // sums waiting for the shared SiLU
+  logic [FP_MUL_LAT+FP_ADD_LAT-1:0] sum_pipe;
+  logic [QUEUE_DEPTH-1:0][31:0] queue;
+  logic [2:0]   queue_write;
+  logic [2:0]   queue_read;
+  logic [3:0]   queue_count;
+  logic [3:0]   reserved;
+  logic         out_valid;
   logic [8:0]   out_count;
   logic         out_set;
-  logic [15:0]  bias;
-  logic [15:0]  weight0;
-  logic [15:0]  weight1;
-  logic [15:0]  weight2;
-  logic [15:0]  weight3;
-  logic [15:0]  input0;
-  logic [15:0]  input1;
-  logic [15:0]  input2;
-  logic [15:0]  input3;
 
   // memories
   logic         param_ce;
@@ -162,7 +183,7 @@ module ssm_front
   // take token beats
   assign accept = tok_in_valid && tok_in_ready;
   assign in_release = (state == LOAD && load_seen && set_free[packet[0]])
-                   || (state == CONV && fetch_busy && fetch_count == 4'd2 && last_half);
+                   || (fetch_busy && fetch_count == 4'd5 && fetch_last_half);
   assign in_valid_next = (in_valid && !in_release) || accept;
   assign port_beat_next = accept ? (port_beat == LAST_BEAT ? 7'd0 : port_beat + 7'd1) : port_beat;
 
@@ -260,16 +281,16 @@ module ssm_front
   assign a_head = param_count[1:0];
   assign a_value = param_rdata[32*param_count[1:0] +: 32];
 
-  // decode the beat in fetch
-  // Every fetch covers four channels: a B or C beat is taken in two halves, an x beat whole.
+  // decode the next group
+  // Every group covers four channels: a B or C beat is taken in two halves, an x beat whole.
   assign quad = x_beat[5:2];
   assign head = x_beat[1:0];
   assign last_half = beat_is_x || half;
+  assign last_x_beat = beat_is_x && x_beat == 6'd63;
   assign param_group = beat_is_x ? {1'b0, head, quad[3:1]} : {2'b10, bc_beat};
   assign param_high_half = beat_is_x ? quad[0] : half;
   assign hist_group = beat_is_x ? {1'b0, head, quad[3:2]} : {2'b10, bc_beat[3:1]};
   assign hist_quarter = beat_is_x ? quad[1:0] : {bc_beat[0], half};
-  assign hist_mask = 16'h000F << {hist_quarter, 2'b00};
 
   // keep x/z entries until the gate has read them
   // An x beat of packet k overwrites rows 4q to 4q+3 of one head. It starts only when the
@@ -278,11 +299,12 @@ module ssm_front
   assign gate_needed = {quad, 2'b11, head};
   assign x_entries_free = gate_lag == 2'd1 || gate_lag == 2'd2 || (gate_lag == 2'd0 && gate_index > gate_needed);
 
-  // start a fetch every eight cycles at most
-  assign last_x_beat = beat_is_x && x_beat == 6'd63;
-  assign beat_start = state == CONV && !fetch_busy && in_valid
-                   && (!beat_is_x || (x_entries_free && xz_room));
-  assign conv_end = state == CONV && fetch_busy && last_x_beat && fetch_count == 4'd11;
+  // start a group every 16 cycles at most
+  // A group reserves its four places in the sum queue before it starts, so the queue never
+  // overflows while the gate holds the shared SiLU.
+  assign beat_start = state == CONV && !fetch_done && (!fetch_busy || fetch_count == 4'd15) && in_valid
+                   && reserved <= 4'(QUEUE_DEPTH - 4) && (!beat_is_x || (x_entries_free && xz_room));
+  assign conv_end = launch_active && launch_count == 4'd15 && launch_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -292,28 +314,44 @@ module ssm_front
       half <= 1'b0;
       fetch_busy <= 1'b0;
       fetch_count <= 4'd0;
+      fetch_done <= 1'b0;
     end else begin
       if (beat_start) begin
         fetch_busy <= 1'b1;
         fetch_count <= 4'd0;
-      end else if (conv_end) begin
-        fetch_busy <= 1'b0;
-        beat_is_x <= 1'b0;
-        bc_beat <= 4'd0;
-        x_beat <= 6'd0;
+        half <= !last_half;
+        if (last_x_beat) begin
+          fetch_done <= 1'b1;
+          beat_is_x <= 1'b0;
+          bc_beat <= 4'd0;
+          x_beat <= 6'd0;
+        end else if (beat_is_x) begin
+          x_beat <= x_beat + 6'd1;
+        end else if (half) begin
+          bc_beat <= bc_beat + 4'd1;
+          beat_is_x <= bc_beat == 4'd15;
+        end
       end else if (fetch_busy) begin
         fetch_count <= fetch_count + 4'd1;
-        if (fetch_count == 4'd7 && !last_x_beat) begin
+        if (fetch_count == 4'd15) begin
           fetch_busy <= 1'b0;
-          half <= !last_half;
-          if (beat_is_x) begin
-            x_beat <= x_beat + 6'd1;
-          end else if (half) begin
-            bc_beat <= bc_beat + 4'd1;
-            beat_is_x <= bc_beat == 4'd15;
-          end
         end
       end
+      if (conv_end) begin
+        fetch_done <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_start) begin
+      fetch_param_group <= param_group;
+      fetch_param_high <= param_high_half;
+      fetch_hist_group <= hist_group;
+      fetch_hist_quarter <= hist_quarter;
+      fetch_half <= half;
+      fetch_last_half <= last_half;
+      fetch_last <= last_x_beat;
     end
   end
 
@@ -322,93 +360,122 @@ module ssm_front
   assign xz_alloc_z = in_data[127:64];
 
   // stage operands
-  // The bias, tap 1 and tap 2 words are used straight from the macro read registers, which
-  // hold until the next fetch's reads land three cycles after its start.
-  assign param_half = param_high_half ? param_rdata[127:64] : param_rdata[63:0];
-
+  // A group's reads land in the macro read registers in the order its terms use them, so
+  // only the bias, the token input and the last weight need their own registers. The
+  // bias and the last weight would otherwise be overwritten by the next group's reads.
   always_ff @(posedge clk) begin
-    if (fetch_busy && fetch_count == 4'd2) begin
-      beat_data <= half ? in_data[127:64] : in_data[63:0];
-    end
-    if (fetch_busy && fetch_count >= 4'd3 && fetch_count <= 4'd6) begin
-      weight_stage[2'(fetch_count - 4'd3)] <= param_half;
-    end
     if (fetch_busy && fetch_count == 4'd3) begin
-      tap0_stage <= hist0_rdata[64*hist_quarter +: 64];
+      bias_stage <= fetch_param_high ? param_rdata[127:64] : param_rdata[63:0];
+    end
+    if (fetch_busy && fetch_count == 4'd5) begin
+      beat_stage <= fetch_half ? in_data[127:64] : in_data[63:0];
+      launch_param_high <= fetch_param_high;
+      launch_hist_quarter <= fetch_hist_quarter;
+      launch_last <= fetch_last;
+    end
+    if (launch_active && launch_count == 4'd12) begin
+      weight3_stage <= launch_param_half;
     end
   end
 
   // shift history by one token
   // Tap 0 takes tap 1, tap 1 takes tap 2 and tap 2 takes the token, in the four channels
-  // of this fetch only. The quarter offset is a multiple of four, so element e of the token
+  // of this group only. The quarter offset is a multiple of four, so element e of the token
   // lands in element e mod 4 of its group.
+  assign hist_mask = 16'h000F << {fetch_hist_quarter, 2'b00};
+
   always_comb begin
     for (int element = 0; element < 16; element++) begin
       new_tap0[16*element +: 16] = hist_mask[element] ? hist1_rdata[16*element +: 16] : hist0_rdata[16*element +: 16];
       new_tap1[16*element +: 16] = hist_mask[element] ? hist0_rdata[16*element +: 16] : hist1_rdata[16*element +: 16];
-      new_tap2[16*element +: 16] = hist_mask[element] ? beat_data[16*(element%4) +: 16] : hist0_rdata[16*element +: 16];
+      new_tap2[16*element +: 16] = hist_mask[element] ? beat_stage[16*(element%4) +: 16] : hist0_rdata[16*element +: 16];
     end
   end
 
-  // launch four channels
+  // issue one term a cycle, tap-major
   always_ff @(posedge clk) begin
     if (rst) begin
       launch_active <= 1'b0;
-      launch_count <= 2'd0;
-    end else if (fetch_busy && fetch_count == 4'd6) begin
+      launch_count <= 4'd0;
+    end else if (fetch_busy && fetch_count == 4'd5) begin
       launch_active <= 1'b1;
-      launch_count <= 2'd0;
+      launch_count <= 4'd0;
     end else if (launch_active) begin
-      launch_count <= launch_count + 2'd1;
-      if (launch_count == 2'd3) begin
+      launch_count <= launch_count + 4'd1;
+      if (launch_count == 4'd15) begin
         launch_active <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_busy && fetch_count == 4'd6) begin
-      launch_param_high <= param_high_half;
-      launch_hist_quarter <= hist_quarter;
-    end
+  assign term = launch_count[3:2];
+  assign channel = launch_count[1:0];
+  assign launch_param_half = launch_param_high ? param_rdata[127:64] : param_rdata[63:0];
+  assign weight_word = launch_count > 4'd12 ? weight3_stage : launch_param_half;
+
+  always_comb begin
+    case (term)
+      2'd1: value_word = hist1_rdata[64*launch_hist_quarter +: 64];
+      2'd3: value_word = beat_stage;
+      default: value_word = hist0_rdata[64*launch_hist_quarter +: 64];
+    endcase
   end
 
-  assign tap1_quarter = hist1_rdata[64*launch_hist_quarter +: 64];
-  assign tap2_quarter = hist0_rdata[64*launch_hist_quarter +: 64];
-  assign bias = param_rdata[16*{launch_param_high, launch_count} +: 16];
-  assign weight0 = weight_stage[0][16*launch_count +: 16];
-  assign weight1 = weight_stage[1][16*launch_count +: 16];
-  assign weight2 = weight_stage[2][16*launch_count +: 16];
-  assign weight3 = weight_stage[3][16*launch_count +: 16];
-  assign input0 = tap0_stage[16*launch_count +: 16];
-  assign input1 = tap1_quarter[16*launch_count +: 16];
-  assign input2 = tap2_quarter[16*launch_count +: 16];
-  assign input3 = beat_data[16*launch_count +: 16];
+  assign first = launch_active && term == 2'd0;
+  assign bias = bias_stage[16*channel +: 16];
+  assign weight = weight_word[16*channel +: 16];
+  assign value = value_word[16*channel +: 16];
 
   ssm_conv_datapath u_conv (
     .clk(clk),
+    .first(first),
     .bias(bias),
-    .w0(weight0),
-    .w1(weight1),
-    .w2(weight2),
-    .w3(weight3),
-    .u0(input0),
-    .u1(input1),
-    .u2(input2),
-    .u3(input3),
-    .out(conv_out)
+    .weight(weight),
+    .value(value),
+    .sum(conv_sum)
   );
+
+  // queue finished sums for the shared SiLU
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_pipe <= '0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 4'd0;
+      reserved <= 4'd0;
+    end else begin
+      sum_pipe <= {sum_pipe[FP_MUL_LAT+FP_ADD_LAT-2:0], launch_active && term == 2'd3};
+      if (sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (silu_grant) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      queue_count <= queue_count + {3'd0, sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]} - {3'd0, silu_grant};
+      reserved <= reserved + (beat_start ? 4'd4 : 4'd0) - {3'd0, silu_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]) begin
+      queue[queue_write] <= conv_sum;
+    end
+  end
+
+  assign silu_valid = queue_count != 4'd0;
+  assign silu_value = queue[queue_read];
 
   // route convolution outputs
   // Channels leave in launch order: B 0 to 63, C 0 to 63, then x in token order.
+  assign conv_out = silu_result;
+  assign out_valid = silu_result_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      conv_pipe <= '0;
       out_count <= 9'd0;
       out_set <= 1'b0;
     end else begin
-      conv_pipe <= {conv_pipe[CONV_LAT-2:0], launch_active};
-      if (conv_pipe[CONV_LAT-1]) begin
+      if (out_valid) begin
         if (out_count == 9'(CHANNELS - 1)) begin
           out_count <= 9'd0;
           out_set <= !out_set;
@@ -419,10 +486,10 @@ module ssm_front
     end
   end
 
-  assign bc_out_valid = conv_pipe[CONV_LAT-1] && !out_count[8] && !out_count[7];
+  assign bc_out_valid = out_valid && !out_count[8] && !out_count[7];
   assign bc_out_set = out_set;
   assign bc_out_index = out_count[6:0];
-  assign x_out_valid = conv_pipe[CONV_LAT-1] && (out_count[8] || out_count[7]);
+  assign x_out_valid = out_valid && (out_count[8] || out_count[7]);
 
   // map history beats to macros
   // Taps 0 and 2 share macro 0 (words 0 to 23 and 32 to 55), tap 1 is in macro 1.
@@ -439,33 +506,35 @@ module ssm_front
   assign param_wr_ready = load_free && param_high;
 
   // drive the history macros
+  // Tap 0 is rewritten before the tap 2 word is read into the same read register, and
+  // taps 1 and 2 are rewritten once both of their words are in.
   always_comb begin
     hist0_ce = 1'b0;
     hist0_we = 1'b0;
-    hist0_addr = {1'b0, hist_group};
+    hist0_addr = {1'b0, fetch_hist_group};
     hist0_wdata = new_tap0;
     hist1_ce = 1'b0;
     hist1_we = 1'b0;
-    hist1_addr = {1'b0, hist_group};
+    hist1_addr = {1'b0, fetch_hist_group};
     hist1_wdata = new_tap1;
-    if (state == CONV && fetch_busy) begin
+    if (fetch_busy) begin
       case (fetch_count)
-        4'd0: begin
+        4'd3: begin
           hist0_ce = 1'b1;
           hist1_ce = 1'b1;
         end
-        4'd1: begin
-          hist0_ce = 1'b1;
-          hist0_addr = {1'b1, hist_group};
-        end
-        4'd3: begin
+        4'd6: begin
           hist0_ce = 1'b1;
           hist0_we = 1'b1;
         end
-        4'd4: begin
+        4'd8: begin
+          hist0_ce = 1'b1;
+          hist0_addr = {1'b1, fetch_hist_group};
+        end
+        4'd12: begin
           hist0_ce = 1'b1;
           hist0_we = 1'b1;
-          hist0_addr = {1'b1, hist_group};
+          hist0_addr = {1'b1, fetch_hist_group};
           hist0_wdata = new_tap2;
           hist1_ce = 1'b1;
           hist1_we = 1'b1;
@@ -526,9 +595,33 @@ module ssm_front
     if (state == PARAM) begin
       param_ce = param_count == 3'd0 || param_count == 3'd1;
       param_addr = param_count[0] ? 8'd240 : 8'd241;
-    end else if (state == CONV && fetch_busy && fetch_count <= 4'd4) begin
-      param_ce = 1'b1;
-      param_addr = {2'b00, param_group} + 8'(48 * fetch_count);
+    end else if (fetch_busy) begin
+      // Read the bias first, then one weight every four cycles, so that each weight lands
+      // in the read register just as its term starts.
+      case (fetch_count)
+        4'd0: begin
+          param_ce = 1'b1;
+          param_addr = {2'b00, fetch_param_group} + 8'd192;
+        end
+        4'd3: begin
+          param_ce = 1'b1;
+          param_addr = {2'b00, fetch_param_group};
+        end
+        4'd7: begin
+          param_ce = 1'b1;
+          param_addr = {2'b00, fetch_param_group} + 8'd48;
+        end
+        4'd11: begin
+          param_ce = 1'b1;
+          param_addr = {2'b00, fetch_param_group} + 8'd96;
+        end
+        4'd15: begin
+          param_ce = 1'b1;
+          param_addr = {2'b00, fetch_param_group} + 8'd144;
+        end
+        default: begin
+        end
+      endcase
     end else if (param_wr_valid && load_free) begin
       param_ce = 1'b1;
       param_we = 1'b1;

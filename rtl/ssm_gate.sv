@@ -15,6 +15,10 @@ module ssm_gate
   output logic [1:0]            read_pass,
   output logic [7:0]            read_index,
   input  logic [1:0][3:0][31:0] d,
+  output logic                  silu_request,
+  output logic [15:0]           silu_z,
+  output logic [31:0]           silu_total,
+  input  logic [15:0]           silu_result,
   output logic                  gate_done,
   output logic                  gate_set,
   output logic                  tok_out_valid,
@@ -112,15 +116,18 @@ module ssm_gate
   // D of a pass is released when its last row enters the datapath. Until then the front end
   // cannot claim the register set for the packet two passes later.
   assign d_value = d[op_set][head_pipe[RAM_RD_LAT-1]];
+  assign silu_request = read_pipe[RAM_RD_LAT-1];
+  assign silu_z = rdata[15:0];
 
   ssm_gate_datapath u_gate (
     .clk(clk),
     .y(y_pipe[RAM_RD_LAT-1]),
     .d(d_value),
     .x(rdata[31:16]),
-    .z(rdata[15:0]),
-    .out(gated)
+    .total(silu_total)
   );
+
+  assign gated = silu_result;
 
   always_ff @(posedge clk) begin
     if (rst) begin

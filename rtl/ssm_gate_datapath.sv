@@ -1,15 +1,16 @@
-// Output gate
+// Output gate sum
 
 module ssm_gate_datapath (
   input  logic        clk,
   input  logic [31:0] y,
   input  logic [31:0] d,
   input  logic [15:0] x,
-  input  logic [31:0] gate,
-  output logic [15:0] out
+  output logic [31:0] total
 );
 
   import ssm_pkg::*;
+
+  localparam int HOLD = SILU_LAT - FP_MUL_LAT - FP_ADD_LAT;
 
   // Scale the skip input
   logic [31:0] skip;
@@ -32,39 +33,25 @@ module ssm_gate_datapath (
   end
 
   // Add the skip term
-  logic [31:0] total;
+  logic [31:0] sum;
 
   ssm_fp_add u_add (
     .clk(clk),
     .a(y_delay[FP_MUL_LAT-1]),
     .b(skip),
-    .sum(total)
+    .sum(sum)
   );
 
-  // Hold the sum until SiLU of z arrives
-  // The shared SiLU unit returns silu(z) SILU_LAT cycles after y, d and x.
-  logic [31:0] total_delay [SILU_LAT-FP_MUL_LAT-FP_ADD_LAT];
+  // Hold the sum until silu(z) is ready in the shared unit
+  logic [31:0] sum_delay [HOLD];
 
   always_ff @(posedge clk) begin
-    total_delay[0] <= total;
-    for (int i = 1; i < SILU_LAT - FP_MUL_LAT - FP_ADD_LAT; i++) begin
-      total_delay[i] <= total_delay[i-1];
+    sum_delay[0] <= sum;
+    for (int i = 1; i < HOLD; i++) begin
+      sum_delay[i] <= sum_delay[i-1];
     end
   end
 
-  // Gate
-  logic [31:0] gated;
-
-  ssm_fp_mul u_gate (
-    .clk(clk),
-    .a(total_delay[SILU_LAT-FP_MUL_LAT-FP_ADD_LAT-1]),
-    .b(gate),
-    .product(gated)
-  );
-
-  // Narrow to BF16
-  always_ff @(posedge clk) begin
-    out <= fp32_to_bf16(gated);
-  end
+  assign total = sum_delay[HOLD-1];
 
 endmodule

@@ -33,8 +33,6 @@ module ssm_params
   input  logic                  gate_set
 );
 
-  localparam int DECAY_LAT = FP_MUL_LAT + EXP_LAT;
-
   logic [1:0]             busy;
   logic [1:0]             started;
   logic [1:0]             streamed;
@@ -46,12 +44,11 @@ module ssm_params
   logic [1:0]             start_count;
   logic [1:0]             header_count_next;
   logic [1:0]             start_count_next;
-  logic [31:0]            step_wide;
-  logic [31:0]            product;
+  logic                   decay_start;
+  logic                   decay_set;
+  logic [1:0]             decay_head;
+  logic                   exponential_done;
   logic [31:0]            exponential;
-  logic [DECAY_LAT-1:0]   decay_pipe_valid;
-  logic [DECAY_LAT-1:0]   decay_pipe_set;
-  logic [DECAY_LAT-1:0][1:0] decay_pipe_head;
 
   // queue header contexts
   // The queue holds two contexts because the next header is taken as soon as the previous
@@ -106,8 +103,8 @@ module ssm_params
       if (bc_written) begin
         bc_done[bc_set] <= 1'b1;
       end
-      if (decay_pipe_valid[DECAY_LAT-1] && decay_pipe_head[DECAY_LAT-1] == 2'd3) begin
-        decay_done[decay_pipe_set[DECAY_LAT-1]] <= 1'b1;
+      if (exponential_done && decay_head == 2'd3) begin
+        decay_done[decay_set] <= 1'b1;
       end
       if (pass_start) begin
         started[start_set] <= 1'b1;
@@ -131,42 +128,49 @@ module ssm_params
     end
   end
 
-  // compute the decay
-  assign step_wide = bf16_to_fp32(step[front_set][a_head]);
-
-  ssm_fp_mul u_decay_mul (
-    .clk(clk),
-    .a(step_wide),
-    .b(a_value),
-    .product(product)
-  );
-
-  ssm_exp u_decay_exp (
-    .clk(clk),
-    .value(product),
-    .result(exponential)
-  );
-
+  // compute the decays one head at a time
+  // Each head's A waits in its decay register, which the serial unit then overwrites with
+  // exp(step * A). The decays are needed once a pass, so one narrow unit serves all four.
   always_ff @(posedge clk) begin
     if (rst) begin
-      decay_pipe_valid <= '0;
+      decay_start <= 1'b0;
+      decay_head <= 2'd0;
     end else begin
-      decay_pipe_valid <= {decay_pipe_valid[DECAY_LAT-2:0], a_valid};
+      decay_start <= (a_valid && a_head == 2'd3) || (exponential_done && decay_head != 2'd3);
+      if (a_valid && a_head == 2'd3) begin
+        decay_head <= 2'd0;
+      end else if (exponential_done) begin
+        decay_head <= decay_head + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    decay_pipe_set <= {decay_pipe_set[DECAY_LAT-2:0], front_set};
-    decay_pipe_head <= {decay_pipe_head[DECAY_LAT-2:0], a_head};
+    if (a_valid && a_head == 2'd3) begin
+      decay_set <= front_set;
+    end
   end
+
+  ssm_fp_decay u_decay (
+    .clk(clk),
+    .rst(rst),
+    .start(decay_start),
+    .step(step[decay_set][decay_head]),
+    .a(decay[decay_head]),
+    .done(exponential_done),
+    .result(exponential)
+  );
 
   // hold one decay
   // The decay of packet k is computed after its load, which follows the start of pass k-1
   // because next_valid shows packet k only then. One register is enough, so decay shows
   // the started pass from before its start until the next packet's parameters arrive.
   always_ff @(posedge clk) begin
-    if (decay_pipe_valid[DECAY_LAT-1]) begin
-      decay[decay_pipe_head[DECAY_LAT-1]] <= exponential;
+    if (a_valid) begin
+      decay[a_head] <= a_value;
+    end
+    if (exponential_done) begin
+      decay[decay_head] <= exponential;
     end
   end
 

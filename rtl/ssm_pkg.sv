@@ -23,9 +23,7 @@ package ssm_pkg;
   // arithmetic latencies in cycles
   localparam int FP_MUL_LAT = 3;
   localparam int FP_ADD_LAT = 4;
-  localparam int EXP_LAT = 8;
   localparam int SILU_LAT = 8;
-  localparam int CONV_LAT = FP_MUL_LAT + 4 * FP_ADD_LAT + SILU_LAT + 1;
   localparam int GATE_LAT = SILU_LAT + FP_MUL_LAT + 1;
   localparam int DISC_LAT = FP_MUL_LAT;
 

@@ -96,6 +96,14 @@ module ssm_token_path
   logic [15:0]           conv_out;
   logic                  bc_written;
   logic                  bc_written_set;
+  logic                  front_silu_valid;
+  logic [31:0]           front_silu_value;
+  logic                  front_silu_grant;
+  logic                  gate_silu_request;
+  logic [15:0]           gate_silu_z;
+  logic [31:0]           gate_silu_total;
+  logic [15:0]           silu_result;
+  logic                  front_silu_result_valid;
 
   ssm_front u_front (
     .clk(clk),
@@ -147,8 +155,26 @@ module ssm_token_path
     .bc_out_index(bc_out_index),
     .x_out_valid(x_out_valid),
     .conv_out(conv_out),
+    .silu_valid(front_silu_valid),
+    .silu_value(front_silu_value),
+    .silu_grant(front_silu_grant),
+    .silu_result(silu_result),
+    .silu_result_valid(front_silu_result_valid),
     .bist(bist),
     .bist_fail(bist_fail[2:0])
+  );
+
+  ssm_front_silu u_silu (
+    .clk(clk),
+    .rst(rst),
+    .gate_valid(gate_silu_request),
+    .gate_z(gate_silu_z),
+    .gate_total(gate_silu_total),
+    .front_valid(front_silu_valid),
+    .front_value(front_silu_value),
+    .front_grant(front_silu_grant),
+    .result(silu_result),
+    .front_result_valid(front_silu_result_valid)
   );
 
   ssm_params u_params (
@@ -255,6 +281,10 @@ module ssm_token_path
     .read_pass(gate_pass),
     .read_index(gate_index),
     .d(d),
+    .silu_request(gate_silu_request),
+    .silu_z(gate_silu_z),
+    .silu_total(gate_silu_total),
+    .silu_result(silu_result),
     .gate_done(gate_done),
     .gate_set(gate_set),
     .tok_out_valid(tok_out_valid),

@@ -24,7 +24,7 @@ module ssm_xz_buffer
   output logic        bist_fail
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
   logic [DEPTH-1:0][5:0]       base;
   logic [DEPTH-1:0][3:0][15:0] z_values;
@@ -43,9 +43,15 @@ module ssm_xz_buffer
   logic [7:0]                  addr;
   logic [31:0]                 wdata;
 
+  // step a pointer around the entries
+  function automatic logic [1:0] advance(input logic [1:0] pointer);
+    return pointer == 2'(DEPTH - 1) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
   // hold each x beat until its four x values are written
-  // The z values arrive with the beat and the x values a convolution latency later, so a
-  // beat keeps an entry from its start until its last word is written.
+  // The z values arrive with the beat and the x values about 40 cycles later, so a beat
+  // keeps an entry from its start until its last word is written. Three entries cover the
+  // 16-cycle group rate of the convolution.
   assign room = count != 3'(DEPTH);
   assign write_ready = {1'b0, write_element} < filled[write_pointer];
   assign write_grant = write_ready && !gate_read;
@@ -64,12 +70,12 @@ module ssm_xz_buffer
     end else begin
       count <= count + {2'd0, alloc} - {2'd0, entry_done};
       if (alloc) begin
-        alloc_pointer <= alloc_pointer + 2'd1;
+        alloc_pointer <= advance(alloc_pointer);
       end
       if (x_valid) begin
         filled[fill_pointer] <= filled[fill_pointer] + 3'd1;
         if (filled[fill_pointer] == 3'd3) begin
-          fill_pointer <= fill_pointer + 2'd1;
+          fill_pointer <= advance(fill_pointer);
         end
       end
       if (write_grant) begin
@@ -77,7 +83,7 @@ module ssm_xz_buffer
       end
       if (entry_done) begin
         filled[write_pointer] <= 3'd0;
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= advance(write_pointer);
         write_count <= write_count + 6'd1;
         if (write_count == 6'd63) begin
           write_pass <= write_pass + 2'd1;

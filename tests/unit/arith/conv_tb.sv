@@ -4,30 +4,50 @@ module conv_tb;
 
   import ssm_pkg::*;
 
+  localparam int SUM_LAT = 3 * FP_ADD_LAT + FP_MUL_LAT + FP_ADD_LAT;
+  localparam int MAX_CYCLES = 400000;
+
   logic         clk = 1'b0;
+  logic         first = 1'b0;
   logic [15:0]  bias = '0;
-  logic [15:0]  w [4] = '{default: '0};
-  logic [15:0]  u [4] = '{default: '0};
+  logic [15:0]  weight = '0;
+  logic [15:0]  value = '0;
+  logic         rst = 1'b1;
+  logic [31:0]  sum;
   logic [15:0]  out;
   logic [159:0] vectors [$];
   logic [159:0] line;
   string        path;
   int           file;
   int           errors = 0;
-
+  int           checked = 0;
+  int           issue_vector [MAX_CYCLES];
+  int           issue_term [MAX_CYCLES];
+  int           check_vector [MAX_CYCLES];
+  int           cycles;
+  int           start;
 
   ssm_conv_datapath dut (
     .clk(clk),
+    .first(first),
     .bias(bias),
-    .w0(w[0]),
-    .w1(w[1]),
-    .w2(w[2]),
-    .w3(w[3]),
-    .u0(u[0]),
-    .u1(u[1]),
-    .u2(u[2]),
-    .u3(u[3]),
-    .out(out)
+    .weight(weight),
+    .value(value),
+    .sum(sum)
+  );
+
+  // SiLU and narrowing follow in the shared unit, which the gate leaves free here
+  ssm_front_silu u_silu (
+    .clk(clk),
+    .rst(rst),
+    .gate_valid(1'b0),
+    .gate_z(16'd0),
+    .gate_total(32'd0),
+    .front_valid(1'b1),
+    .front_value(sum),
+    .front_grant(),
+    .result(out),
+    .front_result_valid()
   );
 
   always #1 clk = ~clk;
@@ -45,29 +65,56 @@ module conv_tb;
       vectors.push_back(line);
     end
     $fclose(file);
-    $display("conv: %0d vectors from %s, latency %0d", vectors.size(), path, CONV_LAT);
+    while (vectors.size() % 4 != 0) begin
+      void'(vectors.pop_back());
+    end
+    $display("conv: %0d vectors from %s, sum after %0d cycles", vectors.size(), path, SUM_LAT);
 
-    // Stream one vector a cycle and check CONV_LAT cycles later
-    for (int i = 0; i < vectors.size() + CONV_LAT; i++) begin
+    // Plan groups of four channels, tap-major, with a gap after some groups
+    for (int t = 0; t < MAX_CYCLES; t++) begin
+      issue_vector[t] = -1;
+      check_vector[t] = -1;
+    end
+    start = 0;
+    for (int group = 0; group < vectors.size() / 4; group++) begin
+      for (int k = 0; k < 16; k++) begin
+        issue_vector[start + k] = 4 * group + k % 4;
+        issue_term[start + k] = k / 4;
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        check_vector[start + SUM_LAT + channel + SILU_LAT + 1] = 4 * group + channel;
+      end
+      start += 16 + (group % 5 == 2 ? group % 7 : 0);
+    end
+    cycles = start + SUM_LAT + SILU_LAT + 5;
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+
+    // Issue one term a cycle and check each channel after SiLU and narrowing
+    for (int t = 0; t < cycles; t++) begin
       @(negedge clk);
-      if (i >= CONV_LAT && out !== vectors[i-CONV_LAT][15:0]) begin
-        errors++;
-        if (errors <= 10) begin
-          $display("conv: %h gave %h, expected %h", vectors[i-CONV_LAT][159:16], out,
-                   vectors[i-CONV_LAT][15:0]);
+      if (check_vector[t] >= 0) begin
+        checked++;
+        if (out !== vectors[check_vector[t]][15:0]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("conv: %h gave %h, expected %h", vectors[check_vector[t]][159:16], out,
+                     vectors[check_vector[t]][15:0]);
+          end
         end
       end
-      if (i < vectors.size()) begin
-        bias = vectors[i][159:144];
-        for (int tap = 0; tap < 4; tap++) begin
-          w[tap] = vectors[i][143-16*tap -: 16];
-          u[tap] = vectors[i][79-16*tap -: 16];
-        end
+      first = 1'b0;
+      if (issue_vector[t] >= 0) begin
+        line = vectors[issue_vector[t]];
+        first = issue_term[t] == 0;
+        bias = line[159:144];
+        weight = line[143-16*issue_term[t] -: 16];
+        value = line[79-16*issue_term[t] -: 16];
       end
     end
 
-    $display("conv: %0d vectors, %0d mismatches", vectors.size(), errors);
-    if (errors == 0 && vectors.size() > 0) begin
+    $display("conv: %0d vectors, %0d checked, %0d mismatches", vectors.size(), checked, errors);
+    if (errors == 0 && checked == vectors.size()) begin
       $display("PASS");
     end else begin
       $display("FAIL");

@@ -9,6 +9,8 @@ module gate_tb;
   logic [31:0]  d = '0;
   logic [15:0]  x = '0;
   logic [15:0]  z = '0;
+  logic         rst = 1'b1;
+  logic [31:0]  total;
   logic [15:0]  out;
   logic [111:0] vectors [$];
   logic [111:0] line;
@@ -16,14 +18,26 @@ module gate_tb;
   int           file;
   int           errors = 0;
 
-
   ssm_gate_datapath dut (
     .clk(clk),
     .y(y),
     .d(d),
     .x(x),
-    .z(z),
-    .out(out)
+    .total(total)
+  );
+
+  // SiLU of z and the final multiply come from the shared unit, as in the token path
+  ssm_front_silu u_silu (
+    .clk(clk),
+    .rst(rst),
+    .gate_valid(1'b1),
+    .gate_z(z),
+    .gate_total(total),
+    .front_valid(1'b0),
+    .front_value(32'd0),
+    .front_grant(),
+    .result(out),
+    .front_result_valid()
   );
 
   always #1 clk = ~clk;
@@ -42,6 +56,9 @@ module gate_tb;
     end
     $fclose(file);
     $display("gate: %0d vectors from %s, latency %0d", vectors.size(), path, GATE_LAT);
+
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
 
     // Stream one vector a cycle and check GATE_LAT cycles later
     for (int i = 0; i < vectors.size() + GATE_LAT; i++) begin

@@ -4,11 +4,11 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/arith/sim
+build=${ARITH_BUILD:-build/arith/sim}
 mkdir -p "$build"
 
-benches=${*:-"fp_mul fp_add exp silu disc conv gate"}
-sources=$(ls rtl/ssm_pkg.sv rtl/ssm_fp_*.sv rtl/ssm_exp.sv rtl/ssm_silu.sv rtl/ssm_*_datapath.sv 2>/dev/null)
+benches=${*:-"fp_mul fp_add mul_bf16 mul_narrow decay logistic disc conv gate"}
+sources=$(ls rtl/ssm_pkg.sv rtl/ssm_fp_*.sv rtl/ssm_*_datapath.sv rtl/ssm_front_silu.sv 2>/dev/null)
 passed=0
 failed=0
 
@@ -23,16 +23,22 @@ for bench in $benches; do
   fi
 
   runs=$bench
-  if [ "$bench" = silu ]; then
+  if [ "$bench" = mul_bf16 ] || [ "$bench" = mul_narrow ] || [ "$bench" = decay ]; then
+    python3 tests/unit/arith/token_vectors.py "$build" > /dev/null
+  fi
+  if [ "$bench" = logistic ]; then
     python3 tests/unit/arith/silu_corner.py "$build/silu_corner.hex"
-    runs="silu silu_corner"
+    runs="$bench ${bench}_corner"
   fi
 
   for run in $runs; do
     echo "== $run: running"
     arguments=""
-    if [ "$run" = silu_corner ]; then
+    if [ "$run" = logistic_corner ]; then
       arguments="+vectors=$build/silu_corner.hex"
+    fi
+    if [ "$run" = mul_bf16 ] || [ "$run" = mul_narrow ] || [ "$run" = decay ]; then
+      arguments="+vectors=$build/$run.hex"
     fi
     "$build/$bench/V${bench}_tb" $arguments | tee "$build/$run.log"
     if grep -qx PASS "$build/$run.log" && ! grep -qx FAIL "$build/$run.log"; then

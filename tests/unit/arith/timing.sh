@@ -4,8 +4,8 @@
 set -eu
 cd "$(dirname "$0")/../../.."
 
-out=build/arith/timing
-lib=build/arith/lib
+out=${ARITH_TIMING:-build/arith/timing}
+lib=${ARITH_LIB:-build/arith/lib}
 mkdir -p "$out" "$lib"
 
 # Unpack the SS libraries
@@ -17,9 +17,9 @@ cp -n "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.l
 
 export UNIT_LIB_DIR=$lib
 export UNIT_OUT_DIR=$out
-export UNIT_SOURCES="$(ls rtl/ssm_pkg.sv rtl/ssm_fp_*.sv rtl/ssm_exp.sv rtl/ssm_silu.sv rtl/ssm_*_datapath.sv 2>/dev/null)"
+export UNIT_SOURCES="$(ls rtl/ssm_pkg.sv rtl/ssm_fp_*.sv rtl/ssm_*_datapath.sv rtl/ssm_front_silu.sv 2>/dev/null)"
 
-for top in ${*:-ssm_fp_mul ssm_fp_add ssm_exp ssm_silu ssm_disc_datapath ssm_conv_datapath ssm_gate_datapath}; do
+for top in ${*:-ssm_fp_mul ssm_fp_add ssm_fp_mul_bf16 ssm_fp_mul_narrow ssm_fp_decay ssm_fp_logistic ssm_disc_datapath ssm_conv_datapath ssm_gate_datapath ssm_front_silu}; do
   export UNIT_TOP=$top
   echo "== $top: synthesizing"
   timeout 900 yosys -q -l "$out/$top.yosys.log" -c tests/unit/arith/synth.tcl > /dev/null

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-build=build/token
+build=build/tokenarea
 mkdir -p "$build"
 
 # compute the expected values
@@ -19,9 +19,9 @@ sources=(
   models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeram7_256x32.v models/fakeregfile_64x64.v
   rtl/ssm_bist_collar.sv rtl/ssm_bist_collar_2p.sv
   rtl/ssm_sram_256x128.sv rtl/ssm_sram_64x256.sv rtl/ssm_sram_256x32.sv rtl/ssm_sram_64x64.sv
-  rtl/ssm_fp_*.sv rtl/ssm_exp*.sv rtl/ssm_silu*.sv
+  rtl/ssm_fp_*.sv
   rtl/ssm_conv_datapath.sv rtl/ssm_gate_datapath.sv rtl/ssm_disc_datapath.sv
-  rtl/ssm_params.sv rtl/ssm_front.sv rtl/ssm_front_bc.sv rtl/ssm_xz_buffer.sv
+  rtl/ssm_params.sv rtl/ssm_front.sv rtl/ssm_front_bc.sv rtl/ssm_front_silu.sv rtl/ssm_xz_buffer.sv
   rtl/ssm_disc.sv rtl/ssm_gate.sv rtl/ssm_token_path.sv
   tests/unit/token/token_tb.sv
 )
@@ -52,6 +52,7 @@ for entry in "${runs[@]}"; do
   if grep -q "^TEST .* PASSED" "$build/$name.log" && ! grep -qi "assert" "$build/$name.log"; then
     passed=$((passed + 1))
     echo "pass  $case $run"
+    grep -h "^FIGURE" "$build/$name.log" | head -1 | sed 's/^/      /'
   else
     failed=$((failed + 1))
     echo "FAIL  $case $run (see $build/$name.log)"

@@ -29,9 +29,9 @@ set sources [list rtl/ssm_pkg.sv]
 foreach file [lsort [glob rtl/ssm_fp_*.sv]] {
   lappend sources $file
 }
-foreach name {ssm_exp ssm_silu ssm_conv_datapath ssm_gate_datapath ssm_disc_datapath
+foreach name {ssm_conv_datapath ssm_gate_datapath ssm_disc_datapath
               ssm_bist_collar ssm_bist_collar_2p ssm_sram_256x128 ssm_sram_64x256 ssm_sram_256x32 ssm_sram_64x64
-              ssm_params ssm_front ssm_front_bc ssm_xz_buffer ssm_disc ssm_gate ssm_token_path} {
+              ssm_params ssm_front ssm_front_bc ssm_front_silu ssm_xz_buffer ssm_disc ssm_gate ssm_token_path} {
   lappend sources rtl/$name.sv
 }
 read_slang -D SYNTHESIS --ignore-assertions --top ssm_token_path {*}$sources
@@ -56,3 +56,4 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 # report
 tee -o $out_dir/ssm_token_path.stat stat {*}$lib_args
 write_verilog -noattr $out_dir/ssm_token_path.v
+puts "token path synthesized, statistics in $out_dir/ssm_token_path.stat"

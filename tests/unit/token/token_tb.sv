@@ -7,6 +7,7 @@ module token_tb;
 
   localparam int MAX_PACKETS = 9;
   localparam int SLOTS = 4 * LANES;
+  localparam int CONV_LIMIT = 1800;
 
   logic             clk = 1'b0;
   logic             rst = 1'b1;
@@ -86,6 +87,7 @@ module token_tb;
   bit    resident = 1'b0;
   int    framing_beat = -1;
   int    framing_seen = 0;
+  int    loaded_at = 0;
 
   int    headers_seen = 0;
   int    header_ctx [MAX_PACKETS];
@@ -113,6 +115,11 @@ module token_tb;
     if (errors <= 12) begin
       $display("ERROR at cycle %0d: %s", cycle, what);
     end
+  endfunction
+
+  // rows of a pass up to the end of a round, since the last round is short at three lanes
+  function automatic int round_rows(int round);
+    return (round + 1) * SLOTS < 64 ? (round + 1) * SLOTS : 64;
   endfunction
 
   function automatic bit chance(int percent);
@@ -205,12 +212,21 @@ module token_tb;
       @(negedge clk);
       load_done = 1'b0;
       $display("cycle %0d: packet %0d loaded, context %0d", cycle, packet, header_ctx[packet]);
+      loaded_at = cycle;
 
       // read the updated history back
       while (!hist_dirty) begin
         @(negedge clk);
       end
       $display("cycle %0d: packet %0d convolved", cycle, packet);
+
+      // The first packet waits for no earlier pass, so it shows the convolution's own rate.
+      if (packet == 0 && !stalls) begin
+        $display("FIGURE conv_cycles %0d", cycle - loaded_at);
+        if (cycle - loaded_at > CONV_LIMIT) begin
+          fail($sformatf("convolution took %0d cycles, limit %0d", cycle - loaded_at, CONV_LIMIT));
+        end
+      end
       if (!resident || packet == packets - 1) begin
         page_out_count = 0;
         for (int index = 0; index < HISTORY_BEATS; index++) begin
@@ -262,7 +278,7 @@ module token_tb;
       row = slot % 64;
 
       // stay at most one round ahead of the started rounds
-      while (slot / SLOTS > rounds_started) begin
+      while (pass * ROUNDS + row / SLOTS > rounds_started) begin
         @(negedge clk);
       end
       stepx_ready = !stalls || chance(60);
@@ -311,7 +327,7 @@ module token_tb;
     int rounds_used;
     rounds_used = 0;
     for (int pass = 0; pass < packets; pass++) begin
-      while (slots_taken < (pass * ROUNDS + 1) * SLOTS || !pass_ready) begin
+      while (slots_taken < pass * 64 + SLOTS || !pass_ready) begin
         @(negedge clk);
       end
       pass_start = 1'b1;
@@ -326,7 +342,7 @@ module token_tb;
         end
       end
       for (int round = 0; round < ROUNDS; round++) begin
-        while (slots_taken < (pass * ROUNDS + round + 1) * SLOTS) begin
+        while (slots_taken < pass * 64 + round_rows(round)) begin
           @(negedge clk);
         end
         rounds_started++;
@@ -367,7 +383,7 @@ module token_tb;
       pass = result_pass.pop_front();
       round = result_round.pop_front();
       void'(result_time.pop_front());
-      for (int index = 0; index < SLOTS; index++) begin
+      for (int index = 0; index < round_rows(round) - round * SLOTS; index++) begin
         int row;
         row = round * SLOTS + index;
         res_valid = 1'b1;
@@ -511,7 +527,7 @@ module token_tb;
       test = "basic";
     end
     if (!$value$plusargs("data=%s", data)) begin
-      data = "build/token/small";
+      data = "build/tokenarea/small";
     end
     if (!$value$plusargs("case=%s", case_folder)) begin
       case_folder = data;

@@ -1,11 +1,13 @@
-// SiLU bench
+// Logistic operands bench
 
-module silu_tb;
+module logistic_tb;
 
   import ssm_pkg::*;
 
   logic        clk = 1'b0;
   logic [31:0] value = '0;
+  logic [31:0] factor;
+  logic [31:0] scale;
   logic [31:0] result;
   logic [63:0] vectors [$];
   logic [63:0] line;
@@ -13,10 +15,19 @@ module silu_tb;
   int          file;
   int          errors = 0;
 
-  ssm_silu dut (
+  ssm_fp_logistic dut (
     .clk(clk),
     .value(value),
-    .result(result)
+    .factor(factor),
+    .scale(scale)
+  );
+
+  // silu(v) is the product of the two operands
+  ssm_fp_mul u_multiply (
+    .clk(clk),
+    .a(factor),
+    .b(scale),
+    .product(result)
   );
 
   always #1 clk = ~clk;
@@ -28,13 +39,13 @@ module silu_tb;
     end
     file = $fopen(path, "r");
     if (file == 0) begin
-      $fatal(1, "silu: cannot open %s", path);
+      $fatal(1, "logistic: cannot open %s", path);
     end
     while ($fscanf(file, "%h\n", line) == 1) begin
       vectors.push_back(line);
     end
     $fclose(file);
-    $display("silu: %0d vectors from %s", vectors.size(), path);
+    $display("logistic: %0d vectors from %s", vectors.size(), path);
 
     // Stream one vector a cycle and check SILU_LAT cycles later
     for (int i = 0; i < vectors.size() + SILU_LAT; i++) begin
@@ -42,7 +53,7 @@ module silu_tb;
       if (i >= SILU_LAT && result !== vectors[i-SILU_LAT][31:0]) begin
         errors++;
         if (errors <= 10) begin
-          $display("silu: silu(%h) gave %h, expected %h", vectors[i-SILU_LAT][63:32],
+          $display("logistic: silu(%h) gave %h, expected %h", vectors[i-SILU_LAT][63:32],
                    result, vectors[i-SILU_LAT][31:0]);
         end
       end
@@ -51,7 +62,7 @@ module silu_tb;
       end
     end
 
-    $display("silu: %0d vectors, %0d mismatches", vectors.size(), errors);
+    $display("logistic: %0d vectors, %0d mismatches", vectors.size(), errors);
     if (errors == 0 && vectors.size() > 0) begin
       $display("PASS");
     end else begin
