@@ -134,7 +134,8 @@
    "+test=mbist",
    "+test=mbist_fault +ram_fault=u_part2.u_state_mem.u_mem1 +fault_bit=9",
    "+test=resident",
-   "+test=mode_switch"
+   "+test=mode_switch",
+   "+test=mbist_fault +ram_fault=u_macro +fault_mask=1fffff"
   ],
   "timescale": "1ns/1ps"
  },

@@ -22,8 +22,11 @@ named as in the testbench (``+test=NAME``).
        its own, and the parameter macro takes a later context's A and D
        while the gate still finishes rows 56 to 63.
      - serious
-     - Step, decay and D are held in current and next register sets. D
-       of a pass retires after the gate releases its last row.
+     - Step and D are held in current and next register sets, and D of
+       a pass retires after the gate releases its last row. The decay is
+       taken by the sequencer when its pass starts, long before the next
+       packet's can be written, which an assertion in the parameter
+       block checks.
      - ``workload``: back-to-back contexts with different A, D and step,
        every output compared with the model
    * - R2

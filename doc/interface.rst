@@ -10,7 +10,10 @@ Ports
 -----
 
 All ports except the ring are synchronous to ``clk``. Ring ports are
-synchronous to ``ring_clk``. Every output comes straight from a flip-flop.
+synchronous to ``ring_clk``. Every output comes from a flip-flop. The six
+handshake outputs of the token and L2 ports are the AND of their own
+flip-flop and the core's port-enable flip-flop, and ``tok_reset`` is the
+inverse of that enable, so they too change only on ``clk`` edges.
 
 .. list-table::
    :header-rows: 1

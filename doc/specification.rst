@@ -174,18 +174,27 @@ outcome in each case is fixed.
      - The page-in of pass k+1 writes word j only after pass k has read
        word j. Pass k+1 reads word j only after it has been written.
    * - x/z buffer
-     - The front end of pass k+1 overwrites the entry of a row only after
-       the gate of pass k has read it.
+     - The front end writes the x and z of head h, quad q for packet k
+       only after the gate has read rows 4q to 4q+3 of head h for pass
+       k-1. The step-scaled inputs of a row of pass k are formed only
+       after the x of all four heads of its quad are written.
    * - B/C buffer
-     - Pass k reads one half while the front end of pass k+1 writes the
-       other.
+     - Packet k writes half k mod 2, and the broadcast reads the half of
+       the pass that last started. Packet k claims its half only after
+       the gate has released the last row of pass k-2.
    * - parameter macro
-     - A and D of a packet are copied into the next register set before
-       the macro takes the next packet's parameters.
-   * - step, decay and D
-     - Two register sets, current and next. The discretization switches
-       sets when a pass starts. D of a pass retires only when the gate
-       has released that pass's last row.
+     - D and A of a packet are read first, before any weight, so the
+       macro may take the next packet's parameters as soon as this
+       packet's convolution has ended.
+   * - step and D
+     - Two register sets, current and next. Packet k uses set k mod 2
+       and claims it after its parameters are loaded. The set is freed
+       when the last row of pass k-2 has entered the gate.
+   * - decay
+     - One register, written for the next pass after that pass's
+       parameters arrive. The sequencer takes it when the pass starts,
+       at least 240 cycles before the next packet's parameters can
+       arrive.
    * - registers
      - ``CTRL``, ``CTX_BASE`` and ``CTX_STRIDE`` are sampled when a
        packet's first beat is taken, so a write during a pass applies

@@ -21,7 +21,7 @@ if {$level eq "ssm_top"} {
   set remaining {}
   foreach line [split $problems "\n"] {
     set item [string trim $line]
-    if {$item eq "" || [string match "scan_out\[*\]" $item]} continue
+    if {$item eq "" || [string match {scan_out\[*\]} $item]} continue
     if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $item]} continue
     lappend remaining $item
   }

@@ -158,9 +158,15 @@ module ssm_gate
   assign write_slot = write_base + POINTER_BITS'(out_head[1]);
   assign commit = gate_pipe[GATE_LAT-1] && out_row == 2'd3 && out_head == 2'd3;
 
+  // Decode the slot and element with constant indices, because Yosys
+  // mis-builds a write with both a variable word and a variable part-select.
   always_ff @(posedge clk) begin
-    if (gate_pipe[GATE_LAT-1]) begin
-      beats[write_slot][16*{out_head[0], out_row} +: 16] <= gated;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      for (int element = 0; element < 8; element++) begin
+        if (gate_pipe[GATE_LAT-1] && write_slot == POINTER_BITS'(slot) && {out_head[0], out_row} == 3'(element)) begin
+          beats[slot][16*element +: 16] <= gated;
+        end
+      end
     end
     if (commit) begin
       last_flags[write_base] <= 1'b0;

@@ -90,6 +90,7 @@ module ssm_top_tb;
   int     l2_jitter = 0;
   int     stall_percent = 0;
   int     fault_bit = 9;
+  logic [20:0] fault_mask = '0;
   longint timeout_cycles = 150000;
 
   // case data
@@ -1108,6 +1109,9 @@ module ssm_top_tb;
   task automatic mbist_test(input logic with_fault);
     logic [20:0] fails;
     fails = with_fault ? 21'(1) << fault_bit : 21'd0;
+    if (with_fault && fault_mask != 0) begin
+      fails = fault_mask;
+    end
     clear_case();
     power_up(1'b1);
     reg_expect(REG_STATUS, STATUS_MBIST_MODE | STATUS_BUSY, STATUS_MBIST_MODE, "STATUS in mbist_mode");
@@ -1138,6 +1142,7 @@ module ssm_top_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_mask=%h", fault_mask));
     random_state = 32'h2545_F491 ^ seed;
     if (random_state == 0) begin
       random_state = 1;
