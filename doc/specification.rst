@@ -273,6 +273,37 @@ The outline follows from the partition's utilization, which is the
 standard-cell area (taps, buffers and clock cells included, fill and
 decap excluded) over the core area less the macro footprints, at 52%.
 Sign-off's own utilization figure counts the macros and is only reported.
+The flow derives the outline from the synthesized area, as in this
+example from run part-l1 (``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cell area
+     - 3,480 um2 (5,532 flip-flops)
+   * - growth of the scan flip-flops
+     - 403 um2
+   * - allowance for repair and the clock tree, 15%
+     - 583 um2
+   * - taps
+     - 131 um2
+   * - planned cell area
+     - 4,597 um2
+   * - core less macros at 52%
+     - 8,841 um2
+   * - four macro footprints (16.72 x 84.0 um)
+     - 5,618 um2
+   * - partition core
+     - 143.0 x 101.3 um
+   * - top core (four partitions, two 5.2 um channels, an 84.7 um top
+       tile and a 33.5 um band)
+     - 677.4 x 136.9 um, 4.95 to 1
+
+The partition's height is chosen so that the whole engine stays a strip of
+about five to one, and its width then follows from the area. The outline
+is fixed at RTL freeze.
 
 Budgets
 -------

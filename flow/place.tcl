@@ -17,8 +17,23 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 
+# Cap timing repair at 70% of the free core, counted the resizer's way,
+# which includes the macros and, at the top, the partitions.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1.0e6}]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [$box getDX] * [$box getDY] / 1.0e6}]
+  }
+}
+set max_utilization [expr {100.0 * ($macro_area + 0.7 * ($core_area - $macro_area)) / $core_area}]
+puts "repair cap [format %.1f $max_utilization]% of the core ([format %.0f $macro_area] um2 of macros in [format %.0f $core_area] um2)"
+
 # repair setup at the slow corner
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $max_utilization
 
 # legalize and check
 detailed_placement

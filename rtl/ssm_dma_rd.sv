@@ -79,6 +79,13 @@ module ssm_dma_rd #(
   logic        pick_state;
   logic        pick_load;
 
+  // response register at the port
+  logic         port_rsp_accept;
+  logic         port_rsp_fresh;
+  logic         rsp_held;
+  logic [3:0]   rsp_held_stream;
+  logic [255:0] rsp_held_data;
+
   // response side state
   logic         rsp_ready_q;
   logic         rsp_accept;
@@ -108,11 +115,41 @@ module ssm_dma_rd #(
   assign l2_rd_req_valid = req_valid & port_active;
   assign l2_rd_req_addr = {rd_addr, 5'd0};
   assign req_accept = l2_rd_req_valid & l2_rd_req_ready;
-  assign l2_rd_rsp_ready = rsp_ready_q & port_active;
-  assign rsp_accept = l2_rd_rsp_valid & l2_rd_rsp_ready;
-  assign rsp_fresh = rsp_accept && (l2_rd_rsp_tag[7:4] == generation);
-  assign rsp_stream = l2_rd_rsp_tag[3:0];
-  assign stale = rsp_accept && (l2_rd_rsp_tag[7:4] != generation);
+  // Register every fresh response at the port, so that the tag compare, the
+  // steering and the ready prediction start from flip-flops. A stale one is
+  // dropped at the port, and the register empties at a core reset.
+  assign l2_rd_rsp_ready = port_active && (!rsp_held || rsp_ready_q);
+  assign port_rsp_accept = l2_rd_rsp_valid && l2_rd_rsp_ready;
+  assign port_rsp_fresh = l2_rd_rsp_tag[7:4] == generation;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_held <= 1'b0;
+    end else if (port_rsp_accept && port_rsp_fresh) begin
+      rsp_held <= 1'b1;
+    end else if (rsp_accept) begin
+      rsp_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rsp_accept && port_rsp_fresh) begin
+      rsp_held_stream <= l2_rd_rsp_tag[3:0];
+      rsp_held_data <= l2_rd_rsp_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_init) begin
+      stale <= 1'b0;
+    end else begin
+      stale <= port_rsp_accept && !port_rsp_fresh;
+    end
+  end
+
+  assign rsp_accept = rsp_held && rsp_ready_q;
+  assign rsp_fresh = rsp_accept;
+  assign rsp_stream = rsp_held_stream;
 
   assign state_check_addr = {state_base, 5'd0};
   assign load_check_addr = {load_base, 5'd0};
@@ -141,7 +178,7 @@ module ssm_dma_rd #(
     if (l2_init) begin
       rd_outstanding <= 7'd0;
     end else begin
-      rd_outstanding <= rd_outstanding + (req_accept ? 7'd1 : 7'd0) - (rsp_accept ? 7'd1 : 7'd0);
+      rd_outstanding <= rd_outstanding + (req_accept ? 7'd1 : 7'd0) - (port_rsp_accept ? 7'd1 : 7'd0);
     end
   end
 
@@ -289,7 +326,7 @@ module ssm_dma_rd #(
       .clk         (clk),
       .rst         (rst),
       .load        (stage_load[pair] || stage_load[pair+2]),
-      .beat        (l2_rd_rsp_data),
+      .beat        (rsp_held_data),
       .take_next   (stage_take_next[pair]),
       .flit_valid  ({pg_valid[pair+2], pg_valid[pair]}),
       .flit_data   (pg_data[pair]),
@@ -331,11 +368,11 @@ module ssm_dma_rd #(
     if (rsp_fresh && rsp_stream == STREAM_HIST) begin
       load_param <= 1'b0;
       load_wr_index <= hist_received;
-      load_wr_data <= l2_rd_rsp_data;
+      load_wr_data <= rsp_held_data;
     end else if (rsp_fresh && rsp_stream == STREAM_PARAM) begin
       load_param <= 1'b1;
       load_wr_index <= param_received;
-      load_wr_data <= l2_rd_rsp_data;
+      load_wr_data <= rsp_held_data;
     end
   end
 

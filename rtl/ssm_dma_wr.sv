@@ -101,8 +101,17 @@ module ssm_dma_wr #(
   // L2_STALE counts a stale response taken in the first cycle.
   assign l2_wr_rsp_ready = port_active && !rst;
   assign rsp_accept = l2_wr_rsp_valid & l2_wr_rsp_ready;
-  assign rsp_fresh = rsp_accept && (l2_wr_rsp_tag[7:4] == generation);
-  assign rsp_stale = rsp_accept && (l2_wr_rsp_tag[7:4] != generation);
+
+  // register the response's generation check
+  always_ff @(posedge clk) begin
+    if (l2_init) begin
+      rsp_fresh <= 1'b0;
+      rsp_stale <= 1'b0;
+    end else begin
+      rsp_fresh <= rsp_accept && (l2_wr_rsp_tag[7:4] == generation);
+      rsp_stale <= rsp_accept && (l2_wr_rsp_tag[7:4] != generation);
+    end
+  end
 
   // count outstanding writes through a core reset
   always_ff @(posedge clk) begin

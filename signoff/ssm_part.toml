@@ -45,3 +45,16 @@ input_ns = [0.0, 7.5]
 output_ns = [0.0, 7.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the top's macros, for the top's testbench around the partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
