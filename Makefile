@@ -18,7 +18,7 @@ cases:
 check-cases:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q tests/cases build/cases
+	diff -r -q -x README.rst tests/cases build/cases
 
 test-model:
 	$(PYTHON) tests/model/test_numerics.py

@@ -36,7 +36,7 @@ for level in ssm_part ssm_top; do
 done
 
 # flow through global placement of the partition, synthesis of the top
-step flow make flow-ci JOBS="$jobs"
+step flow make -j2 flow-ci
 
 # constraints and taps before routing
 step ssm_part-early bash -c "signoff run signoff/ssm_part.toml -j $jobs --early build/flow/ssm_part/5_1_global.odb --out build/signoff/ssm_part.early"

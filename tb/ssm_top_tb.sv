@@ -37,6 +37,9 @@ module ssm_top_tb;
 
   localparam int MAX_PACKETS = 16;
   localparam int PROGRESS_LIMIT = 30000;
+  localparam int MIDPASS_HOLD = 2500;
+  localparam int PASS_LIMIT = 4096 / LANES + 512;
+  localparam int MARCH_OPERATIONS = 10 * 256;
   localparam real RESET_NS = 20.0;
 
   // ports
@@ -638,6 +641,7 @@ module ssm_top_tb;
     logic [31:0] id;
     int          first;
     longint      span;
+    longint      interval;
     load_case(case_name == "" ? "workload" : case_name);
     power_up(1'b0);
 
@@ -663,11 +667,18 @@ module ssm_top_tb;
       fail("too few passes to measure the interval");
     end
     span = pass_done[packets - 1] - pass_done[first];
+    interval = (span + packets - 2 - first) / (packets - 1 - first);
     $display("FIGURE lanes %0d", id[15:0]);
-    $display("FIGURE pass_cycles %0d", (span + packets - 2 - first) / (packets - 1 - first));
+    $display("FIGURE pass_cycles %0d", interval);
+
+    // hold the interval to the throughput limit
+    if (interval > PASS_LIMIT) begin
+      fail($sformatf("pass interval %0d cycles, limit %0d", interval, PASS_LIMIT));
+    end
+    note($sformatf("pass interval %0d cycles within the limit of %0d", interval, PASS_LIMIT));
   endtask
 
-  // results held back across a whole input packet
+  // results held back across a whole input packet and into the next pass
   task automatic outhold_test();
     load_case(case_name == "" ? "workload" : case_name);
     if (packets < 2) begin
@@ -687,6 +698,23 @@ module ssm_top_tb;
       @(posedge clk);
     end
     note($sformatf("holding: %0d beats of packet 1 taken, tok_out_valid %0d, no result beat taken", in_packet >= 2 ? TOKEN_BEATS : in_beat, tok_out_valid));
+    if (out_taken != 0) begin
+      fail("a result beat was taken while tok_out_ready was low");
+    end
+
+    // keep holding into the state update of pass 0
+    // The hold outlasts the page-in of pass 1, which then waits on the reads of pass 0 with its
+    // buffers and link credits used up, so the state words go in right behind the reads after the release.
+    while (!tok_out_valid) begin
+      if (cycle > timeout_cycles / 2) begin
+        fail("no result beat offered while tok_out_ready was held low");
+      end
+      @(posedge clk);
+    end
+    note("first result beat offered, holding on through pass 0");
+    wait_cycles(MIDPASS_HOLD);
+    note($sformatf("held %0d cycles into pass 0: %0d L2 reads pending, tok_out_valid %0d", MIDPASS_HOLD, u_l2.reads_pending,
+                   tok_out_valid));
     if (out_taken != 0) begin
       fail("a result beat was taken while tok_out_ready was low");
     end
@@ -1098,6 +1126,12 @@ module ssm_top_tb;
     end
     if (value[20:0] != fails_expected) begin
       fail($sformatf("MBIST fail bits %06x, expected %06x", value[20:0], fails_expected));
+    end
+
+    // A single-port macro takes one operation a cycle, so a full March C- needs at least 10 x 256 cycles.
+    if (cycle - started < MARCH_OPERATIONS) begin
+      fail($sformatf("MBIST done %0d cycles after the start, fewer than the %0d operations of March C-", cycle - started,
+                     MARCH_OPERATIONS));
     end
 
     // The figure runs from the start write to the poll that saw done, so it includes ring latency.

@@ -17,7 +17,30 @@ sign-off run come next.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures name the run that made them: runs are listed in
+[runs/README.rst](runs/README.rst), and "bench" is
+`signoff run signoff/ssm_top.toml --only lock,design,bench` on the
+committed RTL.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, trial placement | 937.5 MHz, worst setup slack at least -53 ps (5%) at SS, 5% OCV, 32 ps uncertainty | partition +59.7 ps; top TOP_WNS | part-l1, top-l1 |
+| pass interval with paging | at most 4,096/LANES + 512 = 4,608 cycles | 4,312 cycles | bench, workload |
+| lanes | 1 to 3, the count nearest 22,000 cells | 1 (31,124 cells at the first synthesis) | [lane count](runs/lane_count.rst) |
+| memory BIST | March C- on 21 macros in under 12,000 cycles, fail bit per macro | 2,627 cycles; a fault in one macro flags that macro only | bench, mbist and mbist_fault |
+| broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
+| partition utilization | 52% of the core less the macros | 44.3% placed, before the clock tree | part-l1 |
+| channels | at most 12 um | 5.2 um | top-l1 floorplan |
+| SLVT share | at most 25% of cells | 0% in the partition, TOP_SLVT in the top | part-l1, top-l1 |
+| partition cells | estimate 22,000 (size check 66,000) | 25,326 synthesized | part-l1 |
+| top cells | estimate 16,000 (size check 48,000) | **68,038 synthesized, over the size check** | top-l1 |
+| partition flip-flops | at most 8,000 (8 chains of 1,000) | 5,532 | part-l1 |
+| top flip-flops | at most 7,000 on `clk` and 1,000 on `ring_clk` | **10,871 in all, over the budget** | top-l1 |
+| testbench | every run passes on the RTL | 12 of 12 | bench |
+| mutants | 85% of 30, 70% of 20 in control logic | top 26 of 30, passed; partition passed | CI |
+| scan | 8 chains a level, at most 1,000 flip-flops each | not stitched yet | none |
+| static IR drop | 1.0% partition plus 2.0% top | not run yet | none |
+| hold at FF, routing, DRC, LVS | sign-off | not run yet | none |
 
 ## Using the repository
 
