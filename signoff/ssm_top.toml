@@ -47,3 +47,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after synthesis"
+
+# drivers and loads of every port, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan ports, given the state ports' budget
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+# shift keeps the functional budgets, in ns of the 10 ns period
+[[timing.port]]
+name = "tok_*"
+modes = ["shift"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
