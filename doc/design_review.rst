@@ -42,7 +42,8 @@ named as in the testbench (``+test=NAME``).
      - serious
      - Utilization is standard-cell area over the core less the macro
        footprints.
-     - floorplan check on the placed partition
+     - floorplan check on the placed partition (34 items pass, run
+       part-l1)
    * - R4
      - After a core reset alone, old L2 responses are taken as new ones.
      - serious
@@ -66,7 +67,8 @@ named as in the testbench (``+test=NAME``).
      - serious
      - ``test_mode`` and ``mbist_mode`` change only while both resets
        are asserted.
-     - scan shift simulation, ending with random chain contents
+     - scan shift simulation, ending with random chain contents (not
+       written yet: the chains are not stitched)
    * - R8
      - A matrix engine that sends a whole packet before it reads the last
        results deadlocks.
@@ -91,7 +93,8 @@ named as in the testbench (``+test=NAME``).
      - minor
      - ``test_mode``, ``mbist_mode`` and ``scan_en`` enter the partition
        unregistered and are timed as ports.
-     - scan shift simulation and ``shift`` timing
+     - scan shift simulation and ``shift`` timing (``shift`` placed with
+       +2,310 ps in the partition; the simulation is not written yet)
    * - R12
      - A core reset shorter than three ring periods races the ring's
        abort.
@@ -102,7 +105,8 @@ named as in the testbench (``+test=NAME``).
      - The top's scan capacity is close.
      - minor
      - The budget lists the top's flop limits.
-     - flop count at the first synthesis, scan check
+     - flop count at the first synthesis: 10,871 in the top, over the
+       7,000 on ``clk`` (open); scan check not run yet
    * - R14
      - The cell ceiling was read as 1.5 times the estimate.
      - none
@@ -119,7 +123,8 @@ named as in the testbench (``+test=NAME``).
        the design.
      - minor
      - An assertion in ``ssm_top``, and a check on the netlist.
-     - every bench run; broadcast check at sign-off
+     - the assertion holds in every bench run; the netlist check is not
+       written yet
    * - R17
      - Only ``FIGURE cycles`` was read as a figure.
      - none
@@ -148,7 +153,8 @@ named as in the testbench (``+test=NAME``).
      - The top's IR check carries no partition load.
      - serious
      - The top's IR run loads each partition with its full power.
-     - top IR run
+     - top IR run (not run yet; sign-off loads a hardened block with its
+       own run's power by default)
    * - S5
      - After a core reset, older L2 writes may land after a restore.
      - serious

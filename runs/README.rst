@@ -52,14 +52,14 @@ placed standard-cell area without macros.
      - 3,925
    * - top-l1
      - ``ssm_top``
-     - ``LANES = 1``, shrunk token path
-     - TOP_STAGE
-     - TOP_WNS
-     - TOP_TNS
+     - ``LANES = 1``, shrunk token path, registered L2 responses
+     - global placement (timing repair did not finish)
+     - -382.4
+     - -186,832
      - not run
      - not run
      - not run
-     - TOP_AREA
+     - 8,606 (synthesis)
 
 The records below give the cause and the fix of each decision.
 
@@ -68,3 +68,9 @@ The records below give the cause and the fix of each decision.
 - ``flow_partition_outline.rst``: the partition outline from the first
   synthesis (run part-l2).
 - ``trial_placement.rst``: runs part-l1 and top-l1, with report excerpts.
+
+CI (``.ci/run`` on a clean clone, 4 jobs) passed all 7 steps in about 26
+minutes on this machine: the case check 18 s, the model tests 14 s, the
+partition's testbench and mutants 350 s, the top's 581 s, the flow through
+global placement of the partition 298 s, and the early runs 97 s and
+176 s.

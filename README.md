@@ -10,10 +10,12 @@ partitions (`ssm_part`, one head each, four state macros each) and a top
 
 ![Placed partition](runs/ssm_part_place.png)
 
-The design is **not signed off**. It has passed the trial-netlist stage:
-the RTL, its reference model and testbench, the constraints and the flow
-through placement at both levels. Clock trees, routing, GDS and the whole
-sign-off run come next.
+The design is **not signed off**. It is at the trial-netlist stage: the
+RTL, its reference model and testbench, the constraints and the flow
+through placement. The partition is placed and meets the clock. The top
+is placed globally but misses the clock by 382 ps, and it is over its
+size and flip-flop budgets (see the table). Clock trees, routing, GDS and
+the whole sign-off run come next.
 
 ## Targets and results
 
@@ -24,20 +26,20 @@ committed RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, trial placement | 937.5 MHz, worst setup slack at least -53 ps (5%) at SS, 5% OCV, 32 ps uncertainty | partition +59.7 ps; top TOP_WNS | part-l1, top-l1 |
+| core clock, trial placement | 937.5 MHz, worst setup slack at least -53 ps (5%) at SS, 5% OCV, 32 ps uncertainty | partition +59.7 ps; **top -382.4 ps at global placement, repair unfinished** | part-l1, top-l1 |
 | pass interval with paging | at most 4,096/LANES + 512 = 4,608 cycles | 4,312 cycles | bench, workload |
 | lanes | 1 to 3, the count nearest 22,000 cells | 1 (31,124 cells at the first synthesis) | [lane count](runs/lane_count.rst) |
 | memory BIST | March C- on 21 macros in under 12,000 cycles, fail bit per macro | 2,627 cycles; a fault in one macro flags that macro only | bench, mbist and mbist_fault |
 | broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
 | partition utilization | 52% of the core less the macros | 44.3% placed, before the clock tree | part-l1 |
 | channels | at most 12 um | 5.2 um | top-l1 floorplan |
-| SLVT share | at most 25% of cells | 0% in the partition, TOP_SLVT in the top | part-l1, top-l1 |
+| SLVT share | at most 25% of cells | 0% at both levels (the flow maps to LVT and RVT only) | part-l1, top-l1 |
 | partition cells | estimate 22,000 (size check 66,000) | 25,326 synthesized | part-l1 |
 | top cells | estimate 16,000 (size check 48,000) | **68,038 synthesized, over the size check** | top-l1 |
 | partition flip-flops | at most 8,000 (8 chains of 1,000) | 5,532 | part-l1 |
 | top flip-flops | at most 7,000 on `clk` and 1,000 on `ring_clk` | **10,871 in all, over the budget** | top-l1 |
 | testbench | every run passes on the RTL | 12 of 12 | bench |
-| mutants | 85% of 30, 70% of 20 in control logic | top 26 of 30, passed; partition passed | CI |
+| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30 and 20 of 20; partition 27 of 30 and 14 of 20 | CI, clean clone |
 | scan | 8 chains a level, at most 1,000 flip-flops each | not stitched yet | none |
 | static IR drop | 1.0% partition plus 2.0% top | not run yet | none |
 | hold at FF, routing, DRC, LVS | sign-off | not run yet | none |
