@@ -33,7 +33,7 @@ committed RTL.
 | broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
 | partition utilization | 52% of the core less the macros | 44.3% placed, before the clock tree | part-l1 |
 | channels | at most 12 um | 5.2 um | top-l1 floorplan |
-| SLVT share | at most 25% of cells | 0% at both levels (the flow maps to LVT and RVT only) | part-l1, top-l1 |
+| SLVT share | at most 25% of cells | 0% measured in the partition; the top has no SLVT by the flow's setting (LVT and RVT only) | part-l1 |
 | partition cells | estimate 22,000 (size check 66,000) | 25,326 synthesized | part-l1 |
 | top cells | estimate 16,000 (size check 48,000) | **68,038 synthesized, over the size check** | top-l1 |
 | partition flip-flops | at most 8,000 (8 chains of 1,000) | 5,532 | part-l1 |
