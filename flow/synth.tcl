@@ -63,7 +63,9 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
 opt
 
-# map logic for speed, adders included
+# Map logic with ABC's delay-driven mapper. The flow's abc_speed script maps
+# with &nf, which left the increments and the port-ready paths of the top as
+# ripple chains (206 ps short at zero wire load, against 59 ps with map).
 setundef -zero
 # ABC's own load is four BUFx2 inputs.
 set constraints $out_dir/abc.constr
@@ -71,7 +73,7 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $constraints -D $::env(PERIOD_PS)
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use_args -constr $constraints -D $::env(PERIOD_PS)
 
 # clean up
 splitnets

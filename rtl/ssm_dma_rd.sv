@@ -64,6 +64,7 @@ module ssm_dma_rd #(
   logic        req_valid;
   logic        req_accept;
   logic        req_slot;
+  logic        req_room;
   logic        state_active;
   logic        state_wait;
   logic [11:0] state_issued;
@@ -177,8 +178,10 @@ module ssm_dma_rd #(
   always_ff @(posedge clk) begin
     if (l2_init) begin
       rd_outstanding <= 7'd0;
-    end else begin
-      rd_outstanding <= rd_outstanding + (req_accept ? 7'd1 : 7'd0) - (port_rsp_accept ? 7'd1 : 7'd0);
+    end else if (req_accept && !port_rsp_accept) begin
+      rd_outstanding <= rd_outstanding + 7'd1;
+    end else if (!req_accept && port_rsp_accept) begin
+      rd_outstanding <= rd_outstanding - 7'd1;
     end
   end
 
@@ -212,7 +215,10 @@ module ssm_dma_rd #(
   end
 
   // choose the next read, at most one load beat in two requests
-  assign req_slot = (!req_valid || req_accept) && !hold && ((rd_outstanding + (req_accept ? 7'd1 : 7'd0)) < 7'd64);
+  // Compare the count before the accept arrives, because the port's ready
+  // comes late in the cycle.
+  assign req_room = req_accept ? (rd_outstanding < 7'd63) : (rd_outstanding < 7'd64);
+  assign req_slot = (!req_valid || req_accept) && !hold && req_room;
   assign state_can = state_active && !state_wait && (state_issued != 12'd2048);
   assign hist_can = load_with_hist && (hist_issued != 7'(HISTORY_BEATS));
   assign load_can = load_active && !load_wait && (hist_can || (param_issued != 7'(PARAM_BEATS)));

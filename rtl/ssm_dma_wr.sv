@@ -77,6 +77,7 @@ module ssm_dma_wr #(
   logic         wr_valid;
   logic         wr_accept;
   logic         wr_slot;
+  logic         wr_room;
   logic         last_hist;
   logic         pick_hist;
   logic         pick_state;
@@ -117,8 +118,10 @@ module ssm_dma_wr #(
   always_ff @(posedge clk) begin
     if (l2_init) begin
       wr_outstanding <= 7'd0;
-    end else begin
-      wr_outstanding <= wr_outstanding + (wr_accept ? 7'd1 : 7'd0) - (rsp_accept ? 7'd1 : 7'd0);
+    end else if (wr_accept && !rsp_accept) begin
+      wr_outstanding <= wr_outstanding + 7'd1;
+    end else if (!wr_accept && rsp_accept) begin
+      wr_outstanding <= wr_outstanding - 7'd1;
     end
   end
 
@@ -268,7 +271,10 @@ module ssm_dma_wr #(
   end
 
   // arbitrate the write port, at most one history beat in two
-  assign wr_slot = (!wr_valid || wr_accept) && !hold && ((wr_outstanding + (wr_accept ? 7'd1 : 7'd0)) < 7'd64);
+  // Compare the count before the accept arrives, because the port's ready
+  // comes late in the cycle.
+  assign wr_room = wr_accept ? (wr_outstanding < 7'd63) : (wr_outstanding < 7'd64);
+  assign wr_slot = (!wr_valid || wr_accept) && !hold && wr_room;
 
   always_comb begin
     pick_part = round_robin;
