@@ -46,5 +46,9 @@ early: build/flow/ssm_part/5_1_global.odb build/flow/ssm_top/1_synth.v
 ci:
 	bash scripts/ci.sh
 
+# both levels to GDS, then the sign-off command and the own checks
+signoff: flow-final
+	JOBS=$(JOBS) bash scripts/signoff.sh
+
 clean:
 	rm -rf build/*

@@ -5,7 +5,10 @@ FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD := build/flow
 FLOW_THREADS ?= 4
 
-FLOW_RTL ?= rtl/ssm_pkg.sv $(addprefix rtl/,$(filter-out ssm_pkg.sv,$(sort $(notdir $(wildcard $(FLOW_ROOT)/rtl/*.sv)))))
+# RTL of each level, as its design file lists it
+flow_design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/designs/$(1).json'))['files']))")
+FLOW_RTL_ssm_part := $(call flow_design_files,ssm_part)
+FLOW_RTL_ssm_top := $(call flow_design_files,ssm_top)
 FLOW_PERIOD_PS := 1066.66
 
 FLOW_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -22,6 +25,35 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+# Rebuild a stage when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that holds a checksum of its sources, and
+# the stamp is rewritten only when that checksum changes.
+flow_src_synth = $(FLOW_RTL_$*) flow/synth.tcl flow/settings.tcl
+flow_src_floorplan = flow/$(flow_dir_$*)/floorplan.tcl flow/settings.tcl
+flow_src_pdn = flow/$(flow_dir_$*)/pdn.tcl
+flow_src_scan = flow/scan_replace.tcl
+flow_src_global = flow/global_place.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
+flow_src_place = flow/place.tcl
+flow_src_stitch = flow/scan_stitch.tcl
+flow_src_cts = flow/cts.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
+flow_src_groute = flow/global_route.tcl
+flow_src_route = flow/detail_route.tcl
+flow_src_finish = flow/finish.tcl flow/gds.py
+flow_src_report = flow/report.tcl flow/picture.py $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
+flow_src_views = flow/abstract.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
+FLOW_STAGES := synth floorplan pdn scan global place stitch cts groute route finish report views
+
+define flow_stamp_rule
+$$(FLOW_ROOT)/$$(FLOW_BUILD)/%/stamps/$(1): FORCE
+	@mkdir -p $$(@D)
+	@set -o pipefail; sum=$$$$(cd $$(FLOW_ROOT) && cat $$(flow_src_$(1)) | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo "$$$$sum" > $$@; echo "inputs of $(1) changed for $$*"; fi
+endef
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stamp_rule,$(stage))))
+
+.PHONY: FORCE
+FORCE:
+
 # unpack the kit's Liberty once
 $(FLOW_ROOT)/$(FLOW_KIT_STAMP):
 	mkdir -p $(FLOW_ROOT)/$(FLOW_BUILD)/kit
@@ -33,26 +65,48 @@ $(FLOW_ROOT)/$(FLOW_KIT_STAMP):
 	touch $@
 
 # synthesis
-$(FLOW_ROOT)/$(FLOW_BUILD)/%/1_synth.v: $(addprefix $(FLOW_ROOT)/,$(FLOW_RTL)) $(FLOW_ROOT)/flow/synth.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/$(FLOW_KIT_STAMP)
-	cd $(FLOW_ROOT) && mkdir -p $(FLOW_BUILD)/$*/logs && LEVEL=$* RTL_FILES="$(FLOW_RTL)" PERIOD_PS=$(FLOW_PERIOD_PS) \
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/1_synth.v: $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/synth $(FLOW_ROOT)/$(FLOW_KIT_STAMP)
+	cd $(FLOW_ROOT) && mkdir -p $(FLOW_BUILD)/$*/logs && LEVEL=$* RTL_FILES="$(FLOW_RTL_$*)" PERIOD_PS=$(FLOW_PERIOD_PS) \
 	  yosys -c flow/synth.tcl -q -l $(FLOW_BUILD)/$*/logs/1_synth.log > /dev/null
 
 # floorplan, power grid, scan flops
-$(FLOW_ROOT)/$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/1_synth.v $(FLOW_ROOT)/flow/$$(flow_dir_$$*)/floorplan.tcl $(FLOW_ROOT)/flow/settings.tcl
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/1_synth.v $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/floorplan
 	$(FLOW_OPENROAD) flow/$(flow_dir_$*)/floorplan.tcl $(FLOW_LOG)
 
-$(FLOW_ROOT)/$(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_ROOT)/flow/$$(flow_dir_$$*)/pdn.tcl
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/pdn
 	$(FLOW_OPENROAD) flow/$(flow_dir_$*)/pdn.tcl $(FLOW_LOG)
 
-$(FLOW_ROOT)/$(FLOW_BUILD)/%/4_scan.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/3_pdn.odb $(FLOW_ROOT)/flow/scan_replace.tcl
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/4_scan.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/3_pdn.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/scan
 	$(FLOW_OPENROAD) flow/scan_replace.tcl $(FLOW_LOG)
 
 # placement
-$(FLOW_ROOT)/$(FLOW_BUILD)/%/5_1_global.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/4_scan.odb $(FLOW_ROOT)/flow/global_place.tcl $(FLOW_ROOT)/constraints/%/func.sdc $(FLOW_ROOT)/constraints/%/interface.sdc
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/5_1_global.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/4_scan.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/global
 	$(FLOW_OPENROAD) flow/global_place.tcl $(FLOW_LOG)
 
-$(FLOW_ROOT)/$(FLOW_BUILD)/%/5_2_place.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_1_global.odb $(FLOW_ROOT)/flow/place.tcl
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/5_2_place.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_1_global.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/place
 	$(FLOW_OPENROAD) flow/place.tcl $(FLOW_LOG)
+
+# scan chains, clock tree, routing and the final database
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/5_3_scan.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_2_place.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/stitch
+	$(FLOW_OPENROAD) flow/scan_stitch.tcl $(FLOW_LOG)
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/5_3_scan.v $(FLOW_ROOT)/$(FLOW_BUILD)/%/reports/scan_chains.rpt: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_3_scan.odb
+	test -f $@
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/6_cts.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_3_scan.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/cts
+	$(FLOW_OPENROAD) flow/cts.tcl $(FLOW_LOG)
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/7_groute.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/6_cts.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/groute
+	$(FLOW_OPENROAD) flow/global_route.tcl $(FLOW_LOG)
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/8_route.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/7_groute.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/route
+	$(FLOW_OPENROAD) flow/detail_route.tcl $(FLOW_LOG)
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_route.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/finish
+	$(FLOW_OPENROAD) flow/finish.tcl $(FLOW_LOG)
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.gds $(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.v: $(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.odb
+	test -f $@
 
 FLOW_MODES := func shift mbist
 FLOW_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -61,7 +115,7 @@ flow_lefs_ssm_part := $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_KIT_LEF)/a
 flow_lefs_ssm_top := $(flow_lefs_ssm_part) $(FLOW_KIT_LEF)/fakeram7_64x256.lef $(FLOW_KIT_LEF)/fakeram7_256x32.lef $(FLOW_KIT_LEF)/fakeregfile_64x64.lef \
   $(FLOW_BUILD)/ssm_part/ssm_part.lef
 
-$(FLOW_ROOT)/$(FLOW_BUILD)/%/reports/place.rpt: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_2_place.odb $(FLOW_ROOT)/flow/report.tcl $(FLOW_ROOT)/flow/picture.py $$(wildcard $(FLOW_ROOT)/constraints/$$*/*.sdc)
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/reports/place.rpt: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_2_place.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/report
 	cd $(FLOW_ROOT) && for mode in $(FLOW_MODES); do \
 	  echo "reporting $* in $$mode mode"; \
 	  LEVEL=$* MODE=$$mode openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/report.tcl > $(FLOW_BUILD)/$*/logs/report_$$mode.log 2>&1 || exit 1; \
@@ -72,7 +126,7 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/%/reports/place.rpt: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_2
 	cat $@
 
 # partition views for the top, one session a corner
-$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/ssm_part_%.lib: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/5_2_place.odb $(FLOW_ROOT)/flow/abstract.tcl
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/ssm_part_%.lib: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/5_3_scan.odb $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/stamps/views
 	cd $(FLOW_ROOT) && LEVEL=ssm_part CORNER=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/abstract.tcl \
 	  2>&1 | tee $(FLOW_BUILD)/ssm_part/logs/abstract_$*.log; exit $${PIPESTATUS[0]}
 
@@ -80,6 +134,27 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/ssm_part.lef: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm
 
 FLOW_PART_VIEWS := $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/,ssm_part.lef ssm_part_SS.lib ssm_part_TT.lib ssm_part_FF.lib)
 $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/2_floorplan.odb: $(FLOW_PART_VIEWS)
+
+# Routed views of the partition, which the top uses from its clock tree on.
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.lib: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/9_final.odb $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/stamps/views
+	cd $(FLOW_ROOT) && LEVEL=ssm_part CORNER=$* VIEW_STAGE=final openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/abstract.tcl \
+	  2>&1 | tee $(FLOW_BUILD)/ssm_part/logs/abstract_final_$*.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part.lef: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_SS.lib
+
+FLOW_PART_FINAL_VIEWS := $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part.lef ssm_part_SS.lib ssm_part_TT.lib ssm_part_FF.lib)
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/6_cts.odb: $(FLOW_PART_FINAL_VIEWS)
+
+# scan check and shift simulation of each level, and the chain map
+.PHONY: ssm_part-scan ssm_top-scan scan-map
+ssm_part-scan ssm_top-scan: %-scan: $(FLOW_ROOT)/$(FLOW_BUILD)/%/5_3_scan.v
+	cd $(FLOW_ROOT) && $(PYTHON) scripts/check_scan.py $*
+	cd $(FLOW_ROOT) && $(PYTHON) scripts/scan_shift_sim.py $* --jobs 3
+
+ssm_top-scan: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/5_3_scan.v
+
+scan-map: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/reports/scan_chains.rpt $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/reports/scan_chains.rpt
+	cd $(FLOW_ROOT) && $(PYTHON) scripts/scan_chain_map.py
 
 # level targets
 .PHONY: ssm_part-synth ssm_top-synth ssm_part-place ssm_top-place ssm_part-views flow-place flow-ci flow-clean
@@ -93,10 +168,17 @@ ssm_part-views: $(FLOW_PART_VIEWS)
 
 flow-place: ssm_part-place ssm_top-place
 
-# Synthesize both levels and take the partition through global placement.
+# both levels to GDS, with the partition's routed views
+.PHONY: flow-final
+flow-final: $(foreach level,ssm_part ssm_top,$(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/$(level)/,9_final.odb 9_final.gds 9_final.v 5_3_scan.v)) $(FLOW_PART_FINAL_VIEWS)
+
+# Synthesize both levels, take the partition through placement and scan
+# stitching, and check the floorplan, the chains and the broadcast stages.
 # The two branches are independent, so make -j2 runs them side by side.
-flow-ci: ssm_top-synth $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/5_1_global.odb
-	cd $(FLOW_ROOT) && LEVEL=ssm_part STAGE=5_1_global openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+flow-ci: ssm_top-synth $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/5_3_scan.odb
+	cd $(FLOW_ROOT) && LEVEL=ssm_part STAGE=5_3_scan openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+	cd $(FLOW_ROOT) && python3 scripts/check_scan.py ssm_part
+	cd $(FLOW_ROOT) && python3 scripts/check_broadcast.py --stage 1_synth
 
 flow-clean:
 	rm -rf $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top

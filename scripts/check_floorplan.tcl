@@ -264,6 +264,40 @@ proc sinks {net} {
   }
   return $found
 }
+
+# Find the next scan input or scan output behind a net, searching every
+# branch of the buffers and inverters on it, since the last flop of a chain
+# can also drive functional logic.
+proc next_stop {net} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [sinks $current] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return {none {}}
+}
+
 set scan_flops {}
 set held 0
 foreach inst $cells {
@@ -288,31 +322,14 @@ if {[llength $scan_flops] == 0} {
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set ending ""
     while {$net ne "NULL" && $ending eq "" && $length <= $max_chain_length + 1} {
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-          set ending [$bterm getName]
-        }
-      }
-      set next "NULL"
-      set buffer "NULL"
-      foreach iterm [sinks $net] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [[$inst findITerm QN] getNet]
-          break
-        }
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          set buffer [[$inst findITerm Y] getNet]
-        }
-      }
-      if {$ending ne ""} {
-        break
-      }
-      if {$next ne "NULL"} {
+      lassign [next_stop $net] kind target
+      if {$kind eq "port"} {
+        set ending $target
+      } elseif {$kind eq "flop"} {
         incr length
-        set net $next
+        set net [[$target findITerm QN] getNet]
       } else {
-        set net $buffer
+        set net "NULL"
       }
     }
     incr chained $length

@@ -35,8 +35,12 @@ for level in ssm_part ssm_top; do
   step "$level-bench" bash -c "signoff run signoff/$level.toml -j $jobs --only lock,design,bench,mutants --out build/signoff/$level.ci | tee build/ci/$level-bench.out; exit \${PIPESTATUS[0]}"
 done
 
-# flow through global placement of the partition, synthesis of the top
+# flow through scan stitching of the partition, synthesis of the top
 step flow make -j2 flow-ci
+
+# scan shift through the partition's chains, and known outputs after reset
+step ssm_part-shift python3 scripts/scan_shift_sim.py ssm_part --jobs 3
+step xcheck bash scripts/xcheck/run.sh
 
 # constraints and taps before routing
 step ssm_part-early bash -c "signoff run signoff/ssm_part.toml -j $jobs --early build/flow/ssm_part/5_1_global.odb --out build/signoff/ssm_part.early"

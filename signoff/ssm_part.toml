@@ -4,8 +4,8 @@ design = "designs/ssm_part.json"
 
 [files]
 synth = "build/flow/ssm_part/1_synth.v"
-odb = "build/flow/ssm_part/6_final.odb"
-gds = "build/flow/ssm_part/6_final.gds"
+odb = "build/flow/ssm_part/9_final.odb"
+gds = "build/flow/ssm_part/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

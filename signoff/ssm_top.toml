@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/ssm_top/1_synth.v"
-odb = "build/flow/ssm_top/6_final.odb"
-gds = "build/flow/ssm_top/6_final.gds"
+odb = "build/flow/ssm_top/9_final.odb"
+gds = "build/flow/ssm_top/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -26,9 +26,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "ssm_part"
-lef = "build/flow/ssm_part/ssm_part.lef"
-gds = "build/flow/ssm_part/6_final.gds"
-lib = { slow = "build/flow/ssm_part/ssm_part_SS.lib", typical = "build/flow/ssm_part/ssm_part_TT.lib", fast = "build/flow/ssm_part/ssm_part_FF.lib" }
+lef = "build/flow/ssm_part/final/ssm_part.lef"
+gds = "build/flow/ssm_part/9_final.gds"
+lib = { slow = "build/flow/ssm_part/final/ssm_part_SS.lib", typical = "build/flow/ssm_part/final/ssm_part_TT.lib", fast = "build/flow/ssm_part/final/ssm_part_FF.lib" }
 
 [[mode]]
 name = "func"

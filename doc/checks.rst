@@ -1,0 +1,210 @@
+Own checks
+==========
+
+Some targets of the specification are not measured by ``signoff``: the
+partition's utilization and the channels, the share of SLVT cells, the
+stages of the broadcast, known outputs after reset, the static IR drop of
+both levels together and timing across the partition boundary. Each of them
+has a short script of its own. You run them from the repository root, and
+each exits with a non-zero status when its target is missed or its input
+is missing.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - reads
+     - limit
+   * - ``scripts/check_utilization.tcl``
+     - ``build/flow/LEVEL/STAGE.odb``
+     - partition utilization 52% +/- 5 points from stage 6 (clock tree) on,
+       every channel at most 12 um
+   * - ``scripts/check_slvt.py``
+     - ``build/flow/ssm_part/STAGE.v``, ``build/flow/ssm_top/STAGE.v``
+     - SLVT at most 25% of cells in the partition, the top and in total
+   * - ``scripts/check_broadcast.py``
+     - the same two netlists
+     - at most 4 cycles from issue flop to partition input flop, one figure
+       for every partition and bit
+   * - ``scripts/xcheck/run.sh``
+     - the RTL of ``designs/ssm_top.json``, ``models/``
+     - no control output unknown (X or Z) after reset
+   * - ``scripts/ir_sum.py``
+     - ``build/signoff/ssm_part/report.json``, ``build/signoff/ssm_top/report.json``
+     - 1.0% partition, 2.0% top, 3.0% added
+   * - ``scripts/flat_timing.tcl``
+     - both levels' netlists and SPEF, ``constraints/ssm_top/MODE.sdc``
+     - no negative setup slack at SS, no negative hold slack at FF
+
+The commands, with the final databases as their default:
+
+.. code-block:: sh
+
+   LEVEL=ssm_part openroad -no_init -no_splash -threads 3 -exit scripts/check_utilization.tcl
+   LEVEL=ssm_top openroad -no_init -no_splash -threads 3 -exit scripts/check_utilization.tcl
+   python3 scripts/check_slvt.py
+   python3 scripts/check_broadcast.py
+   bash scripts/xcheck/run.sh
+   python3 scripts/ir_sum.py
+   MODE=func CORNER=SS sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
+
+``STAGE`` (an environment variable for the Tcl scripts, ``--stage`` for the
+Python ones) selects another stage, such as ``5_2_place`` or ``1_synth``.
+``DATABASE``, ``--top`` and ``--part`` name a file directly.
+
+Utilization and channels
+------------------------
+
+Utilization is the standard-cell area, taps, buffers and clock cells
+included, over the core area less the macro footprints. Fill and decap
+cells are left out by their names (``FILLER``, ``DECAP``) and by the LEF
+class ``CORE SPACER``. The goal is judged for the partition from the clock
+tree on, because the planned area includes 15% for repair and the tree.
+Before that, and for the top at every stage, the figure is only reported.
+
+A channel is the gap between two neighbouring blocks (macros, and the
+partitions at the top) whose facing sides carry no signal pin, such as
+the two inner state macros, which stand back to back, or two partitions.
+A gap that pins face holds logic, so it is reported and not judged.
+
+SLVT share
+----------
+
+Cells are counted by the suffix of their master (``_SL``, ``_L``, ``_R``).
+Taps, fill and decap carry no logic and are left out, which raises the
+share slightly. The total counts the partition once for each of its four
+instances in the top netlist.
+
+Broadcast stages
+----------------
+
+The issue flops are the flops that present a command to the band: the
+sequencer's command flops (``issue_valid``, ``issue_cmd``, ``issue_arg``),
+the B and C value flops of the B/C buffer, the step-scaled x and decay
+registers, and the BIST controller's operation flop. The band's own
+flops are known by their names, which begin with ``u_band_bc.`` or with
+the top's ``bc_valid``, ``bc_common`` and ``bc_value``. The reset tree's
+flops (``u_reset.``, ``core_rst``, ``port_rst``) and the test ports feed
+every band stage too, and they are listed as side inputs and left out.
+
+For every ``bc_*`` bit that loads a flop inside the partition, the script
+goes back from each partition instance's pin through logic to flops,
+through every band flop, to the issue flops. A cycle is counted for each
+band flop and one for the partition's input flop. Every partition must
+load every bit the same number of cycles after issue, and only one such
+figure may occur. The fields ``bc_valid``, ``bc_cmd``, ``bc_arg`` and
+``bc_bist`` must also come from the same issue flops in every partition,
+while the value fields carry each partition's own head. A ``bc_*`` bit
+that reaches a port or a macro inside the partition before a flop fails.
+
+Unknown outputs
+---------------
+
+Icarus cannot read the RTL as it stands (unpacked array parameters, arrays
+indexed in port connections), so the script elaborates it in Yosys
+(``read_slang``, ``proc``) into plain Verilog, which keeps the four-state
+behaviour of every register without a reset. Conditions become
+multiplexers there, so an unknown condition gives an unknown result where
+the RTL would take its ``else`` branch, and the check is no more lenient
+than a simulation of the RTL. The macros and the clock gate cell are
+simulated by the models in ``models/``. The bench
+``scripts/xcheck/xcheck_tb.sv`` holds both resets for 52 ns, releases
+them, makes six ring accesses (reads of ``ID``, ``STATUS``,
+``MBIST_STATUS``, ``RING_STATUS``, a write of ``CTRL`` and a packet for the
+next node), idles for 800 cycles, resets the core alone, and reads
+``PASSES``. All other inputs are idle, with every ready high. From the
+fourth edge of each clock after its reset is asserted, every sample
+between edges checks these outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - checked
+   * - ``tok_in_ready``, ``tok_out_valid``, ``tok_reset``,
+       ``l2_rd_req_valid``, ``l2_rd_rsp_ready``, ``l2_wr_req_valid``,
+       ``l2_wr_rsp_ready``, ``scan_out``
+     - every ``clk`` cycle
+   * - ``ring_out_valid``, ``ring_out_first``
+     - every ``ring_clk`` cycle
+   * - ``tok_out_data``, ``tok_out_last``, the L2 addresses and tags,
+       ``ring_out_data``
+     - while their valid is high
+
+Each unknown output is printed once with the time it was first seen.
+``RTL_DIR`` runs the check on a copy of the RTL.
+
+Static IR drop
+--------------
+
+The script reads the figure ``ir_drop_pct`` of the ``ir`` check from each
+level's sign-off report, and ``ir_drop_mv`` where present. The drops add,
+because a partition's cells see the top's drop at the partition's pins on
+top of the partition's own. A missing report, a report of another design,
+a run that left out ``ir`` or a missing figure fails.
+
+Flat timing
+-----------
+
+One ``sta`` session times one mode at one corner. It reads the corner's
+Liberty files and the top macros' views, links the top with the
+partition's netlist in all four instances, reads the top's SPEF and the
+partition's once for each instance (``read_spef -path``), and then the
+mode's SDC with ``clock_tree_built`` set, so that the clocks are
+propagated. It prints the worst and total negative slack for setup and
+hold, and the worst paths into and out of the partitions. Setup is judged
+at ``SS`` and hold at ``FF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``MODE``
+     - ``func`` (also ``shift``, ``mbist``)
+   * - ``CORNER``
+     - ``SS`` (also ``FF``, ``TT``)
+   * - ``TOP_NETLIST``, ``PART_NETLIST``
+     - ``build/flow/LEVEL/STAGE.v``
+   * - ``TOP_SPEF``, ``PART_SPEF``
+     - ``build/signoff/LEVEL/parasitics/CORNER.spef``
+   * - ``PARASITICS``
+     - 1, or 0 to time without wires and with ideal clocks
+   * - ``PATHS``
+     - 5 paths each way
+
+How each check was seen to fail
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - utilization
+     - the partition's placed database judged as final
+     - ``FAIL utilization 44.30% against the goal of 52% +/- 5 points``
+   * - channels
+     - the top's database with ``u_part0`` moved 10 um west
+     - ``FAIL channel of 15.184 um between u_part0 east side and u_part1 west side``
+   * - SLVT
+     - the partition's netlist with its inverters, buffers and simple
+       gates renamed to ``_SL``
+     - 62.49% in the partition, 31.29% in total, two failures
+   * - broadcast
+     - the top netlist with ``u_part3/bc_valid`` moved ahead of its band flop
+     - ``FAIL u_part3 bc_valid loads [2] cycles after issue, u_part0 [3]``
+   * - unknown outputs
+     - a copy of the RTL without the reset of ``req_valid`` in ``ssm_dma_rd``
+     - ``XCHECK FAIL l2_rd_req_valid is unknown at 54.366 ns``
+   * - IR drop
+     - the early reports, which hold no ``ir`` check, and a top report of
+       2.4%
+     - ``FAIL ... has no ir check``, and ``FAIL total static drop 3.200%``
+   * - flat timing
+     - the synthesized netlists, before any repair
+     - ``FAIL setup slack -230.2 ps in func mode at SS``
