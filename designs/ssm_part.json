@@ -64,6 +64,7 @@
    "rtl/ssm_band_stage.sv",
    "rtl/ssm_band_bc.sv",
    "rtl/ssm_band_link.sv",
+   "rtl/ssm_l2_slice.sv",
    "rtl/ssm_dma_rd.sv",
    "rtl/ssm_dma_wr.sv",
    "rtl/ssm_dma_pgin.sv",

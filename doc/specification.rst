@@ -104,6 +104,20 @@ L2 ports run about half full. The DMA sends at most one parameter or history bea
 between state beats, because a 128-bit macro takes half a beat a cycle
 and the in-order read responses must not stall behind it.
 
+Each L2 request port ends in a register slice of two entries, a main
+register that drives the port and a skid register behind it. The port's
+ready only enables these registers, and the DMA picks its next request
+from flip-flops, among them the slice's room flag. A picked read enters
+the slice in the same cycle. A picked write is registered first, and in
+the next cycle its beat is copied into the slice from the page-out buffer
+or the history beat, with the data select taken from that register. The
+DMA picks a write only while the slice could take it even if the port
+accepted nothing, so the page-out buffer returns its link credits at the
+pick and pops the beat one cycle later, exactly when it is copied. The
+write port then issues two beats in three cycles while it is busy, above
+the half beat a cycle that a pass needs. Requests waiting in the slices
+count against the limit of 64 outstanding on each port.
+
 The specification's throughput figure is the sustained interval between
 pass completions with all paging, which the workload run of the testbench
 prints as ``FIGURE pass_cycles N``, with ``FIGURE lanes N``. Its limit is

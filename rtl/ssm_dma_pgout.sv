@@ -9,10 +9,11 @@ module ssm_dma_pgout #(
   input  logic         flit_valid,
   input  logic [63:0]  flit_data,
   output logic         credit,
-  // assembled beats
+  // assembled beats, taken when picked and popped one cycle later
   output logic         beat_valid,
   output logic [255:0] beat_data,
-  input  logic         take
+  input  logic         take,
+  input  logic         pop
 );
 
   localparam int POINTER_BITS = $clog2(FLITS);
@@ -42,6 +43,8 @@ module ssm_dma_pgout #(
   end
 
   // offer the four oldest flits as one beat
+  // A taken beat stays in its slots until it is popped, so beat_valid counts
+  // only the flits not yet taken while beat_data shows the oldest beat not popped.
   assign beat_valid = (held >= COUNT_BITS'(4));
 
   always_comb begin
@@ -60,7 +63,7 @@ module ssm_dma_pgout #(
       if (flit_valid) begin
         write_slot <= advance(write_slot, 1);
       end
-      if (take) begin
+      if (pop) begin
         read_slot <= advance(read_slot, 4);
       end
       held <= held + COUNT_BITS'(flit_valid) - (take ? COUNT_BITS'(4) : COUNT_BITS'(0));
@@ -68,6 +71,9 @@ module ssm_dma_pgout #(
   end
 
   // return four credits per beat taken, one a cycle
+  // The credits leave at the take, one cycle ahead of the pop. That is safe
+  // because the pop always follows in the next cycle, and a flit sent on the
+  // first credit is written at that edge at the earliest.
   assign credit = (owed != '0);
 
   always_ff @(posedge clk) begin

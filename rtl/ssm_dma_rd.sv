@@ -61,10 +61,16 @@ module ssm_dma_rd #(
   logic [31:5] state_base;
   logic [31:5] load_base;
   logic [31:5] rd_addr;
+  logic [1:0]  rd_stream;
+  logic [31:5] pick_addr;
+  logic [1:0]  pick_stream;
   logic        req_valid;
   logic        req_accept;
+  logic        req_accepted;
+  logic        rsp_answered;
   logic        req_slot;
   logic        req_room;
+  logic        slice_room;
   logic        state_active;
   logic        state_wait;
   logic [11:0] state_issued;
@@ -115,6 +121,7 @@ module ssm_dma_rd #(
 
   assign l2_rd_req_valid = req_valid & port_active;
   assign l2_rd_req_addr = {rd_addr, 5'd0};
+  assign l2_rd_req_tag = {generation, 2'd0, rd_stream};
   assign req_accept = l2_rd_req_valid & l2_rd_req_ready;
   // Register every fresh response at the port, so that the tag compare, the
   // steering and the ready prediction start from flip-flops. A stale one is
@@ -175,12 +182,24 @@ module ssm_dma_rd #(
   end
 
   // count outstanding reads through a core reset
+  // Count from registered strobes, because the port's ready and valid come
+  // too late for the adder. The pick adds the accept still in flight.
+  always_ff @(posedge clk) begin
+    if (l2_init) begin
+      req_accepted <= 1'b0;
+      rsp_answered <= 1'b0;
+    end else begin
+      req_accepted <= req_accept;
+      rsp_answered <= port_rsp_accept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (l2_init) begin
       rd_outstanding <= 7'd0;
-    end else if (req_accept && !port_rsp_accept) begin
+    end else if (req_accepted && !rsp_answered) begin
       rd_outstanding <= rd_outstanding + 7'd1;
-    end else if (!req_accept && port_rsp_accept) begin
+    end else if (!req_accepted && rsp_answered) begin
       rd_outstanding <= rd_outstanding - 7'd1;
     end
   end
@@ -215,10 +234,10 @@ module ssm_dma_rd #(
   end
 
   // choose the next read, at most one load beat in two requests
-  // Compare the count before the accept arrives, because the port's ready
-  // comes late in the cycle.
-  assign req_room = req_accept ? (rd_outstanding < 7'd63) : (rd_outstanding < 7'd64);
-  assign req_slot = (!req_valid || req_accept) && !hold && req_room;
+  // Count the request in the port register and the accept not yet counted as
+  // outstanding, so that the pick needs no port ready.
+  assign req_room = (rd_outstanding + {6'd0, req_accepted} + {6'd0, req_valid}) < 7'd64;
+  assign req_slot = slice_room && !hold && req_room;
   assign state_can = state_active && !state_wait && (state_issued != 12'd2048);
   assign hist_can = load_with_hist && (hist_issued != 7'(HISTORY_BEATS));
   assign load_can = load_active && !load_wait && (hist_can || (param_issued != 7'(PARAM_BEATS)));
@@ -227,28 +246,38 @@ module ssm_dma_rd #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_valid <= 1'b0;
       last_load <= 1'b0;
     end else if (pick_state || pick_load) begin
-      req_valid <= 1'b1;
       last_load <= pick_load;
-    end else if (req_accept) begin
-      req_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (pick_state) begin
-      rd_addr <= state_base + {16'd0, state_issued[1:0], state_issued[10:2]};
-      l2_rd_req_tag <= {generation, STREAM_STATE};
-    end else if (pick_load && hist_can) begin
-      rd_addr <= load_base + 27'h000_0800 + {20'd0, hist_issued};
-      l2_rd_req_tag <= {generation, STREAM_HIST};
-    end else if (pick_load) begin
-      rd_addr <= load_base + 27'h000_0880 + {20'd0, param_issued};
-      l2_rd_req_tag <= {generation, STREAM_PARAM};
+      pick_addr = state_base + {16'd0, state_issued[1:0], state_issued[10:2]};
+      pick_stream = 2'(STREAM_STATE);
+    end else if (hist_can) begin
+      pick_addr = load_base + 27'h000_0800 + {20'd0, hist_issued};
+      pick_stream = 2'(STREAM_HIST);
+    end else begin
+      pick_addr = load_base + 27'h000_0880 + {20'd0, param_issued};
+      pick_stream = 2'(STREAM_PARAM);
     end
   end
+
+  // register the request at the port, with a skid entry for a late ready
+  ssm_l2_slice #(
+    .WIDTH (29)
+  ) u_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (pick_state || pick_load),
+    .in_data   ({pick_stream, pick_addr}),
+    .room      (slice_room),
+    .out_valid (req_valid),
+    .out_data  ({rd_stream, rd_addr}),
+    .out_take  (req_accept)
+  );
 
   // count issued beats
   always_ff @(posedge clk) begin

@@ -60,9 +60,11 @@ module ssm_dma_wr #(
   logic [3:0]   beat_valid;
   logic [255:0] beat_data [4];
   logic [3:0]   beat_take;
+  logic [3:0]   beat_pop;
   logic [3:0]   beat_ready;
   logic [8:0]   beat_index [4];
   logic         part_slot [4];
+  logic [31:5]  part_addr [4];
 
   // history page-out
   logic         hist_active;
@@ -73,19 +75,36 @@ module ssm_dma_wr #(
   logic         hist_full;
   logic         hist_can;
 
-  // write port
-  logic         wr_valid;
-  logic         wr_accept;
+  // picks
   logic         wr_slot;
   logic         wr_room;
+  logic [6:0]   wr_queued;
+  logic         wr_space;
   logic         last_hist;
   logic         pick_hist;
   logic         pick_state;
   logic [1:0]   pick_part;
+  logic [4:0]   pick_select;
+  logic [31:5]  pick_addr;
   logic [1:0]   round_robin;
   logic [6:0]   written;
   logic [6:0]   answered;
+
+  // registered pick, one select bit per partition and one for history
+  logic         copy_valid;
+  logic [4:0]   copy_select;
+  logic [31:5]  copy_addr;
+  logic [255:0] copy_data;
+
+  // write port
+  logic         wr_valid;
+  logic         wr_room_slice;
+  logic         wr_accept;
+  logic         wr_accepted;
+  logic         wr_answered;
+  logic         wr_hist;
   logic [31:5]  wr_addr;
+  logic [255:0] wr_data;
   logic         rsp_accept;
   logic         rsp_fresh;
   logic         rsp_stale;
@@ -97,6 +116,8 @@ module ssm_dma_wr #(
 
   assign l2_wr_req_valid = wr_valid & port_active;
   assign l2_wr_req_addr = {wr_addr, 5'd0};
+  assign l2_wr_req_data = wr_data;
+  assign l2_wr_req_tag = {generation, wr_hist ? STREAM_HIST : STREAM_STATE};
   assign wr_accept = l2_wr_req_valid & l2_wr_req_ready;
   // Hold the response ready low until the core logic has left reset, so that
   // L2_STALE counts a stale response taken in the first cycle.
@@ -115,12 +136,24 @@ module ssm_dma_wr #(
   end
 
   // count outstanding writes through a core reset
+  // Count from registered strobes, because the port's ready and valid come
+  // too late for the adder. The pick adds the accept still in flight.
+  always_ff @(posedge clk) begin
+    if (l2_init) begin
+      wr_accepted <= 1'b0;
+    end else begin
+      wr_accepted <= wr_accept;
+    end
+  end
+
+  assign wr_answered = rsp_fresh || rsp_stale;
+
   always_ff @(posedge clk) begin
     if (l2_init) begin
       wr_outstanding <= 7'd0;
-    end else if (wr_accept && !rsp_accept) begin
+    end else if (wr_accepted && !wr_answered) begin
       wr_outstanding <= wr_outstanding + 7'd1;
-    end else if (!wr_accept && rsp_accept) begin
+    end else if (!wr_accepted && wr_answered) begin
       wr_outstanding <= wr_outstanding - 7'd1;
     end
   end
@@ -138,7 +171,7 @@ module ssm_dma_wr #(
 
   // queue page-out streams
   assign stream_full = stream_valid[0] && stream_valid[1];
-  assign stream_busy = stream_valid[0] || stream_valid[1];
+  assign stream_busy = stream_valid[0] || stream_valid[1] || copy_valid || wr_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,11 +209,14 @@ module ssm_dma_wr #(
       .credit     (pg_credit[p]),
       .beat_valid (beat_valid[p]),
       .beat_data  (beat_data[p]),
-      .take       (beat_take[p])
+      .take       (beat_take[p]),
+      .pop        (beat_pop[p])
     );
 
     assign beat_ready[p] = beat_valid[p] && stream_valid[part_slot[p]];
     assign beat_take[p] = pick_state && (pick_part == 2'(p));
+    assign beat_pop[p] = copy_valid && copy_select[p];
+    assign part_addr[p] = stream_base[part_slot[p]] + {16'd0, 2'(p), beat_index[p]};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -259,7 +295,7 @@ module ssm_dma_wr #(
   end
 
   // The token path holds the returned history beat until the next history
-  // read, so the write port takes it from there.
+  // read, so the write port copies it from there.
   always_ff @(posedge clk) begin
     if (rst) begin
       hist_full <= 1'b0;
@@ -271,10 +307,14 @@ module ssm_dma_wr #(
   end
 
   // arbitrate the write port, at most one history beat in two
-  // Compare the count before the accept arrives, because the port's ready
-  // comes late in the cycle.
-  assign wr_room = wr_accept ? (wr_outstanding < 7'd63) : (wr_outstanding < 7'd64);
-  assign wr_slot = (!wr_valid || wr_accept) && !hold && wr_room;
+  // Pick only while the slice can take the beat in the next cycle even if the
+  // port accepts nothing, so that the page-out buffers can return their
+  // credits at the pick. At most one write is then waiting, and it counts as
+  // outstanding for the limit of 64.
+  assign wr_space = wr_room_slice && !(wr_valid && copy_valid);
+  assign wr_queued = wr_outstanding + {6'd0, wr_accepted} + {6'd0, wr_valid || copy_valid};
+  assign wr_room = wr_queued < 7'd64;
+  assign wr_slot = wr_space && !hold && wr_room;
 
   always_comb begin
     pick_part = round_robin;
@@ -288,20 +328,27 @@ module ssm_dma_wr #(
   assign pick_hist = wr_slot && hist_full && (!last_hist || beat_ready == 4'd0);
   assign pick_state = wr_slot && !pick_hist && (beat_ready != 4'd0);
 
+  always_comb begin
+    pick_select = 5'd0;
+    if (pick_hist) begin
+      pick_select[4] = 1'b1;
+      pick_addr = hist_base + 27'h000_0800 + {20'd0, hist_written};
+    end else begin
+      pick_select[3'(pick_part)] = 1'b1;
+      pick_addr = part_addr[pick_part];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_valid <= 1'b0;
       last_hist <= 1'b0;
       round_robin <= 2'd0;
       hist_written <= 7'd0;
       written <= 7'd0;
     end else begin
       if (pick_hist || pick_state) begin
-        wr_valid <= 1'b1;
         last_hist <= pick_hist;
         written <= written + 7'd1;
-      end else if (wr_accept) begin
-        wr_valid <= 1'b0;
       end
       if (pick_state) begin
         round_robin <= pick_part + 2'd1;
@@ -314,17 +361,44 @@ module ssm_dma_wr #(
     end
   end
 
+  // register the pick ahead of the data copy
   always_ff @(posedge clk) begin
-    if (pick_hist) begin
-      wr_addr <= hist_base + 27'h000_0800 + {20'd0, hist_written};
-      l2_wr_req_data <= hist_rd_data;
-      l2_wr_req_tag <= {generation, STREAM_HIST};
-    end else if (pick_state) begin
-      wr_addr <= stream_base[part_slot[pick_part]] + {16'd0, pick_part, beat_index[pick_part]};
-      l2_wr_req_data <= beat_data[pick_part];
-      l2_wr_req_tag <= {generation, STREAM_STATE};
+    if (rst) begin
+      copy_valid <= 1'b0;
+    end else begin
+      copy_valid <= pick_hist || pick_state;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (pick_hist || pick_state) begin
+      copy_select <= pick_select;
+      copy_addr <= pick_addr;
+    end
+  end
+
+  // copy the picked beat into the port slice
+  // The select comes from flip-flops, because the beats cross the strip from
+  // the page-out buffers and leave no time for the arbitration.
+  always_comb begin
+    copy_data = hist_rd_data & {256{copy_select[4]}};
+    for (int p = 0; p < 4; p++) begin
+      copy_data = copy_data | (beat_data[p] & {256{copy_select[p]}});
+    end
+  end
+
+  ssm_l2_slice #(
+    .WIDTH (284)
+  ) u_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (copy_valid),
+    .in_data   ({copy_select[4], copy_addr, copy_data}),
+    .room      (wr_room_slice),
+    .out_valid (wr_valid),
+    .out_data  ({wr_hist, wr_addr, wr_data}),
+    .out_take  (wr_accept)
+  );
 
   assign hist_done = hist_active && pick_hist && (hist_written == 7'(ssm_pkg::HISTORY_BEATS - 1));
 
