@@ -114,7 +114,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=stalls +seed=1",
+   "+test=stalls +seed=1 +write_stall=60",
    "+test=numerics",
    "+test=outhold",
    "+test=core_reset",

@@ -73,16 +73,31 @@ def small_fp32(rng):
 # Edge values of the numerics case
 
 # (bias, token input) with weights (0, 0, 0, 1), giving convolution sums at the silu clamps,
-# at BF16 ties, at exact zero, and at overflow, infinity and NaN.
+# at BF16 ties, at exact zero, below the normal range, and at overflow, infinity and NaN.
 CLAMP_CHANNELS = [
     (0x4100, 0x0000), (0x4100, 0xB580), (0xC100, 0x0000), (0xC100, 0x3580),
     (0x4100, 0x3D00), (0x4100, 0x3DC0), (0xC100, 0xBD00), (0x0000, 0x0001),
     (0x8000, 0x8000), (0x7F00, 0x7F00), (0x4100, 0xFF80), (0x4100, 0x7FC1),
     (0x40FF, 0x3B80), (0x3D80, 0x0000), (0xC0FE, 0xBB80), (0x0080, 0x8080),
+    (0x0140, 0x8120),
 ]
 
 EDGE_Z = [0x4100, 0xC100, 0x40FF, 0xC0FF, 0x4101, 0xC101, 0x7FC0, 0x7F80,
           0xFF80, 0x0001, 0x8000, 0x0000, 0x3D80, 0xBD80, 0x7F7F, 0xFF7F]
+
+# (bias, token input) with weights (0, 0, 0, 1), giving silu arguments between -8 and -4 whose
+# BF16 result depends on the last unit of the table interpolation. They were found by a search
+# over such sums for ones where a lost carry inside the interpolation multiply changes the result.
+SILU_CARRY_CHANNELS = [
+    (0xC08B, 0x3BF3), (0xC0A6, 0x3B12), (0xC0A6, 0xBB4A), (0xC0AC, 0x3B4B), (0xC0C3, 0xBB19),
+    (0xC0CC, 0xBA77), (0xC0DA, 0x3A83), (0xC0DC, 0xB97B), (0xC0DD, 0xB93C), (0xC0DF, 0xBAB3),
+    (0xC0FB, 0xBA5C), (0xC0FE, 0xBAB5), (0xC0FF, 0xBC06),
+]
+SILU_CARRY_ROW = len(CLAMP_CHANNELS)
+
+# Rows of head 3 whose x is near the BF16 maximum in the second pass, where the decay is
+# infinite, so the state update adds an infinity to products near 2^128 of either sign.
+HUGE_X_ROWS = range(40, 48)
 
 
 def edge_context_general(rng):
@@ -111,9 +126,11 @@ def edge_context_general(rng):
     params["a"] = [fp32(-1.3), fp32(-5000.0), fp32(-1e-37), fp32(100.0)]
     params["d"] = [0x00000010, 0x80000000, fp32(1e38), fp32(0.7)]
 
-    # convolution sums at the clamps
-    for row, (bias, _) in enumerate(CLAMP_CHANNELS):
-        channel = model.ROWS + row
+    # convolution sums of the bias and the token input alone
+    pairs = list(enumerate(CLAMP_CHANNELS)) + list(enumerate(SILU_CARRY_CHANNELS, SILU_CARRY_ROW))
+    channels = [(model.ROWS + row, bias) for row, (bias, _) in pairs]
+    channels += [(3 * model.ROWS + row, 0x0000) for row in HUGE_X_ROWS]
+    for channel, bias in channels:
         params["bias"][channel] = bias
         for tap, weight in enumerate([0x0000, 0x0000, 0x0000, 0x3F80]):
             params["weights"][tap][channel] = weight
@@ -159,6 +176,11 @@ def edge_packet(rng, context, index):
         packet["step"] = [0x3C23, 0x3DCC, 0x8000, 0x3C23] if index == 0 else [0x2180, 0x3E4C, 0x3C23, 0x3F66]
         for row, (_, value) in enumerate(CLAMP_CHANNELS):
             packet["x"][1][row] = value
+        for row, (_, value) in enumerate(SILU_CARRY_CHANNELS, SILU_CARRY_ROW):
+            packet["x"][1][row] = value
+        if index == 1:
+            for row in HUGE_X_ROWS:
+                packet["x"][3][row] = 0x7F7F if row % 2 == 0 else 0xFF7F
         for row, value in enumerate(EDGE_Z):
             packet["z"][0][20 + row] = value
         return packet

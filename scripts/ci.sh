@@ -32,7 +32,7 @@ step model make test-model
 
 # testbench, mutants and constraints through the sign-off command
 for level in ssm_part ssm_top; do
-  step "$level-bench" bash -c "signoff run signoff/$level.toml -j $jobs --only lock,design,bench,mutants --out build/signoff/$level.ci | tee build/ci/$level-bench.out; exit \${PIPESTATUS[0]}"
+  step "$level-bench" bash -c "signoff run signoff/$level.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/signoff/$level.ci | tee build/ci/$level-bench.out; exit \${PIPESTATUS[0]}"
 done
 
 # flow through scan stitching of the partition, synthesis of the top

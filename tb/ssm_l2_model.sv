@@ -29,6 +29,7 @@ module ssm_l2_model #(
   input  int           latency,
   input  int           jitter,
   input  int           stall_percent,
+  input  int           write_stall_percent,
   input  int           seed,
   input  logic [3:0]   generation,
   input  logic [31:0]  context_base,
@@ -105,6 +106,14 @@ module ssm_l2_model #(
       return 1'b0;
     end
     return (next_random() % 100) < stall_percent;
+  endfunction
+
+  // stall the write port harder when asked
+  function automatic logic write_stall();
+    if (write_stall_percent <= stall_percent) begin
+      return stall();
+    end
+    return (next_random() % 100) < write_stall_percent;
   endfunction
 
   function automatic longint response_due(input longint last_due);
@@ -285,7 +294,7 @@ module ssm_l2_model #(
   // drive ready and responses between edges
   always @(negedge clk) begin
     l2_rd_req_ready <= checking && !stall();
-    l2_wr_req_ready <= checking && !stall();
+    l2_wr_req_ready <= checking && !write_stall();
 
     if (!read_shown) begin
       if (read_queue.size() != 0 && read_queue[0].due <= cycle && !stall()) begin
@@ -299,7 +308,7 @@ module ssm_l2_model #(
     end
 
     if (!write_shown) begin
-      if (write_queue.size() != 0 && write_queue[0].due <= cycle && !stall()) begin
+      if (write_queue.size() != 0 && write_queue[0].due <= cycle && !write_stall()) begin
         l2_wr_rsp_valid <= 1'b1;
         l2_wr_rsp_tag <= write_queue[0].tag;
         write_shown = 1'b1;

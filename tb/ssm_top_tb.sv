@@ -92,6 +92,7 @@ module ssm_top_tb;
   int     l2_latency = 30;
   int     l2_jitter = 0;
   int     stall_percent = 0;
+  int     write_stall_percent = 0;
   int     fault_bit = 9;
   logic [20:0] fault_mask = '0;
   longint timeout_cycles = 150000;
@@ -179,6 +180,7 @@ module ssm_top_tb;
     .latency         (l2_latency),
     .jitter          (l2_jitter),
     .stall_percent   (stall_percent),
+    .write_stall_percent (write_stall_percent),
     .seed            (seed),
     .generation      (l2_generation),
     .context_base    (context_base),
@@ -1190,12 +1192,13 @@ module ssm_top_tb;
     end
     void'($value$plusargs("l2_latency=%d", l2_latency));
     void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("write_stall=%d", write_stall_percent));
     void'($value$plusargs("timeout=%d", timeout_cycles));
     for (int i = 0; i < MAX_PACKETS; i++) begin
       pass_done[i] = 0;
     end
-    note($sformatf("test %s, seed %0d, clk period %0.5f ns, L2 latency %0d, stalls %0d%%", test_name, seed, period_ns, l2_latency,
-                   stall_percent));
+    note($sformatf("test %s, seed %0d, clk period %0.5f ns, L2 latency %0d, stalls %0d%%, write stalls %0d%%", test_name, seed,
+                   period_ns, l2_latency, stall_percent, write_stall_percent));
 
 
     // run the test
