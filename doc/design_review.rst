@@ -67,8 +67,12 @@ named as in the testbench (``+test=NAME``).
      - serious
      - ``test_mode`` and ``mbist_mode`` change only while both resets
        are asserted.
-     - scan shift simulation, ending with random chain contents (not
-       written yet: the chains are not stitched)
+     - scan shift simulation (``scripts/scan_shift_sim.py``), which
+       ends with random chain contents, releases both resets and checks
+       that every register reads its reset value over the ring and that
+       no ring flit, L2 request or token output appears in 500 cycles.
+       It passes at both levels; a run that releases only the core reset
+       fails it.
    * - R8
      - A matrix engine that sends a whole packet before it reads the last
        results deadlocks.
@@ -93,8 +97,9 @@ named as in the testbench (``+test=NAME``).
      - minor
      - ``test_mode``, ``mbist_mode`` and ``scan_en`` enter the partition
        unregistered and are timed as ports.
-     - scan shift simulation and ``shift`` timing (``shift`` placed with
-       +2,310 ps in the partition; the simulation is not written yet)
+     - scan shift simulation through all 8 partition chains (and all 40
+       chains of the top with its partitions), and sign-off timing in
+       ``shift``
    * - R12
      - A core reset shorter than three ring periods races the ring's
        abort.
@@ -105,8 +110,10 @@ named as in the testbench (``+test=NAME``).
      - The top's scan capacity is close.
      - minor
      - The budget lists the top's flop limits.
-     - flop count at the first synthesis: 10,871 in the top, over the
-       7,000 on ``clk`` (open); scan check not run yet
+     - scan check (``scripts/check_scan.py``): 11,008 flip-flops on
+       ``clk`` and 211 on ``ring_clk`` in the top with the L2 register
+       slices, so seven chains of about 1,573 flip-flops each. The check
+       fails: the top is over its budget (open)
    * - R14
      - The cell ceiling was read as 1.5 times the estimate.
      - none
@@ -123,8 +130,10 @@ named as in the testbench (``+test=NAME``).
        the design.
      - minor
      - An assertion in ``ssm_top``, and a check on the netlist.
-     - the assertion holds in every bench run; the netlist check is not
-       written yet
+     - the assertion holds in every bench run; the netlist check
+       (``scripts/check_broadcast.py``) finds every partition loading the
+       broadcast 2 cycles after the issue flip-flops, and fails on a
+       netlist with one partition's band flip-flop bypassed
    * - R17
      - Only ``FIGURE cycles`` was read as a figure.
      - none

@@ -4,24 +4,52 @@ source flow/settings.tcl
 set level ssm_part
 set corner $::env(CORNER)
 set out_dir build/flow/$level
-read_db $out_dir/5_2_place.odb
-read_kit_libs $level $corner
+
+# Write the views of the placed or the routed partition (VIEW_STAGE place
+# or final). The top's floorplan and placement may use the placed views,
+# its clock tree onward the routed ones.
+set stage place
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
+if {$stage ni {place final}} {
+  stop_flow "VIEW_STAGE must be place or final, not $stage"
+}
 
 # Read the constraints without the input driver, because the timing model
 # would count it into every arc.
 set ::timing_view 1
-read_constraints constraints/$level/func.sdc
-set_level_layers $level
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_db $out_dir/9_final.odb
+  read_kit_libs $level $corner
+  set_level_layers $level
+
+  # Read the extracted wires ahead of the constraints, so that the port
+  # budgets count from the routed tree, and again after them, because a
+  # load set later is timed wrongly until the parasitics are read again.
+  read_spef $out_dir/9_final.spef
+  set ::clock_tree_built 1
+  read_constraints constraints/$level/func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $out_dir/9_final.spef
+} else {
+  read_db $out_dir/5_3_scan.odb
+  read_kit_libs $level $corner
+  read_constraints constraints/$level/func.sdc
+  set_level_layers $level
+  estimate_parasitics -placement
+}
 
 # The model takes the source latency as its own.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $out_dir/${level}_$corner.lib
+set view_dir [expr {$stage eq "final" ? "$out_dir/final" : $out_dir}]
+file mkdir $view_dir
+write_timing_model $view_dir/${level}_$corner.lib
 
 # Write one LEF, from the slow session. It is written without
 # -bloat_occupied_layers, which drops the M6 supply pins, so the top keeps
 # its own routing out of the partitions by obstructions.
 if {$corner eq "SS"} {
-  write_abstract_lef $out_dir/$level.lef
+  write_abstract_lef $view_dir/$level.lef
 }
-puts "$corner views of $level done"
+puts "$corner $stage views of $level done"

@@ -132,3 +132,33 @@ proc add_halo_blockages {halo} {
       [expr {min([$core xMax], [$box xMax] + $reach)}] [expr {min([$core yMax], [$box yMax] + $reach)}]
   }
 }
+
+# Read the Liberty of several corners into one session, one scene each.
+# The top takes the partition's routed views here, because these sessions
+# start at the clock tree.
+proc read_corner_libs {level corners} {
+  global lib_dir level_macros part_dir kit_dir
+  define_corners {*}$corners
+  source $kit_dir/liberty_suppressions.tcl
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $level_macros($level) {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    if {$level eq "ssm_top"} {
+      read_liberty -corner $corner $part_dir/final/ssm_part_$corner.lib
+    }
+  }
+}
+
+# Print the worst setup and hold slack of every corner.
+proc report_corner_slack {stage} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts "$stage $name setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  }
+}

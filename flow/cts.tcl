@@ -1,0 +1,142 @@
+# Clock tree
+
+source flow/settings.tcl
+set level $::env(LEVEL)
+set out_dir build/flow/$level
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# read the placed design, with its chains once they are stitched
+if {[file exists $out_dir/5_3_scan.odb]} {
+  read_db $out_dir/5_3_scan.odb
+} else {
+  read_db $out_dir/5_2_place.odb
+}
+read_corner_libs $level {SS FF}
+read_constraints constraints/$level/func.sdc
+set_level_layers $level
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Estimate the tree on M5, because the kit's clock wire value (51 ohm/um)
+# is far above the 19 ohm/um of the layers that the tree really uses.
+set_wire_rc -clock -layer M5
+
+# Take the memories off the clock before the tree is built. The builder
+# would otherwise give them a macro tree of their own, clocked well ahead
+# of the registers, and each would need hold buffers on every input.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $level_macros($level)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend memory_clocks $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "took [expr {[llength $memory_clocks] / 2}] memory clock pins off the tree"
+
+# Build the register tree without obstruction awareness. With it, branch
+# buffers were pushed out beside the macros, far from their leaves, and the
+# interface strip's registers came 60 ps after the mean.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -no_obstruction_aware -repair_clock_nets -dont_use_dummy_load
+
+# Hang each memory on the nearest leaf net of its own clock, one that drives
+# registers without a clock gate between.
+foreach {iterm root} $memory_clocks {
+  set leaves {}
+  set queue [list [$block findNet $root]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set master [[$sink getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$sink getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[[$sink getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  set pin [$iterm getBBox]
+  set best ""
+  set best_distance inf
+  foreach net $leaves {
+    set driver [[[$net getFirstOutput] getInst] getBBox]
+    set distance [expr {abs([$driver xMin] + [$driver xMax] - [$pin xMin] - [$pin xMax]) / 2 \
+      + abs([$driver yMin] + [$driver yMax] - [$pin yMin] - [$pin yMax]) / 2}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName] clocked from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+}
+connect_supplies
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean arrival on the built tree.
+set ::clock_tree_built 1
+read_constraints constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_slack "tree built"
+
+# legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner, then hold at both. The hold margin
+# covers the routed parasitics and the few picoseconds that flat timing
+# at the top takes from a block.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Free the HB delay cells for hold repair. An input port needs about 50 ps
+# at the fast corner, which took six BUFx2 and, once legalized, cost 70 ps
+# of setup at the slow corner. One HB4 does most of it in one site. The
+# setup margin keeps room for the wire that legalizing adds.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 8 -setup_margin 30 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+
+# Top up with the smallest delay cell only, because a second HB4 on an
+# input port breaks its setup.
+set_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8 -setup_margin 10 -repair_tns 100
+
+# legalize and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+# report the tree and the slack of each corner
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1 > $report_dir/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.rpt
+report_clock_latency -digits 1 >> $report_dir/cts_skew.rpt
+report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded -digits 1 > $report_dir/cts_hold.rpt
+report_clock_skew -setup -digits 1
+report_corner_slack "after repair"
+report_design_area
+write_db $out_dir/6_cts.odb
+puts "clock tree of $level done"

@@ -1,0 +1,69 @@
+# Global route
+
+source flow/settings.tcl
+set level $::env(LEVEL)
+set out_dir build/flow/$level
+set report_dir $out_dir/reports
+read_db $out_dir/6_cts.odb
+read_corner_libs $level {SS FF}
+set ::clock_tree_built 1
+read_constraints constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+set_level_layers $level
+set_dont_use $dont_use_cells
+
+# Leave room on M2 for pin access beside the rails, and on M5 and M6 for
+# the straps.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.25
+
+# route
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+
+# fix slew and capacitance on the routed wires
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+# Repair setup at the slow corner and hold at both, on routed parasitics.
+estimate_parasitics -global_routing
+# Hold takes the smallest delay cell only, as after the tree.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 6 -setup_margin 5 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+# Repair antennas where the technology has rules. The ASAP7 LEF has none,
+# and the checker then spends half an hour on the routing guides to find
+# nothing.
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_rules
+  }
+}
+if {$antenna_rules > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  check_antennas -report_file $report_dir/groute_antennas.rpt
+} else {
+  puts "no antenna rules in the technology"
+}
+
+# check and report
+check_placement -verbose
+connect_supplies
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1 > $report_dir/groute_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded -digits 1 > $report_dir/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
+report_corner_slack "after repair"
+report_design_area
+write_db $out_dir/7_groute.odb
+puts "global route of $level done"
