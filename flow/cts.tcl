@@ -14,6 +14,7 @@ if {[file exists $out_dir/5_3_scan.odb]} {
 }
 read_corner_libs $level {SS FF}
 read_constraints constraints/$level/func.sdc
+free_scan_enable
 set_level_layers $level
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -95,6 +96,7 @@ connect_supplies
 # registers' mean arrival on the built tree.
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slack "tree built"

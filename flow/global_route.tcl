@@ -8,6 +8,7 @@ read_db $out_dir/6_cts.odb
 read_corner_libs $level {SS FF}
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_level_layers $level
 set_dont_use $dont_use_cells

@@ -162,3 +162,12 @@ proc report_corner_slack {stage} {
     puts "$stage $name setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
   }
 }
+
+# Let the scan enable switch in the flow's own sessions, so that its net
+# gets a buffer tree. Every mode holds it constant, which would leave it
+# unbuffered (5,531 loads in the partition). Its paths count only in shift
+# mode, at 100 MHz, so the functional sessions leave them untimed.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}

@@ -23,6 +23,13 @@ sdc = ["constraints/ssm_part/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/ssm_part/mbist.sdc"]
 
+# The broadcast argument keeps the interface's eight bits, and one lane
+# reads only the low four (the step slot and the fill flag).
+[[allow]]
+what = "unread_input"
+names = ["bc_arg[4]", "bc_arg[5]", "bc_arg[6]", "bc_arg[7]"]
+reason = "the partition reads only bits 3:0 of the broadcast argument at one lane; the port keeps the interface's width"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
