@@ -288,7 +288,7 @@ standard-cell area (taps, buffers and clock cells included, fill and
 decap excluded) over the core area less the macro footprints, at 52%.
 Sign-off's own utilization figure counts the macros and is only reported.
 The flow derives the outline from the synthesized area, as in this
-example from run part-l1 (``runs/``):
+example from run part-l3 (``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -296,24 +296,27 @@ example from run part-l1 (``runs/``):
    * - quantity
      - value
    * - synthesized cell area
-     - 3,480 um2 (5,532 flip-flops)
+     - 3,595 um2 (5,531 flip-flops)
    * - growth of the scan flip-flops
      - 403 um2
    * - allowance for repair and the clock tree, 15%
-     - 583 um2
+     - 600 um2
    * - taps
-     - 131 um2
+     - 133 um2
    * - planned cell area
-     - 4,597 um2
+     - 4,731 um2
    * - core less macros at 52%
-     - 8,841 um2
+     - 9,098 um2
    * - four macro footprints (16.72 x 84.0 um)
      - 5,618 um2
    * - partition core
-     - 143.0 x 101.3 um
-   * - top core (four partitions, two 5.2 um channels, an 84.7 um top
+     - 143.9 x 102.3 um
+   * - top core (four partitions, two 5.2 um channels, a 95.0 um top
        tile and a 33.5 um band)
-     - 677.4 x 136.9 um, 4.95 to 1
+     - 692.5 x 138.0 um, 5.0 to 1
+
+The routed partition of run part-r1 holds 4,563 um2 of cells in this
+core, 50.1% of the core less the macros (``scripts/check_utilization.tcl``).
 
 The partition's height is chosen so that the whole engine stays a strip of
 about five to one, and its width then follows from the area. The outline

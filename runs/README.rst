@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run that decided something is listed here, failed ones too. Slack is
-setup slack in ``func`` at the slow corner (SS, 0.63 V, 100 C) with
-placement parasitics and ideal clocks, before the clock tree. Hold,
-overflow and DRC come with routing and are not reached yet. Area is the
-placed standard-cell area without macros.
+setup slack in ``func`` at the slow corner (SS, 0.63 V, 100 C), with
+placement parasitics and ideal clocks up to placement, and with the clock
+tree and extracted parasitics after routing. Hold is at the fast corner.
+Area is the standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,56 @@ placed standard-cell area without macros.
      - not run
      - not run
      - 8,606 (synthesis)
+   * - part-l3
+     - ``ssm_part``
+     - ``map`` mapper, current partition RTL (26,882 cells)
+     - placement
+     - +89.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,044
+   * - top-l2
+     - ``ssm_top``
+     - ``map`` mapper, ready-independent outstanding compare (71,437 cells)
+     - placement
+     - -123.5
+     - -19,112
+     - not run
+     - not run
+     - not run
+     - 10,101
+   * - top-l3
+     - ``ssm_top``
+     - L2 register slices (72,852 cells)
+     - placement
+     - -12.0
+     - -32
+     - not run
+     - not run
+     - not run
+     - 10,325
+   * - part-r1
+     - ``ssm_part``
+     - as part-l3, chains stitched
+     - detailed route, extracted
+     - -9.5 (sign-off -10.1)
+     - -22 (sign-off)
+     - -22.5 at FF (sign-off -22.0)
+     - 0
+     - 0
+     - 4,563
+   * - top-c1
+     - ``ssm_top``
+     - as top-l3, chains stitched, routed partition views
+     - clock tree (repair running when recorded)
+     - -389.9 before repair
+     - not recorded
+     - -67.5 at FF before repair
+     - not run
+     - not run
+     - not recorded
 
 The records below give the cause and the fix of each decision.
 
@@ -68,6 +118,10 @@ The records below give the cause and the fix of each decision.
 - ``flow_partition_outline.rst``: the partition outline from the first
   synthesis (run part-l2).
 - ``trial_placement.rst``: runs part-l1 and top-l1, with report excerpts.
+- ``top_timing.rst``: the mapper and the L2 register slices that took the
+  top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
+- ``first_full_pass.rst``: the partition through GDS and sign-off, and the
+  top's clock tree (runs part-r1 and top-c1).
 
 CI (``.ci/run`` on a clean clone, 4 jobs) passed all 7 steps in about 26
 minutes on this machine: the case check 18 s, the model tests 14 s, the

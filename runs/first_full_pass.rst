@@ -1,0 +1,125 @@
+First full pass
+===============
+
+This pass takes the current RTL (L2 register slices in, ``LANES = 1``)
+through scan stitching, the clock tree, routing and GDS, and runs the
+sign-off command on what it reaches. The partition reached GDS and a whole
+sign-off run. The top reached its clock tree when the pass was recorded.
+Figures are setup slack at SS and hold slack at FF unless a corner is
+named.
+
+Partition (run part-r1)
+-----------------------
+
+The partition was synthesized to 26,882 cells (5,531 flip-flops), placed
+at +89.7 ps (run part-l3), and stitched into eight chains of 691 and 692
+flip-flops on ``clk``. The stages then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - overflow
+     - DRC
+   * - clock tree, before repair
+     - -135.0
+     - -64.6
+     - -44.3
+     - not run
+     - not run
+   * - clock tree, after repair
+     - 0.0
+     - -16.6
+     - -5.8
+     - not run
+     - not run
+   * - global route, after repair
+     - -10.2
+     - -45.1
+     - -24.9
+     - 0
+     - not run
+   * - detailed route, extracted
+     - -9.5
+     - -38.5
+     - -22.5
+     - 0
+     - 0
+
+Detailed routing took 1 h 48 min on 5 threads while two other routing
+jobs shared the machine, and converged from 6,668 violations after the
+first iteration to none. The final database holds 30,867 placed
+instances. The GDS was streamed with the kit's cell layouts; the state
+macros stay empty, since the kit has no layout for them.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/ssm_part.toml`` on this layout, every mode:
+
+::
+
+   PASS  lock, placement, grid, size, design, lvs, macros, equiv,
+         crossings, routing, parasitics, corners
+   FAIL  structure    fail unread_input: bc_arg[4], bc_arg[5], bc_arg[6], bc_arg[7]
+   FAIL  slack        fail setup/func/SS: -0.010112 ns, bc_b[14] to bc_b_q[14]$_DFF_P_/D;
+                        8 of 11646 endpoints miss
+                      fail hold/func/FF: -0.021973 ns, scan_in[7] to tag[207]$_DFF_P_/SI;
+                        7 of 11646 endpoints miss
+   FAIL  electrical   fail slew/func/SS: 5542 pins over; worst
+                        u_pagein.u_buffer.entry[37]$_DFF_P_/SE 198.6 ns (at most 0.32)
+                      fail port_buffers: scan_in[7]
+
+The causes, and what has changed in the flow since:
+
+- Every mode holds ``scan_en`` constant, and the resizer leaves a
+  constant net alone, so the scan enable reached its 5,531 loads on one
+  unbuffered net. The flow's sessions now free it behind a false path,
+  which gave 416 buffers and an unchanged +89.7 ps when the partition's
+  placement was run again; the routed database does not have them yet.
+- Hold misses are all on ``scan_in`` inputs that go straight to a chain's
+  first scan input, with the input's minimum delay counted from a
+  register on a shorter branch of the tree. ``scan_in[7]`` has no buffer
+  at all, which also fails ``port_buffers``.
+- The setup misses are 8 broadcast inputs into their port registers, at
+  most 10.1 ps over the quarter period that the partition's budget
+  allows.
+- The partition reads only bits 3:0 of the broadcast argument at one
+  lane. They are now listed under ``[[allow]]`` with that reason.
+
+The checks that had not ended when this record was written (DRC, IR,
+power, gate-level simulation, mutants, levels and goals) are in the runs
+table once they end.
+
+Top (run top-c1)
+----------------
+
+The top placed at -12.0 ps (run top-l3) and was stitched into seven
+chains of 1,572 and 1,573 flip-flops on ``clk`` and one of 211 on
+``ring_clk``. The scan check fails there: 11,008 flip-flops on ``clk``
+against the budget of 7,000.
+
+A first clock tree was built from the partition's placed views. Their
+clock pin carried the unbuffered clock net's delay as insertion (4,011 ps
+of ``max_clock_tree_path`` on 765 fF), so the builder balanced the top's
+tree against it with 231 delay buffers and repair stopped at -5,398 ps.
+The top's tree is now built against the routed views, and the builder
+inserted 4 delay buffers. Its first timing after the tree:
+
+::
+
+   tree built SS setup -389.9 ps, hold -96.5 ps
+   tree built FF setup -232.8 ps, hold -67.5 ps
+
+The worst paths end at scan outputs, which the top times with the state
+ports' 530 ps budget on every mode; a partition chain's last flip-flop is
+about 400 ps of tree and 600 um of wire away from the short edge. The
+same check found the ring chain's scan ports timed on ``clk``; they are
+now timed on ``ring_clk``.
+
+Not reached in this pass: the top's routing, GDS and sign-off run, flat
+timing, the IR sum (it needs both levels' IR), and the final utilization
+and SLVT figures of the top.
