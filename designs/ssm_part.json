@@ -121,7 +121,7 @@
    "+test=ring_reset",
    "+test=regs",
    "+test=mbist",
-   "+test=mbist_fault +ram_fault=u_part2.u_state_mem.u_mem1 +fault_bit=9",
+   "+test=mbist_fault +ram_fault=u_part2,u_mem1.u_macro +fault_bit=9",
    "+test=resident",
    "+test=mode_switch",
    "+test=mbist_fault +ram_fault=u_macro +fault_mask=1fffff"

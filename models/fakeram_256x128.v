@@ -16,8 +16,13 @@ module fakeram_256x128 (
   integer      text_length;
   integer      i;
   integer      j;
+  integer      k;
+  integer      part_end;
+  reg          found;
 
-  // arm the fault hook when +ram_fault names part of this instance path
+  // Arm the fault hook when every comma-separated part of +ram_fault occurs
+  // in this instance path. Parts rather than one string let the same run
+  // find the macro in a flattened netlist, whose instance names differ.
   initial begin
     stuck_bit5 = 1'b0;
     if ($value$plusargs("ram_fault=%s", fault_text)) begin
@@ -26,13 +31,23 @@ module fakeram_256x128 (
       for (i = 0; i < 128; i = i + 1)
         if (fault_text[8*i +: 8] != 8'd0)
           text_length = i + 1;
-      for (i = 0; i + text_length <= 256; i = i + 1) begin
-        if (text_length > 0 && path[8*i +: 8] != 8'd0) begin
-          j = 0;
-          while (j < text_length && path[8*(i+j) +: 8] == fault_text[8*j +: 8])
-            j = j + 1;
-          if (j == text_length)
-            stuck_bit5 = 1'b1;
+      stuck_bit5 = (text_length > 0);
+      part_end = text_length;
+      for (k = text_length; k >= 0; k = k - 1) begin
+        if (k == 0 || fault_text[8*(k-1) +: 8] == ",") begin
+          found = 1'b0;
+          for (i = 0; i + (part_end - k) <= 256; i = i + 1) begin
+            if (part_end > k && path[8*i +: 8] != 8'd0) begin
+              j = 0;
+              while (j < part_end - k && path[8*(i+j) +: 8] == fault_text[8*(k+j) +: 8])
+                j = j + 1;
+              if (j == part_end - k)
+                found = 1'b1;
+            end
+          end
+          if (!found)
+            stuck_bit5 = 1'b0;
+          part_end = k - 1;
         end
       end
       if (stuck_bit5)

@@ -634,9 +634,10 @@ module ssm_top
   assign scan_out[39:32] = 8'd0;
 
   // Every partition input flop must load the same broadcast in the same
-  // cycle, BC_DEPTH cycles after the issue flop.
+  // cycle, BC_DEPTH cycles after the issue flop. Check only once the band
+  // has filled after a reset, because $past reaches back into the reset.
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (!core_rst && !$past(core_rst, 1) && !$past(core_rst, 2) && !$past(core_rst, 3) && !$past(core_rst, 4)) begin
       assert (BC_DEPTH <= 4);
       assert (bc_valid == {4{$past(issue_valid, BC_DEPTH - 1)}});
       if (bc_valid[0] || mbist_mode) begin
