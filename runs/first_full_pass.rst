@@ -58,12 +58,15 @@ macros stay empty, since the kit has no layout for them.
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/ssm_part.toml`` on this layout, every mode:
+``signoff run signoff/ssm_part.toml`` on this layout, every mode, ended
+in 25 minutes with ``SIGNOFF FAIL ssm_part (not signed off): 22 passed;
+failed: gatesim, rtl, structure, slack, electrical, record``:
 
 ::
 
    PASS  lock, placement, grid, size, design, lvs, macros, equiv,
-         crossings, routing, parasitics, corners
+         crossings, routing, parasitics, corners, power, ir, exceptions,
+         clocks, constrained, sdc, coverage, bench, drc, mutants
    FAIL  structure    fail unread_input: bc_arg[4], bc_arg[5], bc_arg[6], bc_arg[7]
    FAIL  slack        fail setup/func/SS: -0.010112 ns, bc_b[14] to bc_b_q[14]$_DFF_P_/D;
                         8 of 11646 endpoints miss
@@ -72,8 +75,16 @@ Sign-off
    FAIL  electrical   fail slew/func/SS: 5542 pins over; worst
                         u_pagein.u_buffer.entry[37]$_DFF_P_/SE 198.6 ns (at most 0.32)
                       fail port_buffers: scan_in[7]
+   FAIL  gatesim      every run fails from an all-ones start (12 of 24 items)
+   FAIL  rtl          fail registers: 1220 of 5807 registers' next states differ from the RTL
+                      fail macros: 384 of 556 macro inputs differ from the RTL
+   ERROR record       runs/signoff.csv has no row for ssm_part
 
-The causes, and what has changed in the flow since:
+The static drop was 0.39% on VDD and 0.43% on VSS (limit 1.0%), with the
+command's default supply sources over the partition's top straps; the
+specification's bump sources belong to the top's run.
+
+The causes, and what has changed since:
 
 - Every mode holds ``scan_en`` constant, and the resizer leaves a
   constant net alone, so the scan enable reached its 5,531 loads on one
@@ -89,10 +100,18 @@ The causes, and what has changed in the flow since:
   allows.
 - The partition reads only bits 3:0 of the broadcast argument at one
   lane. They are now listed under ``[[allow]]`` with that reason.
-
-The checks that had not ended when this record was written (DRC, IR,
-power, gate-level simulation, mutants, levels and goals) are in the runs
-table once they end.
+- Gate-level simulation failed every all-ones start on the top's
+  broadcast assertion, whose ``$past`` reached back into the reset, and
+  the fault run on the netlist, whose flattened instance names the fault
+  hook did not find. Both are changed; a rerun of ``--only gatesim``
+  armed the fault and passed the assertion, and then found that from an
+  all-ones start ``ring_out_valid`` is high in ring cycle 2 while the ring
+  is in reset. Random starts pass every run.
+- The ``rtl`` check could not match 1,219 registers: synthesis merged the
+  four memories' equal write data and select registers into one copy. It
+  also reported ``u_state_mem.select[0]`` as differing, which is not
+  explained yet. Equivalence between the synthesized netlist and the
+  layout passes.
 
 Top (run top-c1)
 ----------------

@@ -43,8 +43,8 @@ committed RTL.
 | testbench | every run passes on the RTL | 12 of 12 | bench |
 | coverage | 90% of lines and branches | partition 98.1% and 96.6%, top 98.9% and 97.8% | CI |
 | mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30 and 19 of 20; partition 28 of 30 and 15 of 20 | CI |
-| DRC, LVS, equivalence | sign-off | partition LVS, equivalence and routing pass; top not run | part-r1 |
-| static IR drop | 1.0% partition plus 2.0% top | not summed: the top has no layout | none |
+| DRC, LVS, equivalence | sign-off | partition DRC, LVS, equivalence and routing pass; top not run | part-r1 |
+| static IR drop | 1.0% partition plus 2.0% top | partition 0.39% (VDD) and 0.43% (VSS); not summed, since the top has no layout | part-r1 |
 
 ## Using the repository
 
