@@ -103,9 +103,9 @@ Area is the standard-cell area without macros.
    * - top-c1
      - ``ssm_top``
      - as top-l3, chains stitched, routed partition views
-     - clock tree (repair running when recorded)
-     - -389.9 before repair
-     - not recorded
+     - clock tree, repair stopped
+     - -349.2 (-389.9 before repair)
+     - -10,011
      - -67.5 at FF before repair
      - not run
      - not run

@@ -4,7 +4,7 @@ First full pass
 This pass takes the current RTL (L2 register slices in, ``LANES = 1``)
 through scan stitching, the clock tree, routing and GDS, and runs the
 sign-off command on what it reaches. The partition reached GDS and a whole
-sign-off run. The top reached its clock tree when the pass was recorded.
+sign-off run. The top reached its clock tree, whose repair was stopped.
 Figures are setup slack at SS and hold slack at FF unless a corner is
 named.
 
@@ -133,9 +133,20 @@ inserted 4 delay buffers. Its first timing after the tree:
    tree built SS setup -389.9 ps, hold -96.5 ps
    tree built FF setup -232.8 ps, hold -67.5 ps
 
-The worst paths end at scan outputs, which the top times with the state
-ports' 530 ps budget on every mode; a partition chain's last flip-flop is
-about 400 ps of tree and 600 um of wire away from the short edge. The
+Timing repair then worked on 1,123 endpoints, nearly all of them scan
+ports, and was stopped after 3,200 moves at -349.2 ps (TNS -10,011 ps),
+with no database saved:
+
+::
+
+      0* | ... | -386.065 | -14986.7 | ... | 1123 | scan_out[2]
+   3200* | ... | -349.188 | -10011.2 | ... | 1123 | u_part3/scan_in[4]
+
+The top times its scan ports with the state ports' 530 ps budget in
+every mode, and a partition chain's last flip-flop is about 400 ps of
+tree and 600 um of wire away from the short edge. How scan ports count in
+``func`` and ``mbist`` (a budget that the floorplan can meet, or an
+exception with its reason) is not decided yet. The
 same check found the ring chain's scan ports timed on ``clk``; they are
 now timed on ``ring_clk``.
 
