@@ -51,7 +51,12 @@ flip-flops on ``clk``. The stages then gave:
 
 Detailed routing took 1 h 48 min on 5 threads while two other routing
 jobs shared the machine, and converged from 6,668 violations after the
-first iteration to none. The final database holds 30,867 placed
+first iteration to none. This run placed decap and filler cells before
+routing. ``flow/detail_route.tcl`` now places only filler cells, after
+routing, because decap M1 can crowd the wires next to it; a trial of each
+order on an earlier netlist of the partition gave about 7,550 violations
+after the first iteration either way, so the change is not measured to
+help yet. The final database holds 30,867 placed
 instances. The GDS was streamed with the kit's cell layouts; the state
 macros stay empty, since the kit has no layout for them.
 
