@@ -60,6 +60,11 @@ help yet. The final database holds 30,867 placed
 instances. The GDS was streamed with the kit's cell layouts; the state
 macros stay empty, since the kit has no layout for them.
 
+The stage scripts kept changing after this run started (the clock
+tree's settings, the fill order and the scan enable's buffering), so a
+rebuild with ``make`` from the committed scripts gives a different layout
+from run part-r1.
+
 Sign-off
 ~~~~~~~~
 
