@@ -6,7 +6,6 @@ set out_dir build/flow/$level
 read_db $out_dir/5_1_global.odb
 read_kit_libs $level SS
 read_constraints constraints/$level/func.sdc
-free_scan_enable
 set_level_layers $level
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

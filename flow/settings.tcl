@@ -163,10 +163,11 @@ proc report_corner_slack {stage} {
   }
 }
 
-# Let the scan enable switch in the flow's own sessions, so that its net
-# gets a buffer tree. Every mode holds it constant, which would leave it
-# unbuffered (5,531 loads in the partition). Its paths count only in shift
-# mode, at 100 MHz, so the functional sessions leave them untimed.
+# Let the scan enable switch in the flow's sessions from the clock tree on,
+# so that its net gets a buffer tree. Every mode holds it constant, which
+# would leave it unbuffered (5,531 loads in the partition). Its paths count
+# only in shift mode, at 100 MHz, so the functional sessions leave them
+# untimed. Placement keeps it whole, because the chains are stitched on it.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]

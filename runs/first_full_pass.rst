@@ -98,9 +98,12 @@ The causes, and what has changed since:
 
 - Every mode holds ``scan_en`` constant, and the resizer leaves a
   constant net alone, so the scan enable reached its 5,531 loads on one
-  unbuffered net. The flow's sessions now free it behind a false path,
-  which gave 416 buffers and an unchanged +89.7 ps when the partition's
-  placement was run again; the routed database does not have them yet.
+  unbuffered net. Freed behind a false path in a rerun of the partition's
+  placement, it got 416 buffers with slack unchanged at +89.7 ps. The
+  scan stitching then stopped, because it requires every scan enable pin
+  on the ``scan_en`` net itself, so placement keeps the net whole and the
+  clock-tree and global-route sessions free it. That order has not been
+  run yet.
 - Hold misses are all on ``scan_in`` inputs that go straight to a chain's
   first scan input, with the input's minimum delay counted from a
   register on a shorter branch of the tree. ``scan_in[7]`` has no buffer
