@@ -123,8 +123,10 @@ The records below give the cause and the fix of each decision.
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
 
-CI (``.ci/run`` on a clean clone, 4 jobs) passed all 7 steps in about 26
-minutes on this machine: the case check 18 s, the model tests 14 s, the
-partition's testbench and mutants 350 s, the top's 581 s, the flow through
-global placement of the partition 298 s, and the early runs 97 s and
-176 s.
+CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) runs nine
+steps. On this machine they took: the case check 16 s, the model tests
+14 s, the partition's testbench, coverage and mutants 373 to 390 s, the
+top's 587 s, the flow through scan stitching of the partition with its
+checks about 240 s, the partition's shift simulation 66 s, the
+unknown-output check 30 s, and the early runs 88 s and 183 s, about 28
+minutes in all.
