@@ -123,10 +123,9 @@ The records below give the cause and the fix of each decision.
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
 
-CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) runs nine
-steps. On this machine they took: the case check 16 s, the model tests
-14 s, the partition's testbench, coverage and mutants 373 to 390 s, the
-top's 587 s, the flow through scan stitching of the partition with its
-checks about 240 s, the partition's shift simulation 66 s, the
-unknown-output check 30 s, and the early runs 88 s and 183 s, about 28
-minutes in all.
+CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) ran its
+nine steps with 9 passed and 0 failed, in about 31 minutes: the case
+check 16 s, the model tests 15 s, the partition's testbench, coverage and
+mutants 390 s, the top's 610 s, the flow through scan stitching of the
+partition with its checks 300 s, the partition's shift simulation 74 s,
+the unknown-output check 42 s, and the early runs 110 s and 222 s.
