@@ -249,9 +249,19 @@ module ssm_lane #(
   assign exit_pass_start = adder_tag[FP_ADD_LAT].pass_start;
   assign exit_sum = sum;
 
+  // The assertions judge only states that a reset has produced, because
+  // gate-level runs start from random register contents. The flag has no
+  // load but the assertions, which synthesis leaves out, so it maps to no cell.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one term a slot
   always_ff @(posedge lane_clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
         assert (!(element[STAGE_PRODUCT].valid && position == 2'(index) && queue_tag[index+1].valid));
       end

@@ -536,9 +536,19 @@ module ssm_part
   // Scan chains are stitched by the flow.
   assign scan_out = 8'd0;
 
+  // The assertions judge only states that a reset has produced, because
+  // gate-level runs start from random register contents. The flag has no
+  // load but the assertions, which synthesis leaves out, so it maps to no cell.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // steps at least four cycles apart, flush words behind every lane word
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(is_step && (step || step_delay[1] || step_delay[2])));
       for (int stage = LOAD_TAP + 1; stage < TAPS; stage++) begin
         assert (!(tag[LOAD_TAP].valid[0] && tag[LOAD_TAP].flush && tag[stage].valid != '0 && tag[stage].pageout && !tag[stage].flush));

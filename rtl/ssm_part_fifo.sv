@@ -56,9 +56,19 @@ module ssm_part_fifo #(
   assign empty = count == '0;
   assign full = count == (POINTER_BITS+1)'(DEPTH);
 
+  // The assertions judge only states that a reset has produced, because
+  // gate-level runs start from random register contents. The flag has no
+  // load but the assertions, which synthesis leaves out, so it maps to no cell.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // overflow and underflow
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(push && full && !pop));
       assert (!(pop && empty));
     end

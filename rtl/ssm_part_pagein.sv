@@ -142,9 +142,19 @@ module ssm_part_pagein (
     end
   end
 
+  // The assertions judge only states that a reset has produced, because
+  // gate-level runs start from random register contents. The flag has no
+  // load but the assertions, which synthesis leaves out, so it maps to no cell.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // flits only against credits, one stream at a time
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(word_push && full));
       assert (!(stream_start && mode != IDLE));
     end
