@@ -35,13 +35,13 @@ flow_src_scan = flow/scan_replace.tcl
 flow_src_global = flow/global_place.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
 flow_src_place = flow/place.tcl
 flow_src_stitch = flow/scan_stitch.tcl
-flow_src_cts = flow/cts.tcl flow/port_buffers.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
+flow_src_cts = flow/cts.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_groute = flow/global_route.tcl
 flow_src_route = flow/detail_route.tcl
 flow_src_eco = flow/eco.tcl flow/port_buffers.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_finish = flow/finish.tcl flow/gds.py
 flow_src_report = flow/report.tcl flow/picture.py $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
-flow_src_views = flow/abstract.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
+flow_src_views = flow/abstract.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
 FLOW_STAGES := synth floorplan pdn scan global place stitch cts groute route eco finish report views
 
 define flow_stamp_rule
@@ -150,9 +150,12 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.lib: $(FLOW_ROOT)/$(FLOW_BU
 	cd $(FLOW_ROOT) && LEVEL=ssm_part CORNER=$* VIEW_STAGE=final openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/abstract.tcl \
 	  2>&1 | tee $(FLOW_BUILD)/ssm_part/logs/abstract_final_$*.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part.lef: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_SS.lib
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part.lef $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_SS.clock: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_SS.lib
+	test -f $@
 
-FLOW_PART_FINAL_VIEWS := $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part.lef ssm_part_SS.lib ssm_part_TT.lib ssm_part_FF.lib)
+# The .clock file gives the clock arrival at the port flip-flops, which the
+# top's clock trunks are balanced against.
+FLOW_PART_FINAL_VIEWS := $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part.lef ssm_part_SS.lib ssm_part_TT.lib ssm_part_FF.lib ssm_part_SS.clock)
 $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/2_floorplan.odb: $(FLOW_PART_FINAL_VIEWS)
 
 # scan check and shift simulation of each level, and the chain map

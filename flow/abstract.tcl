@@ -46,6 +46,23 @@ set view_dir [expr {$stage eq "final" ? "$out_dir/final" : $out_dir}]
 file mkdir $view_dir
 write_timing_model $view_dir/${level}_$corner.lib
 
+# Give the mean clock arrival at the port flip-flops of the routed
+# partition, from its clock pin, which the top balances its tree against.
+if {$stage eq "final"} {
+  source flow/clock_insertion.tcl
+  set registers [flow_port_registers]
+  lassign [flow_register_arrivals $registers] count mean least greatest
+  set out [open $view_dir/${level}_$corner.clock w]
+  puts $out "# Late clock arrival at the port flip-flops of $level, $corner corner, from its clock pin (ps)"
+  puts $out "# written by flow/abstract.tcl from the routed database and its extracted wires"
+  puts $out [format "port_flip_flops %d" $count]
+  puts $out [format "mean %.1f" $mean]
+  puts $out [format "least %.1f" $least]
+  puts $out [format "greatest %.1f" $greatest]
+  close $out
+  puts [format "%s: %d port flip-flops, clock arrival mean %.1f ps (%.1f to %.1f)" $corner $count $mean $least $greatest]
+}
+
 # Write one LEF, from the slow session. It is written without
 # -bloat_occupied_layers, which drops the M6 supply pins, so the top keeps
 # its own routing out of the partitions by obstructions.

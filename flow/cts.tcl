@@ -45,6 +45,21 @@ foreach inst [$block getInsts] {
 }
 puts "took [expr {[llength $memory_clocks] / 2}] memory clock pins off the tree"
 
+# At the top, take the partitions' clock pins off the tree too. The builder
+# takes each pin as one sink, clocked with the top's flip-flops, so the far
+# partitions' port flip-flops came 84 ps after the band's and the near ones
+# early (run top-r4). Each pin gets a trunk of its own after the tree.
+set partitions {}
+if {$level eq "ssm_top"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ssm_part"} {
+      lappend partitions $inst
+      [$inst findITerm clk] disconnect
+    }
+  }
+  puts "took [llength $partitions] partition clock pins off the tree"
+}
+
 # Build the register tree without obstruction awareness. With it, branch
 # buffers were pushed out beside the macros, far from their leaves, and the
 # interface strip's registers came 60 ps after the mean.
@@ -95,6 +110,15 @@ foreach {iterm root} $memory_clocks {
   puts "[[$iterm getInst] getName] clocked from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 connect_supplies
+
+# Drive each partition's clock pin from the clock port by a trunk of its own
+# along the band, and add delay in front of the pin until the partition's
+# port flip-flops (mean from its view) land on the mean of the top's
+# flip-flops across its pins.
+if {$level eq "ssm_top"} {
+  source flow/clock_trunks.tcl
+  build_partition_trunks $partitions
+}
 
 # Read the constraints again, so that the port budgets count from the
 # registers' mean arrival on the built tree.

@@ -172,9 +172,16 @@ proc report_corner_slack {stage} {
 # the partition, and the clock gates' test enables, 520 ps of slew at 49
 # gates in run part-r2). Their paths count only in test, so the functional
 # sessions leave them untimed. Placement keeps the scan enable whole,
-# because the chains are stitched on it.
+# because the chains are stitched on it. At the top, mbist_mode crosses the
+# strip to the four partitions: held constant, its net got no wire in the
+# placement estimate, so no repair saw it (run top-r4: one port buffer drove
+# it across 700 um at 2.9 ns of slew).
 proc free_scan_enable {} {
-  foreach port {scan_en test_mode} {
+  set ports {scan_en test_mode}
+  if {$::env(LEVEL) eq "ssm_top"} {
+    lappend ports mbist_mode
+  }
+  foreach port $ports {
     unset_case_analysis [get_ports $port]
     set_false_path -from [get_ports $port]
   }

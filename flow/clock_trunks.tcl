@@ -1,0 +1,236 @@
+# Clock trunks from the top's clock port to the partitions' clock pins
+#
+# A partition's port flip-flops sit about 340 ps behind its clock pin (its
+# routed view's .clock file), and the top's flip-flops across its pins (the
+# band's) must be clocked at the same time. Each partition pin gets its own
+# chain of large buffers from the clock port, up to the band's top edge and
+# along it; the farthest partition is reached last, about 360 ps after the
+# port. Delay buffers between the port and the register tree's root then
+# bring the band's flip-flops to that partition's port flip-flops, and
+# delay buffers in front of each nearer pin bring it to the same time. All
+# is measured on the placement estimate with the clock wires on M5.
+
+source flow/clock_insertion.tcl
+
+set trunk_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_R
+# distance between trunk buffers and below the partitions' edge, um
+set trunk_step 70.0
+set trunk_clearance 4.0
+# how near the target the mean must come, ps
+set trunk_tolerance 6.0
+
+# Create a placed buffer at a point given in um.
+proc trunk_buffer_at {name master_name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    stop_flow "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Return the centre of a box in um.
+proc trunk_centre {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Build one partition's trunk from the clock port net to its clock pin,
+# up from the port to the band's top edge and along it. Return the net
+# that reaches the pin.
+proc build_trunk {inst root} {
+  global trunk_buffer trunk_step trunk_clearance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$inst getName]
+  lassign [trunk_centre [[$block findBTerm clk] getBBox]] port_x port_y
+  set pin [$inst findITerm clk]
+  lassign [trunk_centre [$pin getBBox]] pin_x pin_y
+  set y_start [expr {$port_y + 1.0}]
+  set y_trunk [expr {[[$inst getBBox] yMin] / double($dbu) - $trunk_clearance}]
+  set rise [expr {$y_trunk - $y_start}]
+  set length [expr {$rise + abs($pin_x - $port_x)}]
+  set segments [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set direction [expr {$pin_x < $port_x ? -1.0 : 1.0}]
+  set net $root
+  for {set k 0} {$k <= $segments} {incr k} {
+    set distance [expr {$k * $length / $segments}]
+    if {$distance <= $rise} {
+      set x $port_x
+      set y [expr {$y_start + $distance}]
+    } else {
+      set x [expr {$port_x + $direction * ($distance - $rise)}]
+      set y $y_trunk
+    }
+    set buffer [trunk_buffer_at clk_trunk_${name}_$k $trunk_buffer $x $y]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clk_trunk_${name}_net_$k]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $pin connect $net
+  puts [format "trunk to %s: %.1f um, %d buffers" $name $length [expr {$segments + 1}]]
+  return $net
+}
+
+# Put one delay buffer between a trunk's last net and the partition's pin.
+proc add_trunk_delay {inst index} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  lassign [trunk_centre [[[$net getFirstOutput] getInst] getBBox]] x y
+  set buffer [trunk_buffer_at clk_trunk_${name}_delay_$index $delay_buffer $x $y]
+  set inner [odb::dbNet_create $block clk_trunk_${name}_delay_net_$index]
+  $inner setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $pin connect $inner
+}
+
+# Put one buffer between the register tree's input net and all its loads,
+# at the clock port, and return the new input net.
+proc add_root_delay {net index} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  lassign [trunk_centre [[$block findBTerm clk] getBBox]] x y
+  set buffer [trunk_buffer_at clk_root_delay_$index $delay_buffer $x [expr {$y + 2.0}]]
+  set inner [odb::dbNet_create $block clk_root_delay_net_$index]
+  $inner setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clk_trunk_* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  return $inner
+}
+
+# Time the design with the tree built and return the late clock arrival at
+# each partition's clock pin.
+proc trunk_arrivals {partitions} {
+  global level
+  set ::clock_tree_built 1
+  read_constraints constraints/$level/func.sdc
+  free_scan_enable
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach inst $partitions {
+    dict set arrivals [$inst getName] [flow_clock_arrival [$inst getName]/clk]
+  }
+  return $arrivals
+}
+
+proc build_partition_trunks {partitions} {
+  global part_dir trunk_tolerance report_dir
+  set block [ord::get_db_block]
+
+  # the port flip-flops' mean arrival behind the partition's clock pin
+  set file $part_dir/final/ssm_part_SS.clock
+  if {![file exists $file]} {
+    stop_flow "no $file: write the partition's routed views first"
+  }
+  set view [dict create]
+  foreach line [split [string trim [exec grep -v "^#" $file]] "\n"] {
+    dict set view {*}$line
+  }
+  set port_mean [dict get $view mean]
+
+  set root [[$block findBTerm clk] getNet]
+  foreach inst $partitions {
+    build_trunk $inst $root
+  }
+
+  # Delay the register tree until the band's flip-flops come with the port
+  # flip-flops of the partition that its trunk reaches last.
+  set band [flow_band_registers $partitions]
+  set tree_net $root
+  set root_buffers 0
+  set root_step 40.0
+  for {set round 0} {$round < 5} {incr round} {
+    set arrivals [trunk_arrivals $partitions]
+    set band_mean [lindex [flow_register_arrivals $band] 1]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set short [expr {$latest + $port_mean - $band_mean}]
+    puts [format "root round %d: band mean %.1f ps, latest pin %.1f ps, band short by %.1f ps" $round $band_mean $latest $short]
+    if {$short <= $root_step / 2.0} {
+      break
+    }
+    set count [expr {max(1, int($short / $root_step))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set tree_net [add_root_delay $tree_net $root_buffers]
+      incr root_buffers
+    }
+    set before $band_mean
+    set arrivals [trunk_arrivals $partitions]
+    set after [lindex [flow_register_arrivals $band] 1]
+    set root_step [expr {max(10.0, ($after - $before) / $count)}]
+  }
+
+  # the target from the top's flip-flops across the partitions' pins
+  lassign [flow_register_arrivals $band] band_count band_mean band_least band_greatest
+  set target [expr {$band_mean - $port_mean}]
+  puts [format "band: %d flip-flops, mean %.1f ps; port flip-flops %.1f ps behind the pin; target %.1f ps; %d root delay buffers" \
+    $band_count $band_mean $port_mean $target $root_buffers]
+
+  # Add delay buffers, no more than the last round's delay per buffer says,
+  # until each pin is within half a buffer of the target.
+  set step 40.0
+  set added [dict create]
+  foreach inst $partitions {
+    dict set added [$inst getName] 0
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set changed {}
+    foreach inst $partitions {
+      set name [$inst getName]
+      set short [expr {$target - [dict get $arrivals $name]}]
+      if {$short <= max($trunk_tolerance, $step / 2.0)} {
+        continue
+      }
+      set count [expr {max(1, int($short / $step))}]
+      for {set k 0} {$k < $count} {incr k} {
+        add_trunk_delay $inst [dict get $added $name]
+        dict incr added $name
+      }
+      lappend changed $name $count [dict get $arrivals $name]
+    }
+    if {[llength $changed] == 0} {
+      break
+    }
+    set arrivals [trunk_arrivals $partitions]
+    # the mean delay of one buffer in this round
+    set total 0.0
+    set buffers 0
+    foreach {name count before} $changed {
+      set total [expr {$total + [dict get $arrivals $name] - $before}]
+      incr buffers $count
+    }
+    set step [expr {max(5.0, $total / $buffers)}]
+    puts [format "trunk round %d: %d delay buffers, %.1f ps each" $round $buffers $step]
+  }
+
+  set out [open $report_dir/clock_trunks.rpt w]
+  puts $out "Partition clock trunks, late arrival at SS on the placement estimate (ps)"
+  puts $out [format "band flip-flops %d, mean %.1f, least %.1f, greatest %.1f" $band_count $band_mean $band_least $band_greatest]
+  puts $out [format "port flip-flops behind the pin %.1f (from %s)" $port_mean $file]
+  puts $out [format "root delay buffers %d" $root_buffers]
+  puts $out [format "target at the pins %.1f" $target]
+  foreach inst $partitions {
+    set name [$inst getName]
+    puts $out [format "%s pin %.1f, delay buffers %d, port flip-flops expected at %.1f" \
+      $name [dict get $arrivals $name] [dict get $added $name] [expr {[dict get $arrivals $name] + $port_mean}]]
+  }
+  close $out
+  puts [exec cat $report_dir/clock_trunks.rpt]
+}
