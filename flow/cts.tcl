@@ -62,10 +62,14 @@ if {$level eq "ssm_top"} {
 
 # Build the register tree without obstruction awareness. With it, branch
 # buffers were pushed out beside the macros, far from their leaves, and the
-# interface strip's registers came 60 ps after the mean.
+# interface strip's registers came 60 ps after the mean. Leaf clusters span
+# at most 20 um: with the default of 50, a BUFx8 leaf of 15 flip-flops
+# spread over 26 um gave 70.9 ps of clock slew at TT against the
+# specification's 60 (run top-r4).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -no_obstruction_aware -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 20 \
+  -no_obstruction_aware -repair_clock_nets -dont_use_dummy_load
 
 # Hang each memory on the nearest leaf net of its own clock, one that drives
 # registers without a clock gate between.

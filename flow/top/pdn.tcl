@@ -10,16 +10,18 @@ set_voltage_domain -power VDD -ground VSS
 
 # M1 and M2 rails, M5 and M6 straps for the top's own cells, M7 straps
 # across the whole strip and an M8 and M9 mesh, with pins on M9. M8 and M9
-# carry no signals, so their straps are 3.2 um wide: at 1.6 um, run top-r4
-# dropped 3.27% of VDD at the partitions against the specification's 2%.
+# carry no signals, so their straps are as wide as the layers allow (2 um)
+# and twice as dense as the bumps' 21.6 um: at 1.6 um and 21.6 um, run
+# top-r4 dropped 3.27% of VDD at the partitions against the specification's
+# 2%. The bumps still land on every fourth strap of their rail.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
