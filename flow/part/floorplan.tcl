@@ -75,6 +75,15 @@ for {set round 0} {$round < 4} {incr round} {
   set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
 }
 
+# Keep the core that was frozen with the RTL (specification, "Floorplan").
+# A later RTL change moves the synthesized area a little, and a derived
+# outline would then move every macro, pin and strap, so the derivation
+# above is only reported.
+set derived_width $core_width
+set derived_height $core_height
+set core_width 144.288
+set core_height 102.330
+
 # write the derivation
 set report [open $report_dir/outline.rpt w]
 puts $report "synthesized cell area        [format %9.1f $cell_area] um2"
@@ -86,10 +95,12 @@ puts $report "planned cell area            [format %9.1f $planned_area] um2"
 puts $report "target utilization           [format %9.2f $target_utilization]"
 puts $report "macro footprints             [format %9.1f $macro_area] um2"
 puts $report "strip ratio, tile, band       $strip_ratio, $top_tile um, $band um"
-puts $report "core height                  [format %9.3f $core_height] um"
-puts $report "core width                   [format %9.3f $core_width] um"
+puts $report "derived core height          [format %9.3f $derived_height] um"
+puts $report "derived core width           [format %9.3f $derived_width] um"
+puts $report "frozen core height           [format %9.3f $core_height] um"
+puts $report "frozen core width            [format %9.3f $core_width] um"
 close $report
-puts "outline [format %.3f $core_width] x [format %.3f $core_height] um for [format %.0f $planned_area] um2 of cells"
+puts "outline [format %.3f $core_width] x [format %.3f $core_height] um (frozen), [format %.3f $derived_width] x [format %.3f $derived_height] um derived for [format %.0f $planned_area] um2 of cells"
 
 # Create rows and tracks, with a margin that keeps the edge rails and
 # their vias inside the die. Every x stays on a 0.432 um grid, common to
