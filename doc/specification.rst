@@ -221,7 +221,10 @@ Clocks and resets
 -----------------
 
 ``clk`` feeds the top's tree and the four partitions' clock pins. The
-top's tree is balanced against the partitions' own insertion delay.
+top's tree is balanced against the partitions' own insertion delay: each
+partition's clock pin has a buffer trunk of its own from the clock port,
+timed so that the partition's port flip-flops are clocked with the top's
+flip-flops across its pins.
 ``ring_clk`` clocks only the ring node. A register access crosses from
 the ring node to the core domain through a request and acknowledge
 handshake with two-flop synchronizers, with its data held stable.
