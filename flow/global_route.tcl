@@ -24,8 +24,16 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/conge
 estimate_parasitics -global_routing
 report_corner_slack "global route"
 
-# fix slew and capacitance on the routed wires
-repair_design -slew_margin 10 -cap_margin 10
+# Fix slew and capacitance on the routed wires. At the top, no wire runs
+# longer than 150 um unbuffered: the band's buses run side by side to the
+# far partitions, and their coupling, which this estimate leaves out, made
+# an INVx3 driving 350 um extract at 432 ps of slew against 320 (run
+# top-r5, 105 pins over after routing, 18 on this estimate).
+if {$level eq "ssm_top"} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 global_route -start_incremental
 detailed_placement -max_displacement {160 110}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
@@ -38,14 +46,16 @@ set setup_margin [dict get {ssm_part 5 ssm_top 40} $level]
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Give the top's memories 10 ps more hold uncertainty while repairing. A
-# history macro's address pin extracted 14 ps faster than this estimate
-# (run top-r3), and a 20 ps margin everywhere asked for delay cells on
-# 8,542 endpoints, mostly scan inputs.
+# Give the top's memories and partitions 10 ps more hold uncertainty while
+# repairing. A history macro's address pin extracted 14 ps faster than this
+# estimate (run top-r3), and so did a band flip-flop into partition 3
+# (run top-r5, -5.3 ps at FF). A 20 ps margin everywhere asked for delay
+# cells on 8,542 endpoints, mostly scan inputs.
 if {$level eq "ssm_top"} {
   set memory_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name == clk || name == rclk || name == wclk"]
-  puts "[llength $memory_clocks] memory clock pins get 20 ps of hold uncertainty"
-  set_clock_uncertainty -hold 20 $memory_clocks
+  set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == ssm_part"] -filter "name == clk"]
+  puts "[llength $memory_clocks] memory and [llength $partition_clocks] partition clock pins get 20 ps of hold uncertainty"
+  set_clock_uncertainty -hold 20 [concat $memory_clocks $partition_clocks]
 }
 
 # Hold takes the smallest delay cell only, as after the tree.
