@@ -73,6 +73,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 
 # Hang each memory on the nearest leaf net of its own clock, one that drives
 # registers without a clock gate between.
+set memory_index 0
 foreach {iterm root} $memory_clocks {
   set leaves {}
   set queue [list [$block findNet $root]]
@@ -110,8 +111,23 @@ foreach {iterm root} $memory_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName] clocked from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+
+  # Give the memory a leaf buffer of its own, beside the nearest leaf's
+  # and fed from the same net, at the clock pin. Hung on the leaf itself,
+  # a memory pin far below a 26-flop leaf took its clock slew to 77.6 ps
+  # at TT against 60 (run part-r6).
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set feed [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_memory_$memory_index]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_memory_$memory_index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  puts "[[$iterm getInst] getName] clocked by [$buffer getName] from [$feed getName], beside [$leaf_driver getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr memory_index
 }
 connect_supplies
 
