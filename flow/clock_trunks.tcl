@@ -20,6 +20,12 @@ set trunk_clearance 4.0
 # how near the target the mean must come, ps
 set trunk_tolerance 6.0
 
+# Extracted, run top-r5 put the band's flip-flops 40 ps before this
+# estimate, the partition pins 9 ps after it on average, and the port
+# flip-flops 12 ps nearer their pin than the view's .clock says. The band is
+# therefore aimed this much later than the port flip-flops' estimate, ps.
+set trunk_extraction_offset 36.0
+
 # Create a placed buffer at a point given in um.
 proc trunk_buffer_at {name master_name x y} {
   set block [ord::get_db_block]
@@ -132,7 +138,7 @@ proc trunk_arrivals {partitions} {
 }
 
 proc build_partition_trunks {partitions} {
-  global part_dir trunk_tolerance report_dir
+  global part_dir trunk_tolerance trunk_extraction_offset report_dir
   set block [ord::get_db_block]
 
   # the port flip-flops' mean arrival behind the partition's clock pin
@@ -161,7 +167,7 @@ proc build_partition_trunks {partitions} {
     set arrivals [trunk_arrivals $partitions]
     set band_mean [lindex [flow_register_arrivals $band] 1]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set short [expr {$latest + $port_mean - $band_mean}]
+    set short [expr {$latest + $port_mean + $trunk_extraction_offset - $band_mean}]
     puts [format "root round %d: band mean %.1f ps, latest pin %.1f ps, band short by %.1f ps" $round $band_mean $latest $short]
     if {$short <= $root_step / 2.0} {
       break
@@ -179,7 +185,7 @@ proc build_partition_trunks {partitions} {
 
   # the target from the top's flip-flops across the partitions' pins
   lassign [flow_register_arrivals $band] band_count band_mean band_least band_greatest
-  set target [expr {$band_mean - $port_mean}]
+  set target [expr {$band_mean - $port_mean - $trunk_extraction_offset}]
   puts [format "band: %d flip-flops, mean %.1f ps; port flip-flops %.1f ps behind the pin; target %.1f ps; %d root delay buffers" \
     $band_count $band_mean $port_mean $target $root_buffers]
 
@@ -224,12 +230,13 @@ proc build_partition_trunks {partitions} {
   puts $out "Partition clock trunks, late arrival at SS on the placement estimate (ps)"
   puts $out [format "band flip-flops %d, mean %.1f, least %.1f, greatest %.1f" $band_count $band_mean $band_least $band_greatest]
   puts $out [format "port flip-flops behind the pin %.1f (from %s)" $port_mean $file]
+  puts $out [format "offset for extraction %.1f" $trunk_extraction_offset]
   puts $out [format "root delay buffers %d" $root_buffers]
   puts $out [format "target at the pins %.1f" $target]
   foreach inst $partitions {
     set name [$inst getName]
     puts $out [format "%s pin %.1f, delay buffers %d, port flip-flops expected at %.1f" \
-      $name [dict get $arrivals $name] [dict get $added $name] [expr {[dict get $arrivals $name] + $port_mean}]]
+      $name [dict get $arrivals $name] [dict get $added $name] [expr {[dict get $arrivals $name] + $port_mean + $trunk_extraction_offset}]]
   }
   close $out
   puts [exec cat $report_dir/clock_trunks.rpt]
