@@ -39,8 +39,11 @@ set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set ports [llength [direct_ports]]
 puts "to repair: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $caps capacitance violations, $ports unbuffered ports"
+# Copy the routed database as it is, because extraction has dropped the
+# router's patches from this session's copy (run part-r7: 8,012 M2 area
+# markers at sign-off).
 if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0} {
-  write_db $out_dir/8_eco.odb
+  file copy -force $out_dir/8_route.odb $out_dir/8_eco.odb
   puts "nothing to repair, ECO of $level done"
   exit
 }
