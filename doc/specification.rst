@@ -339,8 +339,8 @@ example from run part-l3 (``runs/``):
        tile and a 34.0 um band)
      - 778.0 x 138.5 um, 5.6 to 1
 
-The routed partition of run part-r4 holds 4,659 um2 of cells in this
-core, 50.9% of the 9,147 um2 of core less the macros
+The routed partition of run part-r7 holds 4,565 um2 of cells in this
+core, 49.9% of the 9,147 um2 of core less the macros
 (``scripts/check_utilization.tcl``).
 
 The partition's height is chosen so that the whole engine stays a strip of

@@ -190,6 +190,70 @@ Area is the standard-cell area without macros.
      - 0
      - 1 marker
      - 10,428
+   * - part-r5
+     - ``ssm_part``
+     - assertions wait for a reset (new netlist, 26,641 cells), outline
+       derived from it
+     - ECO, extracted; outline off the frozen one, not signed off
+     - +25.7
+     - not recorded
+     - +6.5 at FF
+     - 0
+     - 0
+     - not recorded
+   * - part-r6
+     - ``ssm_part``
+     - as part-r5 in the frozen core, leaf clusters of 20 um
+     - ECO, extracted, sign-off FAIL (clock slew at TT)
+     - +21.2
+     - not recorded
+     - +7.4 at FF
+     - 0
+     - 0
+     - not recorded
+   * - part-r7
+     - ``ssm_part``
+     - as part-r6, a leaf buffer for each memory clock pin
+     - ECO (nothing to repair), extracted, sign-off
+     - +18.2
+     - not recorded
+     - +4.8 at FF
+     - 0
+     - 0
+     - not recorded
+   * - top-r5
+     - ``ssm_top``
+     - as top-r4, routed partition abstract (part-r4), clock trunks,
+       ``mbist_mode`` freed
+     - detailed route, extracted, sign-off (not recorded)
+     - +0.4 (sign-off +0.3)
+     - not recorded
+     - -5.3 at FF
+     - 0
+     - 0
+     - not recorded
+   * - top-r6
+     - ``ssm_top``
+     - as top-r5 with the part-r6 views, denser M8 and M9, wires of at
+       most 150 um at global route
+     - global route, after repair (stopped: part-r6 failed sign-off)
+     - +33.9
+     - not recorded
+     - +8.9 at FF
+     - 0
+     - not run
+     - not recorded
+   * - top-r7
+     - ``ssm_top``
+     - as top-r6 with the part-r7 views, memory leaf buffers, band aimed
+       36 ps later
+     - global route, after repair (stopped: the partition's LEF changed)
+     - +23.2
+     - not recorded
+     - +10.0 at FF
+     - 0
+     - not run
+     - not recorded
 
 The records below give the cause and the fix of each decision.
 
@@ -210,15 +274,22 @@ The records below give the cause and the fix of each decision.
   whole sign-off with PASS (runs part-r3 and part-r4), the wider top tile,
   and the top through GDS and a whole sign-off (runs top-r2 to top-r4),
   with flat timing, the clock report across levels and the IR sum.
+- ``fourth_pass.rst``: the partition's assertions and its frozen core, the
+  memory clock leaves (runs part-r5 to part-r7), the top routed against
+  the routed abstract with clock trunks to the partitions (runs top-r5 to
+  top-r8), and the whole sign-off of both levels.
 
 RTL freeze
 ----------
 
-The partition's RTL is frozen as of run part-r2, and runs part-r3 and
-part-r4 were made from it: ``rtl/`` files that
+The partition's RTL is frozen as of run part-r2: ``rtl/`` files that
 ``designs/ssm_part.json`` lists change only for a reason from a report, a
-review or a failing test. Its outline is frozen with it (146.880 x
-104.490 um die, ``doc/specification.rst``). The top's RTL is not frozen:
+review or a failing test. One such change followed, for the top's failing
+gate-level runs of run top-r4: the partition's assertions wait for a reset
+(``fourth_pass.rst``), and runs part-r5 to part-r7 were made with it. Its
+outline is frozen with it (146.880 x 104.490 um die,
+``doc/specification.rst``), and the floorplan builds that core whatever
+area synthesis gives. The top's RTL is not frozen:
 its flip-flop count (design review R13) and its cell count are over their
 budgets, and meeting them needs a change of the token path or of the
 page-out buffering.

@@ -1,0 +1,286 @@
+Fourth pass
+===========
+
+This pass follows the third pass (``third_pass.rst``). The partition's
+assertions wait for a reset, the partition is laid out again in its frozen
+core (runs part-r5 to part-r7), and the top is routed against the routed
+partition abstract with a clock structure balanced against the partitions'
+port flip-flops (runs top-r5 to top-r7). Figures are setup slack at SS and
+hold slack at FF unless a corner is named.
+
+Partition assertions
+--------------------
+
+Run top-r4's gate-level runs from random and all-ones starts (36 of 51)
+stopped in their first cycles on the lane's assertions, which the top
+simulates in the partitions' RTL. They were evaluated while the lane's
+synchronous reset had not yet arrived, on register contents that no reset
+had set. Each partition module with reset-gated assertions (``ssm_lane``,
+``ssm_part``, ``ssm_part_fifo``, ``ssm_part_pagein``) now keeps a flag
+that the reset sets and that the assertions also require. The 36 runs were
+repeated on run top-r4's netlist with the new RTL, and all passed.
+
+A first version kept the flag out of synthesis with ``ifndef SYNTHESIS``
+so that the signed-off netlist would stay as it was. The design check
+rejects that (``rtl/tool_switches``, "one tool reads other code than
+another, assertions aside"), so the flag is plain RTL. It has no load but
+the assertions, and maps to no cell, but Yosys numbers the cells
+differently once it exists, and ABC then maps the partition to 26,641
+cells instead of 26,920. The partition was therefore laid out again.
+
+Partition outline
+-----------------
+
+Run part-r5 took the new netlist through the flow, whose floorplan still
+derived the outline from the synthesized area. The smaller area gave a
+core 0.4 um narrower and 0.3 um lower (die 146.448 x 104.220 um against the
+frozen 146.880 x 104.490 um), so the top's outline moved too. The floorplan
+now builds the frozen core (144.288 x 102.330 um) and reports the derived
+one beside it (143.856 x 102.060 um for run part-r6). Run part-r5 was not
+signed off.
+
+Memory clock leaves
+-------------------
+
+Run part-r6 (frozen core) passed every sign-off check but clock slew at TT:
+
+::
+
+   FAIL  clocks       12 of 15 items passed
+         fail slew/func/TT: 77.58 ps (at most 60),
+              u_state_mem.u_mem2.u_collar.read_pending$_SDFF_PN0_/CLK; 18 of 5531 pins over
+
+The clock-tree stage had hung the state macro's clock pin on the nearest
+leaf net, a BUFx8 that already drove 26 flip-flops. Each memory clock pin
+now gets a leaf buffer of its own, of the leaf's size, at the pin, fed from
+the net that feeds the nearest leaf. Run top-r5's clock slew miss at TT
+(71.9 ps on the B/C buffer's ``mem_wen`` register) had the same cause. The
+tree's leaf clusters were also held to 20 um across (run top-r4's miss, a
+leaf of 15 flip-flops spread over 26 um), which did not prevent this one.
+
+Partition runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - part-r5
+     - part-r6
+     - part-r7
+   * - clock tree, after repair (setup / hold FF)
+     - +21.7 / +9.1
+     - +14.5 / +8.0
+     - +14.6 / +7.7
+   * - global route, after repair
+     - +5.8 / +10.0
+     - +21.3 / +10.0
+     - +7.3 / +10.0
+   * - detailed route, extracted
+     - +34.2 / +2.5
+     - not recorded
+     - +18.2 / +4.8
+   * - ECO, extracted
+     - +25.7 / +6.5
+     - +21.2 / +7.4
+     - nothing to repair
+   * - sign-off
+     - not run (outline)
+     - FAIL, clock slew at TT
+     - see below
+
+Run part-r7's ECO stage found nothing to repair, and wrote the database of
+its own session, from which extraction had dropped the router's patches.
+Its first sign-off run failed routing, DRC and LVS on them:
+
+::
+
+   FAIL  routing      5 of 18 items passed
+         fail rules/Min_Area/M2: 8012 in .../routing/violations.txt
+   FAIL  drc          2 of 8 items passed
+         fail rule/V1.M2.EN.2: 8931 of 'enclosure of V1 by M2 on one side : 5nm'
+   FAIL  lvs          6 of 7 items passed
+         fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS
+
+The stage now copies the routed database when nothing needs repair. The
+rebuilt part-r7 (make redid it from the clock tree, since a shared clock
+script had changed) came out with the same Liberty views and the same
+``.clock`` file, and a LEF that differs only in the patches' obstruction
+shapes. Run top-r7, which had been placed against the LEF without the
+patches, was stopped after global route and the top was built again as
+run top-r8.
+
+Top clock structure
+-------------------
+
+Run top-r4's tree took each partition's clock pin as one sink. Partitions
+1 and 2 were reached at 264 ps and 0 and 3 at 340 and 356 ps, while the
+band's flip-flops sat at 630 ps, so the far partitions' port flip-flops
+came 84 ps after the band. The partition's routed views now give the mean
+clock arrival at its 300 port flip-flops behind its clock pin
+(``final/ssm_part_SS.clock``), and ``flow/clock_trunks.tcl`` drives each
+partition pin by a buffer trunk of its own from the clock port. Without
+the partitions the register tree reached the band at only 403.5 ps on the
+placement estimate, less than the farthest trunk (364.2 ps) plus the port
+flip-flops' 339.6 ps, so the stage also delays the register tree's root.
+On run top-r5's estimate:
+
+::
+
+   band flip-flops 687, mean 674.7, least 662.0, greatest 692.2
+   port flip-flops behind the pin 339.6
+   root delay buffers 8
+   target at the pins 335.1
+   u_part0 pin 321.2, delay buffers 0
+   u_part1 pin 343.4, delay buffers 3
+   u_part2 pin 348.2, delay buffers 5
+   u_part3 pin 343.8, delay buffers 2
+
+Extracted, the clock report across both levels (``scripts/clock_report.tcl``
+on run top-r5 and part-r4) put the band at 635.1 ps and the partition pins
+at 325 to 370 ps, so the port flip-flops came 12 to 65 ps after the band:
+
+::
+
+   clk       port       u_part0        300    606.9    646.7    670.3
+   clk       port       u_part3        300    658.5    699.7    721.9
+   clk       band       -              687    621.9    635.1    650.6
+   FAIL clk skew band to ports 114.9 ps, limit 53.3 ps (func SS)
+   FAIL clk group means band to ports 64.6 ps, limit 53.3 ps (func SS)
+
+Run top-r4 had 180.0 ps and 118.0 ps. The estimate had put the band 40 ps
+late and the pins 9 ps early on average, and the view's port flip-flop
+mean was 12 ps above the flat one, so the stage now aims the band 36 ps
+later than the estimate's balance.
+
+Top against the routed abstract (run top-r5)
+--------------------------------------------
+
+Run top-r5 read the partition's routed abstract from its floorplan on
+(run part-r4's views), and carried the clock trunks and the freed
+``mbist_mode``. The router ended clean, where run top-r4 had kept one M6
+short against partition 1's obstruction.
+
+.. list-table:: Run top-r5
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - overflow
+     - DRC
+   * - placement
+     - +24.0
+     - not run
+     - not run
+     - not run
+     - not run
+   * - clock tree, after repair
+     - -25.3
+     - +27.5
+     - +9.1
+     - not run
+     - not run
+   * - global route, before repair
+     - -75.4
+     - +10.0
+     - -2.7
+     - 0
+     - not run
+   * - global route, after repair
+     - +35.5
+     - +27.0
+     - +10.0
+     - 0
+     - not run
+   * - detailed route, extracted
+     - +0.4
+     - +19.0
+     - -5.3
+     - 0
+     - 0
+
+Detailed routing took 54 minutes on 8 threads (24,013 violations after the
+first pass, then 3,285, 2,456, 80, 16 and none after 12 passes).
+
+A whole sign-off run of top-r5 (not recorded, since the partition's RTL
+had changed since run part-r4's sign-off, which the levels check reports)
+settled most of run top-r4's misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-r4
+     - top-r5
+   * - lvs
+     - 7 shorts
+     - pass
+   * - drc
+     - 369 markers in 10 rules, along the partitions' south edges
+     - pass
+   * - macros
+     - the placed and the routed abstract differ
+     - pass
+   * - routing
+     - one M6 short
+     - pass
+   * - gatesim
+     - 36 of 51 runs stop on the lane's assertions
+     - pass
+   * - slack
+     - -8.3 ps setup on ``scan_out[2]``
+     - setup +0.3 ps; hold -5.3 ps at FF on 3 endpoints, band flip-flops
+       into partition 3's broadcast pins
+   * - electrical
+     - 88 pins, 2.9 ns on ``mbist_mode``
+     - 105 pins, worst 439 ps against 320, on band buses to the far
+       partitions
+   * - clocks
+     - 70.9 ps at TT against 60 on 12 pins
+     - 71.9 ps on 11 pins, a memory clock pin on a busy leaf
+   * - ir
+     - VDD 3.27%, VSS 3.01%
+     - VDD 3.67%, VSS 3.36%
+   * - rtl
+     - 1,778 registers differ
+     - the same
+   * - size
+     - 68,180 cells against 48,000
+     - the same
+
+The slew misses are long band nets that the global router's estimate had
+under the limit: an INVx3 drives ``g_link[0]``'s page-in data 350 um to
+partition 0 and extracts at 432 ps, because the buses run side by side and
+their coupling, which the estimate leaves out, adds to the wire. The top's
+global route stage now buffers every wire over 150 um and gives the
+partitions' clock pins the memories' 20 ps of hold uncertainty while it
+repairs. The grid's M8 and M9 straps are now 2 um wide at a 10.8 um pitch
+(1.6 um at 21.6 um before), since pdngen refuses wider straps on M8.
+
+Partition sign-off (run part-r7)
+--------------------------------
+
+The whole sign-off of the rebuilt part-r7, with ``--record``, took 14
+minutes on 4 jobs:
+
+::
+
+   PASS  clocks       15 of 15 items passed
+         slew/func/TT: 39.659 ps (at most 60), 0 of 5531 pins over
+   PASS  slack        54 of 54 items passed
+         setup/func/SS: 0.018248 ns, u_state_mem.select[4] to u_pageout.u_buffer.entry[148]
+         hold/func/FF: 0.004838 ns, c_value[3] to tag[336]/SI
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 0.389 % (at most 1), drop/VSS: 0.39314 % (at most 1)
+   PASS  mutants      2 of 2 items passed
+         28 of 30 caught, 16 of 20 in control logic
+   SIGNOFF PASS ssm_part: 26 passed; not applicable: lock, frozen, antenna,
+           rebuilt, levels, goals, faults, record
+
+The mutant survivors are the same six as before (``doc/checks.rst``,
+"Surviving mutants"). The own checks on part-r7: utilization 49.9% (4,565
+um2 of cells in 9,147 um2, goal 52% within 5 points), PASS; channels,
+PASS; scan check, 8 chains of 691 and 692, PASS; scan shift simulation,
+PASS. The routed picture ``runs/ssm_part_route.png`` is run part-r7.
