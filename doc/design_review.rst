@@ -71,7 +71,7 @@ named as in the testbench (``+test=NAME``).
        ends with random chain contents, releases both resets and checks
        that every register reads its reset value over the ring and that
        no ring flit, L2 request or token output appears in 500 cycles.
-       It passes at both levels (runs part-r4 and top-r4, the top with
+       It passes at both levels (runs part-r7 and top-r8, the top with
        its reset synchronizer stages modelled with their asynchronous
        clear); a run that releases only the core reset fails it.
    * - R8
@@ -99,7 +99,7 @@ named as in the testbench (``+test=NAME``).
      - ``test_mode``, ``mbist_mode`` and ``scan_en`` enter the partition
        unregistered and are timed as ports.
      - scan shift simulation through all 8 partition chains (and all 40
-       chains of the top with its partitions, runs part-r4 and top-r4),
+       chains of the top with its partitions, runs part-r7 and top-r8),
        and sign-off timing in ``shift``
    * - R12
      - A core reset shorter than three ring periods races the ring's
@@ -111,7 +111,7 @@ named as in the testbench (``+test=NAME``).
      - The top's scan capacity is close.
      - minor
      - The budget lists the top's flop limits.
-     - scan check (``scripts/check_scan.py``) on run top-r4: 11,001
+     - scan check (``scripts/check_scan.py``) on run top-r8: 11,001
        scan flip-flops on ``clk`` and 209 on ``ring_clk``, so seven chains
        of 1,571 and 1,572. The check fails: the top is over its budget
        (open). The largest groups are the page-out link buffers (1,536),
@@ -138,7 +138,7 @@ named as in the testbench (``+test=NAME``).
      - the assertion holds in every bench run; the netlist check
        (``scripts/check_broadcast.py``) finds every partition loading the
        broadcast 2 cycles after the issue flip-flops (the routed partition
-       of run part-r4 inside the routed top of run top-r4), and fails on
+       of run part-r7 inside the routed top of run top-r8), and fails on
        a netlist with one partition's band flip-flop bypassed
    * - R17
      - Only ``FIGURE cycles`` was read as a figure.
@@ -176,9 +176,10 @@ named as in the testbench (``+test=NAME``).
      - The top's IR check carries no partition load.
      - serious
      - The top's IR run loads each partition with its full power.
-     - top IR run of run top-r4, in which sign-off loads each partition
-       with its own run's 34.5 mW; it reads 3.27% on VDD and 3.01% on VSS
-       against 2% (open)
+     - top IR run of run top-r8, in which sign-off loads each partition
+       with its own run's power; it reads 2.44% on VDD and 2.29% on VSS
+       against 2% (open; run top-r4 read 3.27% and 3.01% with half the
+       M8 and M9 strap density)
    * - S5
      - After a core reset, older L2 writes may land after a restore.
      - serious

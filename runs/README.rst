@@ -254,6 +254,16 @@ Area is the standard-cell area without macros.
      - 0
      - not run
      - not recorded
+   * - top-r8
+     - ``ssm_top``
+     - as top-r7 with the rebuilt part-r7 views
+     - detailed route, extracted, sign-off
+     - -13.1 (sign-off -13.8, a scan output)
+     - not recorded
+     - +5.1 at FF (sign-off met)
+     - 0
+     - 0
+     - not recorded
 
 The records below give the cause and the fix of each decision.
 
@@ -298,21 +308,21 @@ Sign-off figures
 ----------------
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs
-with ``--record`` (run part-r4 and run top-r4), which the ``record``
+with ``--record`` (run part-r7 and run top-r8), which the ``record``
 check compares later runs with.
 
 CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) ran its
-nine steps with 9 passed and 0 failed in 16 minutes 43 seconds on commit
-49ad3ce: the case check 6 s, the model tests 6 s, the partition's
-testbench, coverage and mutants 199 s, the top's 477 s, the flow through
-scan stitching of the partition with its checks 122 s, the partition's
-shift simulation 34 s, the unknown-output check 14 s, and the early runs
-50 s and 94 s.
+nine steps with 9 passed and 0 failed in 17 minutes 9 seconds on commit
+f9693a8: the case check 7 s, the model tests 6 s, the partition's
+testbench, coverage and mutants 201 s, the top's 486 s, the flow through
+scan stitching of the partition with its checks 136 s, the partition's
+shift simulation 33 s, the unknown-output check 14 s, and the early runs
+56 s and 90 s.
 
 Pictures
 --------
 
-``ssm_part_route.png`` is the routed partition of run part-r4 and
-``ssm_top_route.png`` the routed top of run top-r4, both rendered from
+``ssm_part_route.png`` is the routed partition of run part-r7 and
+``ssm_top_route.png`` the routed top of run top-r8, both rendered from
 their final DEF by ``flow/picture.py``. ``ssm_top_place.png`` is the
 placed top of run top-l3.

@@ -284,3 +284,125 @@ The mutant survivors are the same six as before (``doc/checks.rst``,
 um2 of cells in 9,147 um2, goal 52% within 5 points), PASS; channels,
 PASS; scan check, 8 chains of 691 and 692, PASS; scan shift simulation,
 PASS. The routed picture ``runs/ssm_part_route.png`` is run part-r7.
+
+Top (run top-r8)
+----------------
+
+Run top-r8 is the top built from synthesis with every change above and
+the part-r7 views: clock trunks aimed 36 ps later, a leaf buffer for each
+memory clock pin, wires of at most 150 um at global route (775 buffers in
+464 nets), 20 ps of hold uncertainty on the memories' and the partitions'
+clock pins during repair, and M8 and M9 straps of 2 um at 10.8 um.
+
+.. list-table:: Run top-r8
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - overflow
+     - DRC
+   * - placement
+     - +23.4
+     - not run
+     - not run
+     - not run
+     - not run
+   * - clock tree, after repair
+     - -7.6
+     - +14.0
+     - +5.3
+     - not run
+     - not run
+   * - global route, before repair
+     - -111.1
+     - +8.2
+     - -6.9
+     - 0
+     - not run
+   * - global route, after repair
+     - +23.2
+     - +16.3
+     - +10.0
+     - 0
+     - not run
+   * - detailed route, extracted
+     - -13.1
+     - +28.4
+     - +5.1
+     - 0
+     - 0
+
+Detailed routing took 35 minutes on 14 threads (24,017 violations after
+the first pass, then 3,389, 2,355, 38 and none after 12 passes). The
+clock trunks on the placement estimate:
+
+::
+
+   band flip-flops 687, mean 691.1, least 676.4, greatest 702.8
+   port flip-flops behind the pin 326.2
+   offset for extraction 36.0
+   root delay buffers 9
+   u_part0 pin 317.6, delay buffers 0
+   u_part1 pin 333.1, delay buffers 3
+   u_part2 pin 337.9, delay buffers 5
+   u_part3 pin 333.5, delay buffers 2
+
+Extracted, across both levels (``scripts/clock_report.tcl`` with sign-off's
+SPEF of both levels), the partitions' port flip-flops now sit 29 ps before
+to 15 ps after the band:
+
+::
+
+   clk       port       u_part0        300    583.6    622.4    649.3
+   clk       port       u_part1        300    613.9    653.3    679.7
+   clk       port       u_part2        300    610.8    650.2    676.6
+   clk       port       u_part3        300    627.5    666.8    693.2
+   clk       band       -              687    631.9    651.8    672.8
+   FAIL clk skew band to ports 109.7 ps, limit 53.3 ps (func SS)
+   PASS clk group means band to ports 44.4 ps, limit 53.3 ps (func SS)
+
+At FF the same report gives 64.4 ps of skew (FAIL) and 38.5 ps between
+the group means (PASS). The means now meet the limit. The skew between
+single flip-flops does not, because each partition's own port flip-flops
+spread over 66 ps and the band's over 41 ps, so no placement of the means
+brings every pair within 53.3 ps.
+
+Flat timing across both levels (``scripts/flat_timing.tcl``, both final
+netlists with sign-off's SPEF of each level, every mode at SS and FF)
+meets hold everywhere (+21.3 ps in ``func`` at SS) and setup into the
+partitions (+53.5 ps at SS; run top-r4 had -28.8 ps), and misses setup
+only on ``scan_out[3]`` in ``func`` and ``mbist`` at SS (-37.5 ps; sign-off,
+which times the partition by its Liberty view, reads -13.8 ps). That
+chain ends in partition 0 at the west end, and its pin is on the east
+edge, 700 um away, so seven buffers and the partition's 567 ps from clock
+to ``scan_out`` leave it short of the 100 ps that those modes give scan
+outputs outside.
+
+Other own checks on part-r7 and top-r8: SLVT 0% at both levels (PASS),
+broadcast 2 cycles after issue in every partition (PASS), channels (PASS),
+top scan check FAIL (11,001 flip-flops on ``clk`` in seven chains of
+1,571 and 1,572, design review R13), scan shift simulation of the top
+with its partitions PASS.
+
+Left open
+---------
+
+- The top's output setup on ``scan_out[3]`` in ``func`` and ``mbist``
+  (-13.8 ps at sign-off, -37.5 ps flat). The partition chains' outputs of
+  partition 0 cross the whole strip; an ECO of the top, a scan output pin
+  nearer the west end, or the chain order at the top would remove it. None
+  was tried.
+- Slew at the top: 1 pin over at SS (329.7 ps against 320) and 4 at FF (at
+  most 320.5 ps). The top's ECO stage, which would repair them on the
+  extracted layout, was not run (it routes the top again, about an hour).
+- Static IR at the top, 2.44% and 2.29% against 2%.
+- The clock skew between single flip-flops across the partitions' pins
+  (109.7 ps at SS against 53.3), which the spread of each side's own tree
+  sets once the means are aligned.
+- The top's rtl check (1,778 registers), not examined; equiv passes.
+- The top's size and flip-flop budgets (R13), and with them its RTL freeze.
+- The clock trunks are balanced on the placement estimate with an offset
+  measured on one run (top-r5); a balance on the routed database was not
+  tried.
