@@ -406,3 +406,33 @@ Left open
 - The clock trunks are balanced on the placement estimate with an offset
   measured on one run (top-r5); a balance on the routed database was not
   tried.
+
+Top sign-off (run top-r8)
+-------------------------
+
+A run of the ``parasitics``, ``electrical``, ``slack``, ``clocks`` and
+``ir`` checks alone gave the pending list its figures. The bump sources
+were written again from run top-r8's DEF (``scripts/bump_sources.py``),
+since the M9 straps moved by 0.4 um. The whole run with ``--record`` then
+took 37 minutes on 14 jobs:
+
+::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  macros       23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  slack        61 of 63 items passed
+         fail output_setup/func/SS: -0.013824 ns, u_part0/scan_out[3] to scan_out[3]
+   OPEN  electrical   13 of 19 items passed
+         fail slew/func/SS: 1 pins over; worst g_link[0].u_link.res_y[6]$_DFF_P_/D 0.3297 ns
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.4353 % (at most 2), 17 mV at u_part0
+   SIGNOFF OPEN ssm_top (not signed off): 23 passed; open: size, rtl, ir,
+           slack, electrical
+
+The IR sum of both levels (``scripts/ir_sum.py``) is 2.83% against 3%
+(PASS), while the top's own 2.44% fails its 2%.

@@ -17,17 +17,17 @@ ssm_part,wire_length_um,178089
 ssm_top,bench_lanes,1
 ssm_top,bench_mbist_cycles,2627
 ssm_top,bench_pass_cycles,4312
-ssm_top,cell_area_um2,10427.8
+ssm_top,cell_area_um2,10487.1
 ssm_top,core_area_um2,107765
 ssm_top,die_area_um2,109810
 ssm_top,excepted_endpoints,2150
 ssm_top,exceptions,17
-ssm_top,hold_slack_ns,0.005665
+ssm_top,hold_slack_ns,0.005086
 ssm_top,max_delays_ns,16.0667
 ssm_top,pass_fill_cycles,216
 ssm_top,period_ns,1.06666
-ssm_top,power_mw,192.388
-ssm_top,setup_slack_ns,-0.008302
+ssm_top,power_mw,184.447
+ssm_top,setup_slack_ns,-0.013824
 ssm_top,synth_cells,73117
 ssm_top,timed_endpoints,73514
-ssm_top,wire_length_um,751279
+ssm_top,wire_length_um,754482
