@@ -23,6 +23,7 @@ module ssm_band_link #(
   output logic [31:0] res_y,
   output logic [3:0]  bist_fail,
   output logic        bist_done,
+  input  logic        part_res_valid,
   input  logic [31:0] part_res_y,
   input  logic [3:0]  part_bist_fail,
   input  logic        part_bist_done
@@ -72,9 +73,12 @@ module ssm_band_link #(
   end
 
   // Every partition result passes one stage, so that the four heads of a row
-  // reach the gate in the same cycle.
+  // reach the gate in the same cycle. The stage keeps each result until the
+  // next one, because the gate reads the four heads from it in turn.
   always_ff @(posedge clk) begin
-    res_y <= part_res_y;
+    if (part_res_valid) begin
+      res_y <= part_res_y;
+    end
   end
 
   // sticky BIST status

@@ -33,10 +33,8 @@ module ssm_gate
   localparam int DEPTH = 1 << POINTER_BITS;
   localparam int ROUND_BEATS = 2 * LANES;
 
-  logic [3:0][31:0]       y_hold;
   logic                   reading;
   logic [5:0]             row;
-  logic [5:0]             expected_row;
   logic [1:0]             head;
   logic [RAM_RD_LAT-1:0]  read_pipe;
   logic [RAM_RD_LAT-1:0]  last_pipe;
@@ -61,31 +59,18 @@ module ssm_gate
   logic [$clog2(ROUND_BEATS)-1:0] round_beat;
 
   // read x and z for each head of a result row
-  // Results come at least four cycles apart, so the four reads of a row end before the
-  // next row is captured.
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      y_hold <= res_y;
-    end
-  end
+  // The result links hold y until the next row, which comes four cycles later at the
+  // earliest, so head 0 is read in the cycle of the result and head 3 just before the next.
+  assign reading = res_valid || head != 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reading <= 1'b0;
       row <= 6'd0;
       head <= 2'd0;
       read_pass <= 2'd0;
-    end else begin
-      if (res_valid) begin
-        reading <= 1'b1;
-        head <= 2'd0;
-      end else if (reading) begin
-        head <= head + 2'd1;
-        if (head == 2'd3) begin
-          reading <= 1'b0;
-        end
-      end
-      if (reading && head == 2'd3) begin
+    end else if (reading) begin
+      head <= head + 2'd1;
+      if (head == 2'd3) begin
         row <= row + 6'd1;
         if (row == 6'd63) begin
           read_pass <= read_pass + 2'd1;
@@ -109,7 +94,7 @@ module ssm_gate
   always_ff @(posedge clk) begin
     last_pipe <= {last_pipe[RAM_RD_LAT-2:0], row == 6'd63 && head == 2'd3};
     head_pipe <= {head_pipe[RAM_RD_LAT-2:0], head};
-    y_pipe <= {y_pipe[RAM_RD_LAT-2:0], y_hold[head]};
+    y_pipe <= {y_pipe[RAM_RD_LAT-2:0], res_y[head]};
   end
 
   // gate one value a cycle
@@ -252,12 +237,10 @@ module ssm_gate
   end
 
   // check row order and spacing
-  assign expected_row = row + {5'd0, reading && head == 2'd3};
-
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!res_valid || res_row == expected_row);
-      assert (!(res_valid && reading && head != 2'd3));
+      assert (!res_valid || res_row == row);
+      assert (!(res_valid && head != 2'd0));
     end
   end
 

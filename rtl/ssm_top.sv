@@ -494,6 +494,7 @@ module ssm_top
       .res_y              (res_y[p]),
       .bist_fail          (part_fail[p]),
       .bist_done          (part_done[p]),
+      .part_res_valid     (part_res_valid[p]),
       .part_res_y         (part_res_y[p]),
       .part_bist_fail     (part_bist_fail[p]),
       .part_bist_done     (part_bist_done[p])
