@@ -104,19 +104,26 @@ L2 ports run about half full. The DMA sends at most one parameter or history bea
 between state beats, because a 128-bit macro takes half a beat a cycle
 and the in-order read responses must not stall behind it.
 
-Each L2 request port ends in a register slice of two entries, a main
+The L2 read request port ends in a register slice of two entries, a main
 register that drives the port and a skid register behind it. The port's
-ready only enables these registers, and the DMA picks its next request
-from flip-flops, among them the slice's room flag. A picked read enters
-the slice in the same cycle. A picked write is registered first, and in
-the next cycle its beat is copied into the slice from the page-out buffer
-or the history beat, with the data select taken from that register. The
-DMA picks a write only while the slice could take it even if the port
-accepted nothing, so the page-out buffer returns its link credits at the
-pick and pops the beat one cycle later, exactly when it is copied. The
-write port then issues two beats in three cycles while it is busy, above
-the half beat a cycle that a pass needs. Requests waiting in the slices
-count against the limit of 64 outstanding on each port.
+ready only enables these registers, and the DMA picks its next read from
+flip-flops, among them the slice's room flag, so a picked read enters the
+slice in the same cycle.
+
+The L2 write request port has a single port register. A picked write is
+registered first in the copy register, while its beat stays in the
+page-out buffer or in the history read register. The beat is copied into
+the port register, with the data select taken from the copy register,
+when the port register is empty or is taken at the same edge, and it is
+popped from the page-out buffer at that copy. The DMA picks a write only
+while the copy register is empty or sure to move on, so at most one write
+waits behind the port. The page-out buffer returns a beat's four link
+credits at the pick when the copy is sure to follow in the next cycle,
+because a flit sent on such a credit reaches the buffer no sooner than
+the copy, and otherwise at the copy. The write port issues two beats in
+three cycles while it is busy, above the half beat a cycle that a pass
+needs. Requests waiting behind either port count against the limit of 64
+outstanding on that port.
 
 The specification's throughput figure is the sustained interval between
 pass completions with all paging, which the workload run of the testbench

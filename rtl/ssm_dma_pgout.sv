@@ -9,11 +9,12 @@ module ssm_dma_pgout #(
   input  logic         flit_valid,
   input  logic [63:0]  flit_data,
   output logic         credit,
-  // assembled beats, taken when picked and popped one cycle later
+  // assembled beats, taken when picked and popped when copied
   output logic         beat_valid,
   output logic [255:0] beat_data,
   input  logic         take,
-  input  logic         pop
+  input  logic         pop,
+  input  logic         release_slots
 );
 
   localparam int POINTER_BITS = $clog2(FLITS);
@@ -70,17 +71,14 @@ module ssm_dma_pgout #(
     end
   end
 
-  // return four credits per beat taken, one a cycle
-  // The credits leave at the take, one cycle ahead of the pop. That is safe
-  // because the pop always follows in the next cycle, and a flit sent on the
-  // first credit is written at that edge at the earliest.
+  // return four credits per beat released, one a cycle
   assign credit = (owed != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       owed <= '0;
     end else begin
-      owed <= owed + (take ? COUNT_BITS'(4) : COUNT_BITS'(0)) - COUNT_BITS'(credit);
+      owed <= owed + (release_slots ? COUNT_BITS'(4) : COUNT_BITS'(0)) - COUNT_BITS'(credit);
     end
   end
 

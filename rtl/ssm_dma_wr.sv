@@ -98,7 +98,10 @@ module ssm_dma_wr #(
 
   // write port
   logic         wr_valid;
-  logic         wr_room_slice;
+  logic         wr_load;
+  logic         copy_move;
+  logic         copy_released;
+  logic         release_early;
   logic         wr_accept;
   logic         wr_accepted;
   logic         wr_answered;
@@ -202,20 +205,21 @@ module ssm_dma_wr #(
     ssm_dma_pgout #(
       .FLITS (PGOUT_FLITS)
     ) u_buffer (
-      .clk        (clk),
-      .rst        (rst),
-      .flit_valid (pg_valid[p]),
-      .flit_data  (pg_data[p]),
-      .credit     (pg_credit[p]),
-      .beat_valid (beat_valid[p]),
-      .beat_data  (beat_data[p]),
-      .take       (beat_take[p]),
-      .pop        (beat_pop[p])
+      .clk           (clk),
+      .rst           (rst),
+      .flit_valid    (pg_valid[p]),
+      .flit_data     (pg_data[p]),
+      .credit        (pg_credit[p]),
+      .beat_valid    (beat_valid[p]),
+      .beat_data     (beat_data[p]),
+      .take          (beat_take[p]),
+      .pop           (beat_pop[p]),
+      .release_slots ((beat_take[p] && release_early) || (beat_pop[p] && !copy_released))
     );
 
     assign beat_ready[p] = beat_valid[p] && stream_valid[part_slot[p]];
     assign beat_take[p] = pick_state && (pick_part == 2'(p));
-    assign beat_pop[p] = copy_valid && copy_select[p];
+    assign beat_pop[p] = copy_move && copy_select[p];
     assign part_addr[p] = stream_base[part_slot[p]] + {16'd0, 2'(p), beat_index[p]};
 
     always_ff @(posedge clk) begin
@@ -257,8 +261,11 @@ module ssm_dma_wr #(
   end
 
   // request one history beat at a time
+  // A history beat that waits in the copy register is still read from the
+  // token path, so the next read waits until the beat has moved on.
   assign hist_can = hist_active && (hist_requested != 7'(ssm_pkg::HISTORY_BEATS))
-                  && !hist_rd_valid && !hist_in_flight && !hist_full;
+                  && !hist_rd_valid && !hist_in_flight && !hist_full
+                  && !(copy_valid && copy_select[4]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -307,11 +314,10 @@ module ssm_dma_wr #(
   end
 
   // arbitrate the write port, at most one history beat in two
-  // Pick only while the slice can take the beat in the next cycle even if the
-  // port accepts nothing, so that the page-out buffers can return their
-  // credits at the pick. At most one write is then waiting, and it counts as
-  // outstanding for the limit of 64.
-  assign wr_space = wr_room_slice && !(wr_valid && copy_valid);
+  // Pick only while the copy register is empty or sure to move into the port
+  // register at this edge. At most one write then waits behind the port, and
+  // it counts as outstanding for the limit of 64.
+  assign wr_space = !(wr_valid && copy_valid);
   assign wr_queued = wr_outstanding + {6'd0, wr_accepted} + {6'd0, wr_valid || copy_valid};
   assign wr_room = wr_queued < 7'd64;
   assign wr_slot = wr_space && !hold && wr_room;
@@ -362,11 +368,16 @@ module ssm_dma_wr #(
   end
 
   // register the pick ahead of the data copy
+  // The copy register keeps its pick until the port register takes it, while
+  // the beat itself stays in its page-out buffer or in the token path.
+  assign wr_load = !wr_valid || wr_accept;
+  assign copy_move = copy_valid && wr_load;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_valid <= 1'b0;
     end else begin
-      copy_valid <= pick_hist || pick_state;
+      copy_valid <= pick_hist || pick_state || (copy_valid && !wr_load);
     end
   end
 
@@ -374,12 +385,23 @@ module ssm_dma_wr #(
     if (pick_hist || pick_state) begin
       copy_select <= pick_select;
       copy_addr <= pick_addr;
+      copy_released <= release_early;
     end
   end
 
-  // copy the picked beat into the port slice
+  // release the slots of a picked beat
+  // Release at the pick when the copy is sure to happen in the next cycle,
+  // because a flit sent on the first credit reaches the slots three cycles
+  // after that at the earliest. A pick that may wait behind the port releases
+  // at the copy. Credits only at the copy would slow the pass by about 400
+  // cycles, because the links then run short of credits.
+  assign release_early = !copy_valid && (!wr_valid || wr_accept);
+
+  // copy the picked beat into the port register
   // The select comes from flip-flops, because the beats cross the strip from
-  // the page-out buffers and leave no time for the arbitration.
+  // the page-out buffers and leave no time for the arbitration. The port's
+  // ready comes late, so it only enables the port register, the pops and the
+  // early releases.
   always_comb begin
     copy_data = hist_rd_data & {256{copy_select[4]}};
     for (int p = 0; p < 4; p++) begin
@@ -387,18 +409,21 @@ module ssm_dma_wr #(
     end
   end
 
-  ssm_l2_slice #(
-    .WIDTH (284)
-  ) u_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (copy_valid),
-    .in_data   ({copy_select[4], copy_addr, copy_data}),
-    .room      (wr_room_slice),
-    .out_valid (wr_valid),
-    .out_data  ({wr_hist, wr_addr, wr_data}),
-    .out_take  (wr_accept)
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+    end else if (wr_load) begin
+      wr_valid <= copy_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_move) begin
+      wr_hist <= copy_select[4];
+      wr_addr <= copy_addr;
+      wr_data <= copy_data;
+    end
+  end
 
   assign hist_done = hist_active && pick_hist && (hist_written == 7'(ssm_pkg::HISTORY_BEATS - 1));
 
