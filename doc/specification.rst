@@ -108,7 +108,11 @@ The L2 read request port ends in a register slice of two entries, a main
 register that drives the port and a skid register behind it. The port's
 ready only enables these registers, and the DMA picks its next read from
 flip-flops, among them the slice's room flag, so a picked read enters the
-slice in the same cycle.
+slice in the same cycle. A fresh read response is registered at the port
+straight into the register that it is for, one of the two page-in stages
+or the history and parameter load register. The response ready is a
+flip-flop, set when the register for the next response by request order
+can take it at the next edge.
 
 The L2 write request port has a single port register. A picked write is
 registered first in the copy register, while its beat stays in the

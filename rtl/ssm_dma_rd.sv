@@ -86,18 +86,15 @@ module ssm_dma_rd #(
   logic        pick_state;
   logic        pick_load;
 
-  // response register at the port
+  // response port
   logic         port_rsp_accept;
   logic         port_rsp_fresh;
-  logic         rsp_held;
-  logic [3:0]   rsp_held_stream;
-  logic [255:0] rsp_held_data;
+  logic         rsp_load;
+  logic         rsp_hist;
 
   // response side state
   logic         rsp_ready_q;
-  logic         rsp_accept;
   logic         rsp_fresh;
-  logic [3:0]   rsp_stream;
   logic [1:0]   state_part;
   logic [1:0]   state_part_next;
   logic [3:0]   stage_load;
@@ -123,29 +120,16 @@ module ssm_dma_rd #(
   assign l2_rd_req_addr = {rd_addr, 5'd0};
   assign l2_rd_req_tag = {generation, 2'd0, rd_stream};
   assign req_accept = l2_rd_req_valid & l2_rd_req_ready;
-  // Register every fresh response at the port, so that the tag compare, the
-  // steering and the ready prediction start from flip-flops. A stale one is
-  // dropped at the port, and the register empties at a core reset.
-  assign l2_rd_rsp_ready = port_active && (!rsp_held || rsp_ready_q);
+  // Register every fresh response at the port straight into the register
+  // that it is for, a page-in stage or the load register. The ready and the
+  // choice between state and load come from flip-flops that predict the next
+  // response's kind, so only the generation compare acts on the port's
+  // inputs. A stale response is dropped at the port.
+  assign l2_rd_rsp_ready = port_active && rsp_ready_q;
   assign port_rsp_accept = l2_rd_rsp_valid && l2_rd_rsp_ready;
   assign port_rsp_fresh = l2_rd_rsp_tag[7:4] == generation;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rsp_held <= 1'b0;
-    end else if (port_rsp_accept && port_rsp_fresh) begin
-      rsp_held <= 1'b1;
-    end else if (rsp_accept) begin
-      rsp_held <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (port_rsp_accept && port_rsp_fresh) begin
-      rsp_held_stream <= l2_rd_rsp_tag[3:0];
-      rsp_held_data <= l2_rd_rsp_data;
-    end
-  end
+  assign rsp_fresh = port_rsp_accept && port_rsp_fresh;
+  assign rsp_hist = l2_rd_rsp_tag[3:0] == STREAM_HIST;
 
   always_ff @(posedge clk) begin
     if (l2_init) begin
@@ -154,10 +138,6 @@ module ssm_dma_rd #(
       stale <= port_rsp_accept && !port_rsp_fresh;
     end
   end
-
-  assign rsp_accept = rsp_held && rsp_ready_q;
-  assign rsp_fresh = rsp_accept;
-  assign rsp_stream = rsp_held_stream;
 
   assign state_check_addr = {state_base, 5'd0};
   assign load_check_addr = {load_base, 5'd0};
@@ -332,7 +312,7 @@ module ssm_dma_rd #(
   end
 
   // steer fresh responses
-  assign state_part_next = state_part + ((rsp_fresh && rsp_stream == STREAM_STATE) ? 2'd1 : 2'd0);
+  assign state_part_next = state_part + ((rsp_fresh && !rsp_load) ? 2'd1 : 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -344,7 +324,7 @@ module ssm_dma_rd #(
 
   always_comb begin
     stage_load = 4'd0;
-    if (rsp_fresh && rsp_stream == STREAM_STATE) begin
+    if (rsp_fresh && !rsp_load) begin
       stage_load[state_part] = 1'b1;
     end
   end
@@ -361,7 +341,7 @@ module ssm_dma_rd #(
       .clk         (clk),
       .rst         (rst),
       .load        (stage_load[pair] || stage_load[pair+2]),
-      .beat        (rsp_held_data),
+      .beat        (l2_rd_rsp_data),
       .take_next   (stage_take_next[pair]),
       .flit_valid  ({pg_valid[pair+2], pg_valid[pair]}),
       .flit_data   (pg_data[pair]),
@@ -386,7 +366,7 @@ module ssm_dma_rd #(
 
   always_comb begin
     load_valid_next = load_valid && !load_taken;
-    if (rsp_fresh && (rsp_stream == STREAM_HIST || rsp_stream == STREAM_PARAM)) begin
+    if (rsp_fresh && rsp_load) begin
       load_valid_next = 1'b1;
     end
   end
@@ -400,14 +380,10 @@ module ssm_dma_rd #(
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_fresh && rsp_stream == STREAM_HIST) begin
-      load_param <= 1'b0;
-      load_wr_index <= hist_received;
-      load_wr_data <= rsp_held_data;
-    end else if (rsp_fresh && rsp_stream == STREAM_PARAM) begin
-      load_param <= 1'b1;
-      load_wr_index <= param_received;
-      load_wr_data <= rsp_held_data;
+    if (rsp_fresh && rsp_load) begin
+      load_param <= !rsp_hist;
+      load_wr_index <= rsp_hist ? hist_received : param_received;
+      load_wr_data <= l2_rd_rsp_data;
     end
   end
 
@@ -418,10 +394,10 @@ module ssm_dma_rd #(
       hist_written <= 7'd0;
       param_written <= 7'd0;
     end else begin
-      if (rsp_fresh && rsp_stream == STREAM_HIST) begin
+      if (rsp_fresh && rsp_load && rsp_hist) begin
         hist_received <= hist_received + 7'd1;
       end
-      if (rsp_fresh && rsp_stream == STREAM_PARAM) begin
+      if (rsp_fresh && rsp_load && !rsp_hist) begin
         param_received <= param_received + 7'd1;
       end
       if (hist_wr_valid && hist_wr_ready) begin
@@ -442,12 +418,16 @@ module ssm_dma_rd #(
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_ready_q <= 1'b0;
-    end else if (hold) begin
-      rsp_ready_q <= 1'b1;
-    end else if (next_is_load) begin
-      rsp_ready_q <= !load_valid_next;
+      rsp_load <= 1'b0;
     end else begin
-      rsp_ready_q <= stage_take_next[state_part_next[0]];
+      rsp_load <= next_is_load;
+      if (hold) begin
+        rsp_ready_q <= 1'b1;
+      end else if (next_is_load) begin
+        rsp_ready_q <= !load_valid_next;
+      end else begin
+        rsp_ready_q <= stage_take_next[state_part_next[0]];
+      end
     end
   end
 
