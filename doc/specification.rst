@@ -143,7 +143,9 @@ multiplexers in front of those flip-flops. Each macro's read data goes
 straight into its own read register, which nothing but that macro loads.
 The functional read select and the BIST comparator both read that
 register. A request reaches the read register three cycles after it is
-presented to the wrapper.
+presented to the wrapper. The two history macros are never written in the
+same cycle, so they share one write-data register, which sits in the
+wrapper of the first.
 
 .. list-table::
    :header-rows: 1

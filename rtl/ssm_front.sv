@@ -161,12 +161,12 @@ module ssm_front
   logic         hist0_ce;
   logic         hist0_we;
   logic [5:0]   hist0_addr;
-  logic [255:0] hist0_wdata;
+  logic [255:0] hist_wdata;
+  logic [255:0] hist_wdata_q;
   logic [255:0] hist0_rdata;
   logic         hist1_ce;
   logic         hist1_we;
   logic [5:0]   hist1_addr;
-  logic [255:0] hist1_wdata;
   logic [255:0] hist1_rdata;
   logic         dma_hist_write;
   logic         dma_hist_access;
@@ -507,16 +507,16 @@ module ssm_front
 
   // drive the history macros
   // Tap 0 is rewritten before the tap 2 word is read into the same read register, and
-  // taps 1 and 2 are rewritten once both of their words are in.
+  // taps 1 and 2 are rewritten once both of their words are in. Tap 1 is written one
+  // cycle after tap 2, because both macros take their write data from one register.
   always_comb begin
     hist0_ce = 1'b0;
     hist0_we = 1'b0;
     hist0_addr = {1'b0, fetch_hist_group};
-    hist0_wdata = new_tap0;
     hist1_ce = 1'b0;
     hist1_we = 1'b0;
     hist1_addr = {1'b0, fetch_hist_group};
-    hist1_wdata = new_tap1;
+    hist_wdata = new_tap0;
     if (fetch_busy) begin
       case (fetch_count)
         4'd3: begin
@@ -535,9 +535,12 @@ module ssm_front
           hist0_ce = 1'b1;
           hist0_we = 1'b1;
           hist0_addr = {1'b1, fetch_hist_group};
-          hist0_wdata = new_tap2;
+          hist_wdata = new_tap2;
+        end
+        4'd13: begin
           hist1_ce = 1'b1;
           hist1_we = 1'b1;
+          hist_wdata = new_tap1;
         end
         default: begin
         end
@@ -549,8 +552,7 @@ module ssm_front
       hist1_we = dma_hist_write;
       hist0_addr = dma_hist_addr;
       hist1_addr = dma_hist_addr;
-      hist0_wdata = hist_wr_data;
-      hist1_wdata = hist_wr_data;
+      hist_wdata = hist_wr_data;
     end
   end
 
@@ -649,21 +651,27 @@ module ssm_front
     .ce(hist0_ce),
     .we(hist0_we),
     .addr(hist0_addr),
-    .wdata(hist0_wdata),
+    .wdata(hist_wdata),
     .rdata(hist0_rdata),
+    .held_wdata(hist_wdata_q),
+    .shared_wdata('0),
     .mbist_mode(mbist_mode),
     .bist(bist),
     .bist_fail(bist_fail[0])
   );
 
-  ssm_sram_64x256 u_hist1_ram (
+  ssm_sram_64x256 #(
+    .OWN_WDATA(1'b0)
+  ) u_hist1_ram (
     .clk(clk),
     .rst(rst),
     .ce(hist1_ce),
     .we(hist1_we),
     .addr(hist1_addr),
-    .wdata(hist1_wdata),
+    .wdata(hist_wdata),
     .rdata(hist1_rdata),
+    .held_wdata(),
+    .shared_wdata(hist_wdata_q),
     .mbist_mode(mbist_mode),
     .bist(bist),
     .bist_fail(bist_fail[1])

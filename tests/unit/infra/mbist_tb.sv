@@ -66,6 +66,8 @@ module mbist_tb;
     .addr(6'd0),
     .wdata(256'd0),
     .rdata(rdata_64x256),
+    .held_wdata(),
+    .shared_wdata(256'd0),
     .mbist_mode(1'b1),
     .bist(bist),
     .bist_fail(bist_fail[1])

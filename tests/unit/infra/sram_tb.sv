@@ -53,6 +53,8 @@ module sram_tb;
     .addr(addr[5:0]),
     .wdata(wdata),
     .rdata(rdata_64x256),
+    .held_wdata(),
+    .shared_wdata(256'd0),
     .mbist_mode(mbist_mode),
     .bist(bist),
     .bist_fail(bist_fail[1])
