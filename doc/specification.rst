@@ -109,10 +109,11 @@ register that drives the port and a skid register behind it. The port's
 ready only enables these registers, and the DMA picks its next read from
 flip-flops, among them the slice's room flag, so a picked read enters the
 slice in the same cycle. A fresh read response is registered at the port
-straight into the register that it is for, one of the two page-in stages
-or the history and parameter load register. The response ready is a
-flip-flop, set when the register for the next response by request order
-can take it at the next edge.
+straight into the register that it is for. A state beat goes into one of
+the two page-in stages. A history or parameter beat goes into the history
+write-data register, which holds it until the front end writes it into
+its macro. The response ready is a flip-flop, set when the register for
+the next response by request order can take it at the next edge.
 
 The L2 write request port has a single port register. A picked write is
 registered first in the copy register, while its beat stays in the
@@ -145,7 +146,8 @@ The functional read select and the BIST comparator both read that
 register. A request reaches the read register three cycles after it is
 presented to the wrapper. The two history macros are never written in the
 same cycle, so they share one write-data register, which sits in the
-wrapper of the first.
+wrapper of the first. The parameter wrapper's write-data register takes
+its two words from that register too.
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,8 @@ module ssm_dma_rd #(
   output logic         param_wr_valid,
   input  logic         param_wr_ready,
   output logic [6:0]   load_wr_index,
-  output logic [255:0] load_wr_data,
+  output logic         load_capture,
+  output logic [255:0] load_data,
   // counters
   output logic [6:0]   rd_outstanding,
   output logic         stale
@@ -383,9 +384,13 @@ module ssm_dma_rd #(
     if (rsp_fresh && rsp_load) begin
       load_param <= !rsp_hist;
       load_wr_index <= rsp_hist ? hist_received : param_received;
-      load_wr_data <= l2_rd_rsp_data;
     end
   end
+
+  // The token path registers the beat itself, in the history write-data
+  // register, which holds it until the write.
+  assign load_capture = rsp_fresh && rsp_load;
+  assign load_data = l2_rd_rsp_data;
 
   always_ff @(posedge clk) begin
     if (rst || load_start) begin
@@ -414,7 +419,10 @@ module ssm_dma_rd #(
                    && (param_written == 7'(PARAM_BEATS));
 
   // Predict the response ready from the kind of the next response, so that a
-  // state beat never waits behind a parameter write.
+  // state beat never waits behind a parameter write. A load beat is taken
+  // only while no earlier one waits, never in the cycle in which the earlier
+  // one is written, because the token path writes it from the register that
+  // the next beat is loaded into.
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_ready_q <= 1'b0;

@@ -28,11 +28,11 @@ module ssm_front
   input  logic         hist_wr_valid,
   output logic         hist_wr_ready,
   input  logic [6:0]   hist_wr_index,
-  input  logic [255:0] hist_wr_data,
   input  logic         param_wr_valid,
   output logic         param_wr_ready,
   input  logic [6:0]   param_wr_index,
-  input  logic [255:0] param_wr_data,
+  input  logic         load_capture,
+  input  logic [255:0] load_data,
   input  logic         load_done,
   output logic         hist_dirty,
   input  logic         hist_rd_valid,
@@ -509,6 +509,8 @@ module ssm_front
   // Tap 0 is rewritten before the tap 2 word is read into the same read register, and
   // taps 1 and 2 are rewritten once both of their words are in. Tap 1 is written one
   // cycle after tap 2, because both macros take their write data from one register.
+  // That register also holds each history and parameter beat of a load from its arrival
+  // until its write, so it keeps its value unless it is loaded.
   always_comb begin
     hist0_ce = 1'b0;
     hist0_we = 1'b0;
@@ -516,7 +518,7 @@ module ssm_front
     hist1_ce = 1'b0;
     hist1_we = 1'b0;
     hist1_addr = {1'b0, fetch_hist_group};
-    hist_wdata = new_tap0;
+    hist_wdata = load_capture ? load_data : hist_wdata_q;
     if (fetch_busy) begin
       case (fetch_count)
         4'd3: begin
@@ -526,6 +528,7 @@ module ssm_front
         4'd6: begin
           hist0_ce = 1'b1;
           hist0_we = 1'b1;
+          hist_wdata = new_tap0;
         end
         4'd8: begin
           hist0_ce = 1'b1;
@@ -552,7 +555,6 @@ module ssm_front
       hist1_we = dma_hist_write;
       hist0_addr = dma_hist_addr;
       hist1_addr = dma_hist_addr;
-      hist_wdata = hist_wr_data;
     end
   end
 
@@ -593,7 +595,7 @@ module ssm_front
     param_ce = 1'b0;
     param_we = 1'b0;
     param_addr = 8'd0;
-    param_wdata = param_high ? param_wr_data[255:128] : param_wr_data[127:0];
+    param_wdata = param_high ? hist_wdata_q[255:128] : hist_wdata_q[127:0];
     if (state == PARAM) begin
       param_ce = param_count == 3'd0 || param_count == 3'd1;
       param_addr = param_count[0] ? 8'd240 : 8'd241;

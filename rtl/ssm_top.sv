@@ -93,7 +93,8 @@ module ssm_top
   logic             param_wr_valid;
   logic             param_wr_ready;
   logic [6:0]       load_wr_index;
-  logic [255:0]     load_wr_data;
+  logic             load_capture;
+  logic [255:0]     load_data;
   logic             load_done;
   logic             hist_dirty;
   logic             hist_rd_valid;
@@ -264,11 +265,11 @@ module ssm_top
     .hist_wr_valid      (hist_wr_valid),
     .hist_wr_ready      (hist_wr_ready),
     .hist_wr_index      (load_wr_index),
-    .hist_wr_data       (load_wr_data),
     .param_wr_valid     (param_wr_valid),
     .param_wr_ready     (param_wr_ready),
     .param_wr_index     (load_wr_index),
-    .param_wr_data      (load_wr_data),
+    .load_capture       (load_capture),
+    .load_data          (load_data),
     .load_done          (load_done),
     .hist_dirty         (hist_dirty),
     .hist_rd_valid      (hist_rd_valid),
@@ -394,7 +395,8 @@ module ssm_top
     .param_wr_valid   (param_wr_valid),
     .param_wr_ready   (param_wr_ready),
     .load_wr_index    (load_wr_index),
-    .load_wr_data     (load_wr_data),
+    .load_capture     (load_capture),
+    .load_data        (load_data),
     .rd_outstanding   (l2_rd_outstanding),
     .stale            (rd_stale)
   );

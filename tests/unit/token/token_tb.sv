@@ -28,11 +28,11 @@ module token_tb;
   logic             hist_wr_valid = 1'b0;
   logic             hist_wr_ready;
   logic [6:0]       hist_wr_index = '0;
-  logic [255:0]     hist_wr_data = '0;
   logic             param_wr_valid = 1'b0;
   logic             param_wr_ready;
   logic [6:0]       param_wr_index = '0;
-  logic [255:0]     param_wr_data = '0;
+  logic             load_capture = 1'b0;
+  logic [255:0]     load_data = '0;
   logic             load_done = 1'b0;
   logic             hist_dirty;
   logic             hist_rd_valid = 1'b0;
@@ -186,9 +186,12 @@ module token_tb;
       // write history unless it stayed resident
       if (!resident || packet == 0) begin
         for (int index = 0; index < HISTORY_BEATS; index++) begin
+          load_capture = 1'b1;
+          load_data = hist_in_mem[packet * HISTORY_BEATS + index];
+          @(negedge clk);
+          load_capture = 1'b0;
           hist_wr_valid = 1'b1;
           hist_wr_index = 7'(index);
-          hist_wr_data = hist_in_mem[packet * HISTORY_BEATS + index];
           while (!hist_wr_ready) begin
             @(negedge clk);
           end
@@ -198,9 +201,12 @@ module token_tb;
         end
       end
       for (int index = 0; index < PARAM_BEATS; index++) begin
+        load_capture = 1'b1;
+        load_data = param_in_mem[packet * PARAM_BEATS + index];
+        @(negedge clk);
+        load_capture = 1'b0;
         param_wr_valid = 1'b1;
         param_wr_index = 7'(index);
-        param_wr_data = param_in_mem[packet * PARAM_BEATS + index];
         while (!param_wr_ready) begin
           @(negedge clk);
         end
