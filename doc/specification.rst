@@ -147,7 +147,9 @@ register. A request reaches the read register three cycles after it is
 presented to the wrapper. The two history macros are never written in the
 same cycle, so they share one write-data register, which sits in the
 wrapper of the first. The parameter wrapper's write-data register takes
-its two words from that register too.
+its two words from that register too. The B/C buffer is written one
+channel at a time, into one 16-bit slice of the word through the register
+file's write mask.
 
 .. list-table::
    :header-rows: 1

@@ -2,12 +2,14 @@
 
 module ssm_bist_collar_2p #(
   parameter int WIDTH = 64,
-  parameter int ADDR_BITS = 6
+  parameter int ADDR_BITS = 6,
+  parameter int SLICES = 4
 ) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 wr_en,
   input  logic [ADDR_BITS-1:0] wr_addr,
+  input  logic [SLICES-1:0]    wr_slices,
   input  logic [WIDTH-1:0]     wr_data,
   input  logic                 rd_en,
   input  logic [ADDR_BITS-1:0] rd_addr,
@@ -17,6 +19,7 @@ module ssm_bist_collar_2p #(
   output logic                 bist_fail,
   output logic                 mem_wen,
   output logic [ADDR_BITS-1:0] mem_waddr,
+  output logic [SLICES-1:0]    mem_wslices,
   output logic [WIDTH-1:0]     mem_wdata,
   output logic                 mem_ren,
   output logic [ADDR_BITS-1:0] mem_raddr,
@@ -27,6 +30,7 @@ module ssm_bist_collar_2p #(
   logic                 bist_clear;
   logic                 wr_en_q;
   logic [ADDR_BITS-1:0] wr_addr_q;
+  logic [SLICES-1:0]    wr_slices_q;
   logic [WIDTH-1:0]     wr_data_q;
   logic                 rd_en_q;
   logic [ADDR_BITS-1:0] rd_addr_q;
@@ -59,10 +63,12 @@ module ssm_bist_collar_2p #(
   always_ff @(posedge clk) begin
     if (mbist_mode) begin
       wr_addr_q <= bist.addr[ADDR_BITS-1:0];
+      wr_slices_q <= '1;
       wr_data_q <= {WIDTH{bist.data}};
       rd_addr_q <= bist.addr[ADDR_BITS-1:0];
     end else begin
       wr_addr_q <= wr_addr;
+      wr_slices_q <= wr_slices;
       wr_data_q <= wr_data;
       rd_addr_q <= rd_addr;
     end
@@ -70,6 +76,7 @@ module ssm_bist_collar_2p #(
 
   assign mem_wen = wr_en_q;
   assign mem_waddr = wr_addr_q;
+  assign mem_wslices = wr_slices_q;
   assign mem_wdata = wr_data_q;
   assign mem_ren = rd_en_q;
   assign mem_raddr = rd_addr_q;

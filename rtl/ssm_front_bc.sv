@@ -21,9 +21,9 @@ module ssm_front_bc
   output logic        bist_fail
 );
 
-  logic [2:0][15:0]       gather;
   logic                   wr_en;
   logic [5:0]             wr_addr;
+  logic [3:0]             wr_slices;
   logic [63:0]            wr_data;
   logic                   c_pending;
   logic                   c_set;
@@ -34,18 +34,13 @@ module ssm_front_bc
   logic [RAM_RD_LAT:0]    read_pipe;
   logic [RAM_RD_LAT:0][1:0] element_pipe;
 
-  // gather four channels per word
+  // write each channel into its slice of the word
   // A word holds four consecutive channels of B or of C, at {set, C, n[5:2]}. Each pass
   // writes the half of its own set, so the running pass reads the other half undisturbed.
-  always_ff @(posedge clk) begin
-    if (out_valid && out_index[1:0] != 2'd3) begin
-      gather[out_index[1:0]] <= out_value;
-    end
-  end
-
-  assign wr_en = out_valid && out_index[1:0] == 2'd3;
+  assign wr_en = out_valid;
   assign wr_addr = {out_set, out_index[6:2]};
-  assign wr_data = {out_value, gather[2], gather[1], gather[0]};
+  assign wr_slices = 4'b0001 << out_index[1:0];
+  assign wr_data = {4{out_value}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,6 +97,7 @@ module ssm_front_bc
     .rst(rst),
     .wr_en(wr_en),
     .wr_addr(wr_addr),
+    .wr_slices(wr_slices),
     .wr_data(wr_data),
     .rd_en(rd_en),
     .rd_addr(rd_addr),

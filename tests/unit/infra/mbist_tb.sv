@@ -91,6 +91,7 @@ module mbist_tb;
     .rst(rst),
     .wr_en(1'b0),
     .wr_addr(6'd0),
+    .wr_slices(4'd0),
     .wr_data(64'd0),
     .rd_en(1'b0),
     .rd_addr(6'd0),

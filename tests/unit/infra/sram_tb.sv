@@ -12,6 +12,7 @@ module sram_tb;
   logic         we = 1'b0;
   logic [7:0]   addr = '0;
   logic [255:0] wdata = '0;
+  logic [3:0]   slices = 4'hF;
   logic         mbist_mode = 1'b0;
   bist_op_t     bist = '0;
 
@@ -78,6 +79,7 @@ module sram_tb;
     .rst(rst),
     .wr_en(ce && we),
     .wr_addr(addr[5:0]),
+    .wr_slices(slices),
     .wr_data(wdata[63:0]),
     .rd_en(ce && !we),
     .rd_addr(addr[5:0]),
@@ -165,7 +167,13 @@ module sram_tb;
       if (faulty[m] && index == 17) begin
         issued.expected[m][5] = 1'b1;
       end
-      if (do_access && do_write) begin
+      if (do_access && do_write && m == 3) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (slices[slice]) begin
+            model[m][index][16*slice +: 16] = data[16*slice +: 16];
+          end
+        end
+      end else if (do_access && do_write) begin
         model[m][index] = data & mask_of(m);
       end
     end
@@ -226,7 +234,7 @@ module sram_tb;
     check(latency_errors == 0, "sequential reads return the word RAM_RD_LAT cycles later");
     $display("sram_tb:   %0d words compared, %0d latency errors", reads_checked, latency_errors);
 
-    // mix reads, writes and idle cycles
+    // mix reads, writes, slice writes and idle cycles
     $display("sram_tb: random traffic");
     latency_errors = 0;
     hold_errors = 0;
@@ -234,8 +242,10 @@ module sram_tb;
     for (int n = 0; n < 4000; n++) begin
       int choice;
       choice = $urandom_range(0, 9);
+      slices = 4'($urandom_range(0, 15));
       functional_cycle(choice < 8, choice < 4, $urandom_range(0, 255), random_word());
     end
+    slices = 4'hF;
     repeat (RAM_RD_LAT + 1) functional_cycle(1'b0, 1'b0, 0, '0);
     check(latency_errors == 0, "random traffic reads match the model");
     check(hold_errors == 0, "read register holds between reads");

@@ -91,6 +91,7 @@ module xprop_tb;
     .rst(rst),
     .wr_en(1'b0),
     .wr_addr(6'bx),
+    .wr_slices(4'bx),
     .wr_data(64'bx),
     .rd_en(1'b0),
     .rd_addr(6'bx),
