@@ -21,13 +21,13 @@ module ssm_conv_datapath (
     .product(product)
   );
 
-  // Delay the bias to meet the first product
-  logic [FP_MUL_LAT-1:0]       first_delay;
-  logic [FP_MUL_LAT-1:0][15:0] bias_delay;
+  // Delay the first flag to meet the first product
+  // The bias comes with the product, not with the flag, because the caller still holds it
+  // then and a delayed copy would cost three 16-bit registers.
+  logic [FP_MUL_LAT-1:0] first_delay;
 
   always_ff @(posedge clk) begin
     first_delay <= {first_delay[FP_MUL_LAT-2:0], first};
-    bias_delay <= {bias_delay[FP_MUL_LAT-2:0], bias};
   end
 
   // Accumulate four interleaved channels
@@ -35,7 +35,7 @@ module ssm_conv_datapath (
   // because its terms are issued FP_ADD_LAT cycles apart.
   logic [31:0] addend;
 
-  assign addend = first_delay[FP_MUL_LAT-1] ? bf16_to_fp32(bias_delay[FP_MUL_LAT-1]) : sum;
+  assign addend = first_delay[FP_MUL_LAT-1] ? bf16_to_fp32(bias) : sum;
 
   ssm_fp_add u_add (
     .clk(clk),

@@ -126,6 +126,7 @@ module ssm_front
   logic [3:0]   launch_count;
   logic [1:0]   term;
   logic [1:0]   channel;
+  logic [1:0]   add_channel;
   logic         launch_param_high;
   logic [1:0]   launch_hist_quarter;
   logic         launch_last;
@@ -421,8 +422,11 @@ module ssm_front
     endcase
   end
 
+  // The bias joins a channel's first product at the adder, FP_MUL_LAT cycles after the
+  // launch, and the bias stage holds the group's biases until the next group's land.
   assign first = launch_active && term == 2'd0;
-  assign bias = bias_stage[16*channel +: 16];
+  assign add_channel = channel - 2'(FP_MUL_LAT);
+  assign bias = bias_stage[16*add_channel +: 16];
   assign weight = weight_word[16*channel +: 16];
   assign value = value_word[16*channel +: 16];
 

@@ -107,9 +107,13 @@ module conv_tb;
       if (issue_vector[t] >= 0) begin
         line = vectors[issue_vector[t]];
         first = issue_term[t] == 0;
-        bias = line[159:144];
         weight = line[143-16*issue_term[t] -: 16];
         value = line[79-16*issue_term[t] -: 16];
+      end
+
+      // give the bias when the first product reaches the adder
+      if (t >= FP_MUL_LAT && issue_vector[t-FP_MUL_LAT] >= 0 && issue_term[t-FP_MUL_LAT] == 0) begin
+        bias = vectors[issue_vector[t-FP_MUL_LAT]][159:144];
       end
     end
 
