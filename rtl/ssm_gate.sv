@@ -29,9 +29,9 @@ module ssm_gate
   output logic                  pass_done
 );
 
-  localparam int POINTER_BITS = $clog2(GATE_ROUNDS * 2 * LANES);
-  localparam int DEPTH = 1 << POINTER_BITS;
   localparam int ROUND_BEATS = 2 * LANES;
+  localparam int DEPTH = GATE_ROUNDS * ROUND_BEATS;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic                   reading;
   logic [5:0]             row;
@@ -47,12 +47,11 @@ module ssm_gate
   logic [1:0]             out_row;
   logic [1:0]             out_head;
   logic [3:0]             out_quad;
-  logic [POINTER_BITS-1:0] write_base;
-  logic [POINTER_BITS-1:0] write_slot;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]  count;
+  logic [COUNT_BITS-1:0]  count;
+  logic [COUNT_BITS-1:0]  count_next;
+  logic [COUNT_BITS-1:0]  write_entry;
   logic                   commit;
-  logic                   pop;
+  logic                   send;
   logic [DEPTH-1:0][127:0] beats;
   logic [DEPTH-1:0]       last_flags;
   logic [4:0]             beat_number;
@@ -140,22 +139,38 @@ module ssm_gate
     end
   end
 
-  assign write_slot = write_base + POINTER_BITS'(out_head[1]);
   assign commit = gate_pipe[GATE_LAT-1] && out_row == 2'd3 && out_head == 2'd3;
 
-  // Decode the slot and element with constant indices, because Yosys
+  // queue the beats behind the output register
+  // Entry 0 is the output register. Committed beats fill the queue from there, the two
+  // beats of the open quad follow them, and every beat taken at the port moves the queue
+  // down by one entry. The round's credit returns only when its last beat is taken, so the
+  // queue holds GATE_ROUNDS rounds in all.
+  assign send = tok_out_valid && tok_out_ready;
+  assign write_entry = count + COUNT_BITS'(out_head[1]) - COUNT_BITS'(send);
+  assign count_next = count + (commit ? COUNT_BITS'(2) : '0) - COUNT_BITS'(send);
+
+  // Decode the entry and element with constant indices, because Yosys
   // mis-builds a write with both a variable word and a variable part-select.
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      for (int element = 0; element < 8; element++) begin
-        if (gate_pipe[GATE_LAT-1] && write_slot == POINTER_BITS'(slot) && {out_head[0], out_row} == 3'(element)) begin
-          beats[slot][16*element +: 16] <= gated;
-        end
+    for (int entry = 0; entry < DEPTH - 1; entry++) begin
+      if (send) begin
+        beats[entry] <= beats[entry+1];
+        last_flags[entry] <= last_flags[entry+1];
       end
     end
-    if (commit) begin
-      last_flags[write_base] <= 1'b0;
-      last_flags[write_slot] <= out_quad == 4'd15;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int element = 0; element < 8; element++) begin
+        if (gate_pipe[GATE_LAT-1] && write_entry == COUNT_BITS'(entry) && {out_head[0], out_row} == 3'(element)) begin
+          beats[entry][16*element +: 16] <= gated;
+        end
+      end
+      if (commit && write_entry == COUNT_BITS'(entry + 1)) begin
+        last_flags[entry] <= 1'b0;
+      end
+      if (commit && write_entry == COUNT_BITS'(entry)) begin
+        last_flags[entry] <= out_quad == 4'd15;
+      end
     end
   end
 
@@ -164,50 +179,36 @@ module ssm_gate
       out_row <= 2'd0;
       out_head <= 2'd0;
       out_quad <= 4'd0;
-      write_base <= '0;
     end else if (gate_pipe[GATE_LAT-1]) begin
       out_head <= out_head + 2'd1;
       if (out_head == 2'd3) begin
         out_row <= out_row + 2'd1;
         if (out_row == 2'd3) begin
           out_quad <= out_quad + 4'd1;
-          write_base <= write_base + POINTER_BITS'(2);
         end
       end
     end
   end
 
-  // send beats
-  assign pop = count != '0 && (!tok_out_valid || tok_out_ready);
-
+  // send beats from the head of the queue
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-      read_pointer <= '0;
     end else begin
-      count <= count + (commit ? (POINTER_BITS+1)'(2) : '0) - (POINTER_BITS+1)'(pop);
-      if (pop) begin
-        read_pointer <= read_pointer + POINTER_BITS'(1);
-      end
+      count <= count_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (port_rst || rst) begin
       tok_out_valid <= 1'b0;
-    end else if (pop) begin
-      tok_out_valid <= 1'b1;
-    end else if (tok_out_ready) begin
-      tok_out_valid <= 1'b0;
+    end else begin
+      tok_out_valid <= count_next != '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      tok_out_data <= beats[read_pointer];
-      tok_out_last <= last_flags[read_pointer];
-    end
-  end
+  assign tok_out_data = beats[0];
+  assign tok_out_last = last_flags[0];
 
   // return a credit per round of beats
   always_ff @(posedge clk) begin
@@ -216,8 +217,8 @@ module ssm_gate
       round_beat <= '0;
       gate_free <= 1'b0;
     end else begin
-      gate_free <= pop && (round_beat == $bits(round_beat)'(ROUND_BEATS - 1) || beat_number == 5'd31);
-      if (pop) begin
+      gate_free <= send && (round_beat == $bits(round_beat)'(ROUND_BEATS - 1) || beat_number == 5'd31);
+      if (send) begin
         beat_number <= beat_number + 5'd1;
         if (round_beat == $bits(round_beat)'(ROUND_BEATS - 1) || beat_number == 5'd31) begin
           round_beat <= '0;
