@@ -1,7 +1,7 @@
 // Partition link band
 
 module ssm_band_link #(
-  parameter bit PAGE_STAGE = 1'b1
+  parameter bit BAND_STAGE = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -30,8 +30,9 @@ module ssm_band_link #(
 );
 
   // A partition beside the top tile connects its page links straight to the
-  // DMA. A farther one gets one band stage each way.
-  if (PAGE_STAGE) begin : g_stage
+  // DMA and its result straight to the gate. A farther one gets one band
+  // stage each way and one for its result.
+  if (BAND_STAGE) begin : g_stage
     ssm_band_stage #(
       .WIDTH (64)
     ) u_pg_in (
@@ -63,6 +64,14 @@ module ssm_band_link #(
         part_pg_out_credit <= pg_out_credit;
       end
     end
+
+    // The stage keeps each result until the next one, because the gate
+    // reads the four heads from the links in turn.
+    always_ff @(posedge clk) begin
+      if (part_res_valid) begin
+        res_y <= part_res_y;
+      end
+    end
   end else begin : g_direct
     assign part_pg_in_valid = pg_in_valid;
     assign part_pg_in_data = pg_in_data;
@@ -70,15 +79,10 @@ module ssm_band_link #(
     assign pg_out_valid = part_pg_out_valid;
     assign pg_out_data = part_pg_out_data;
     assign part_pg_out_credit = pg_out_credit;
-  end
 
-  // Every partition result passes one stage, so that the four heads of a row
-  // reach the gate in the same cycle. The stage keeps each result until the
-  // next one, because the gate reads the four heads from it in turn.
-  always_ff @(posedge clk) begin
-    if (part_res_valid) begin
-      res_y <= part_res_y;
-    end
+    // The partition's result register holds y until its next result, four
+    // cycles later, which covers the gate's reads of heads 1 and 2.
+    assign res_y = part_res_y;
   end
 
   // sticky BIST status

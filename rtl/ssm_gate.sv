@@ -58,8 +58,10 @@ module ssm_gate
   logic [$clog2(ROUND_BEATS)-1:0] round_beat;
 
   // read x and z for each head of a result row
-  // The result links hold y until the next row, which comes four cycles later at the
-  // earliest, so head 0 is read in the cycle of the result and head 3 just before the next.
+  // Each result link holds y until the next row, which comes four cycles later at the
+  // earliest. The band stages of partitions 0 and 3 hold it from the cycle of the result,
+  // the output registers of partitions 1 and 2 from one cycle before. Head 0 is read in
+  // the cycle of the result and head 3 just before the next row.
   assign reading = res_valid || head != 2'd0;
 
   always_ff @(posedge clk) begin

@@ -477,7 +477,7 @@ module ssm_top
   // link band, with page stages for the partitions two tiles out
   for (genvar p = 0; p < 4; p++) begin : g_link
     ssm_band_link #(
-      .PAGE_STAGE (p == 0 || p == 3)
+      .BAND_STAGE (p == 0 || p == 3)
     ) u_link (
       .clk                (clk),
       .rst                (core_rst),
@@ -662,6 +662,14 @@ module ssm_top
       if (part_res_valid[0]) begin
         assert (part_res_row[1] == part_res_row[0] && part_res_row[2] == part_res_row[0] && part_res_row[3] == part_res_row[0]);
       end
+    end
+  end
+
+  // partitions 1 and 2 change y only with a result, since the gate reads it unstaged
+  always_ff @(posedge clk) begin
+    if (!core_rst && !$past(core_rst)) begin
+      assert (part_res_valid[1] || part_res_y[1] == $past(part_res_y[1]));
+      assert (part_res_valid[2] || part_res_y[2] == $past(part_res_y[2]));
     end
   end
 
