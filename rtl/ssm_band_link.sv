@@ -30,8 +30,8 @@ module ssm_band_link #(
 );
 
   // A partition beside the top tile connects its page links straight to the
-  // DMA and its result straight to the gate. A farther one gets one band
-  // stage each way and one for its result.
+  // DMA, and its result and BIST status straight to their users. A farther
+  // one gets one band stage each way and one for its result and status.
   if (BAND_STAGE) begin : g_stage
     ssm_band_stage #(
       .WIDTH (64)
@@ -72,6 +72,11 @@ module ssm_band_link #(
         res_y <= part_res_y;
       end
     end
+
+    always_ff @(posedge clk) begin
+      bist_fail <= part_bist_fail;
+      bist_done <= part_bist_done;
+    end
   end else begin : g_direct
     assign part_pg_in_valid = pg_in_valid;
     assign part_pg_in_data = pg_in_data;
@@ -83,12 +88,8 @@ module ssm_band_link #(
     // The partition's result register holds y until its next result, four
     // cycles later, which covers the gate's reads of heads 1 and 2.
     assign res_y = part_res_y;
-  end
-
-  // sticky BIST status
-  always_ff @(posedge clk) begin
-    bist_fail <= part_bist_fail;
-    bist_done <= part_bist_done;
+    assign bist_fail = part_bist_fail;
+    assign bist_done = part_bist_done;
   end
 
 endmodule
