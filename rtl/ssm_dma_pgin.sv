@@ -22,6 +22,7 @@ module ssm_dma_pgin #(
   logic          target;
   logic [2:0]    remaining;
   logic [2:0]    remaining_next;
+  logic [2:0]    remaining_idle;
   logic [5:0]    credits [2];
   logic [5:0]    credits_next [2];
   logic          send;
@@ -50,8 +51,11 @@ module ssm_dma_pgin #(
 
   // Predict from the next state whether a beat can be loaded at the following
   // edge, because the response ready is a flop. The next beat goes to the
-  // other partition of the pair.
-  assign take_next = (remaining_next == 3'd0) || ((remaining_next == 3'd1) && (credits_next[target] != 6'd0));
+  // other partition of the pair. The prediction leaves out a load in this
+  // cycle, because the read side asks only the stage that is not loaded, and
+  // the load comes late from the port.
+  assign remaining_idle = send ? remaining - 3'd1 : remaining;
+  assign take_next = (remaining_idle == 3'd0) || ((remaining_idle == 3'd1) && (credits_next[target] != 6'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin

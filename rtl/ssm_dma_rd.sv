@@ -115,7 +115,13 @@ module ssm_dma_rd #(
   logic [6:0]   kind_write;
   logic [6:0]   kind_read;
   logic [6:0]   kind_read_next;
-  logic         next_is_load;
+  logic [6:0]   kind_read_step;
+  logic         empty_is_load;
+  logic         next_is_load_held;
+  logic         next_is_load_step;
+  logic         load_waits;
+  logic         ready_held;
+  logic         ready_step;
 
   assign l2_rd_req_valid = req_valid & port_active;
   assign l2_rd_req_addr = {rd_addr, 5'd0};
@@ -303,14 +309,15 @@ module ssm_dma_rd #(
   // the ring restarts empty at the core reset.
   assign kind_read_next = kind_read + (rsp_fresh ? 7'd1 : 7'd0);
 
-  // an empty ring takes the kind of the request accepted now
-  always_comb begin
-    if (kind_read_next == kind_write) begin
-      next_is_load = req_accept && (l2_rd_req_tag[3:0] != STREAM_STATE);
-    end else begin
-      next_is_load = kind_ring[kind_read_next[5:0]];
-    end
-  end
+  // Look up the next response's kind both with and without a fresh response
+  // now, and choose at the flop. rsp_fresh comes from the port's tag compare
+  // late in the cycle, and looking up after the increment missed setup by
+  // 128 ps after the clock tree. An empty ring takes the kind of the request
+  // accepted now.
+  assign kind_read_step = kind_read + 7'd1;
+  assign empty_is_load = req_accept && (l2_rd_req_tag[3:0] != STREAM_STATE);
+  assign next_is_load_held = (kind_read == kind_write) ? empty_is_load : kind_ring[kind_read[5:0]];
+  assign next_is_load_step = (kind_read_step == kind_write) ? empty_is_load : kind_ring[kind_read_step[5:0]];
 
   // steer fresh responses
   assign state_part_next = state_part + ((rsp_fresh && !rsp_load) ? 2'd1 : 2'd0);
@@ -423,19 +430,21 @@ module ssm_dma_rd #(
   // only while no earlier one waits, never in the cycle in which the earlier
   // one is written, because the token path writes it from the register that
   // the next beat is loaded into.
+  // Form it both ways too. A fresh load beat fills the load register, and a
+  // fresh state beat moves the turn to the other stage. Neither way asks a
+  // stage that is loaded in this cycle, so take_next ignores its own load.
+  assign load_waits = load_valid && !load_taken;
+  assign ready_held = hold || (next_is_load_held ? !load_waits : stage_take_next[state_part[0]]);
+  assign ready_step = hold || (next_is_load_step ? !rsp_load && !load_waits
+                                                 : stage_take_next[state_part[0] ^ !rsp_load]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_ready_q <= 1'b0;
       rsp_load <= 1'b0;
     end else begin
-      rsp_load <= next_is_load;
-      if (hold) begin
-        rsp_ready_q <= 1'b1;
-      end else if (next_is_load) begin
-        rsp_ready_q <= !load_valid_next;
-      end else begin
-        rsp_ready_q <= stage_take_next[state_part_next[0]];
-      end
+      rsp_load <= rsp_fresh ? next_is_load_step : next_is_load_held;
+      rsp_ready_q <= rsp_fresh ? ready_step : ready_held;
     end
   end
 
