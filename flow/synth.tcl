@@ -49,18 +49,43 @@ if {$level eq "ssm_top"} {
   }
 }
 
+# Keep every register of the top as a flop of its own. Merged equal flops,
+# recoded state machines and flops moved into memory read ports left 1,778
+# registers that the rtl check could not pair with the RTL (run top-r8), and
+# the merges also joined the band's per-side flops. The partition's check
+# passes without this, and its netlist is frozen.
+set keep_registers [expr {$level eq "ssm_top"}]
+set synth_args {}
+if {$keep_registers} {
+  yosys proc
+  setattr -set keep 1 t:\$dff t:\$adff t:\$aldff t:\$dffsr t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce
+  set synth_args {-nofsm -nordff}
+}
+
 # generic synthesis
-synth -top $level -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $level -flatten -noabc {*}$synth_args -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
-opt -purge
 
-# Name every flop after the register it holds, so that equivalence can match them.
-splitnets
-yosys rename -wire t:*DFF*
+# Name every flop after the register it holds, so that equivalence can match
+# them. In the top, a purge before the renaming would name a flop after any
+# alias of its output.
+if {$keep_registers} {
+  opt
+  splitnets
+  yosys rename -wire t:*DFF*
+  opt -purge
+} else {
+  opt -purge
+  splitnets
+  yosys rename -wire t:*DFF*
+}
 
 # Map flops to DFFHQN only, because DFFHQx4 has no scan twin.
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
+if {$keep_registers} {
+  setattr -unset keep t:DFF*
+}
 opt
 
 # Map logic with ABC's delay-driven mapper. The flow's abc_speed script maps

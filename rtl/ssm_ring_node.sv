@@ -25,6 +25,9 @@ module ssm_ring_node (
   localparam logic [3:0] TYPE_ERROR_RESPONSE = 4'd10;
   localparam logic [15:0] RING_STATUS_ADDR = 16'h0020;
 
+  // Every response type is 4'b10xx, so the node holds only the low bits.
+  localparam logic [1:0] RESPONSE_HIGH = TYPE_READ_RESPONSE[3:2];
+
   typedef enum logic [2:0] {
     IDLE,
     TAIL_WAIT,
@@ -56,7 +59,7 @@ module ssm_ring_node (
   logic [3:0]    reserved_q;
   logic [15:0]   addr_q;
   logic [31:0]   data_q;
-  logic [3:0]    response_type;
+  logic [1:0]    response_type;
   logic          overrun;
   logic [1:0]    fifo_count;
   logic [32:0]   fifo_slot0;
@@ -194,13 +197,13 @@ module ssm_ring_node (
       data_q <= in_data;
     end else if (state == CROSS) begin
       if (req_q && ack_sync) begin
-        response_type <= write_q ? TYPE_WRITE_RESPONSE : TYPE_READ_RESPONSE;
+        response_type <= write_q ? TYPE_WRITE_RESPONSE[1:0] : TYPE_READ_RESPONSE[1:0];
         data_q <= write_q ? 32'd0 : cross_rdata;
       end else if (core_in_reset) begin
-        response_type <= TYPE_ERROR_RESPONSE;
+        response_type <= TYPE_ERROR_RESPONSE[1:0];
         data_q <= 32'd0;
       end else if (local_access) begin
-        response_type <= write_q ? TYPE_WRITE_RESPONSE : TYPE_READ_RESPONSE;
+        response_type <= write_q ? TYPE_WRITE_RESPONSE[1:0] : TYPE_READ_RESPONSE[1:0];
         data_q <= write_q ? 32'd0 : {31'd0, overrun};
       end
     end
@@ -285,7 +288,7 @@ module ssm_ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (send_head) begin
-      ring_out_data <= {response_type, return_hop_q, 4'd0, reserved_q, addr_q};
+      ring_out_data <= {RESPONSE_HIGH, response_type, return_hop_q, 4'd0, reserved_q, addr_q};
     end else if (send_tail) begin
       ring_out_data <= data_q;
     end else if (fifo_pop) begin
