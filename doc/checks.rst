@@ -330,21 +330,18 @@ ever issues such a command, you must answer them again with a test.
        of its argument.
      - Equivalent in the engine. The sequencer issues a fill only with
        the argument 0x01.
-   * - ``ssm_top`` 25 (all)
-     - ``ssm_dma_pgin.sv:54``: ``take_next`` of a page-in stage also
-       rises when one flit is left and the target partition has no
-       credit, so the next beat could replace that flit.
-     - Equivalent at the top's ports. A beat sends four flits to one
-       partition, and a partition returns two credits for each word in
-       an unbroken run, which the band delays unchanged. With one flit
-       left, the stage has sent an even number of flits to that
-       partition, so an odd credit count means that a run is still
-       arriving. Either way at least one credit remains after the send,
-       and the RTL raises ``take_next`` as well. A core reset holds the
-       link flops and the DMA in reset while the partitions' last
-       credits arrive.
+   * - ``ssm_top`` 30 (all)
+     - ``ssm_fp_mul_bf16.sv:87``, in the step·x multiplier of the
+       discretization unit: the zero flag of the last stage is stuck at
+       0, so a zero step or x gives a product with the other operand's
+       exponent less 127 instead of a signed zero.
+     - Killed by the ``numerics`` run. Its first pass gives head 3 a step
+       of +0 and x near the BF16 maximum in rows 40 to 47, where the
+       mutant's product is near 2 and changes 38 beats of the final
+       state. The draw's earlier cases had no zero step with an x of 2 or
+       more, so the tiny product vanished in every sum.
    * - ``ssm_top`` 100 (control)
-     - ``ssm_dma_rd.sv:209``: ``load_with_hist`` loses its reset.
+     - ``ssm_dma_rd.sv:196``: ``load_with_hist`` loses its reset.
      - Equivalent at every port. It is read only while ``load_active``
        is high, through the load pick and ``load_done``, and
        ``load_active`` rises only at a load start, which writes

@@ -95,8 +95,9 @@ SILU_CARRY_CHANNELS = [
 ]
 SILU_CARRY_ROW = len(CLAMP_CHANNELS)
 
-# Rows of head 3 whose x is near the BF16 maximum in the second pass, where the decay is
-# infinite, so the state update adds an infinity to products near 2^128 of either sign.
+# Rows of head 3 whose x is near the BF16 maximum. In the first pass the step of head 3 is
+# +0, so step*x must be exactly zero. In the second the decay is infinite, so the state
+# update adds an infinity to products near 2^128 of either sign.
 HUGE_X_ROWS = range(40, 48)
 
 
@@ -173,14 +174,13 @@ def edge_packet(rng, context, index):
 
     # general context
     if context == 0:
-        packet["step"] = [0x3C23, 0x3DCC, 0x8000, 0x3C23] if index == 0 else [0x2180, 0x3E4C, 0x3C23, 0x3F66]
+        packet["step"] = [0x3C23, 0x3DCC, 0x8000, 0x0000] if index == 0 else [0x2180, 0x3E4C, 0x3C23, 0x3F66]
         for row, (_, value) in enumerate(CLAMP_CHANNELS):
             packet["x"][1][row] = value
         for row, (_, value) in enumerate(SILU_CARRY_CHANNELS, SILU_CARRY_ROW):
             packet["x"][1][row] = value
-        if index == 1:
-            for row in HUGE_X_ROWS:
-                packet["x"][3][row] = 0x7F7F if row % 2 == 0 else 0xFF7F
+        for row in HUGE_X_ROWS:
+            packet["x"][3][row] = 0x7F7F if row % 2 == 0 else 0xFF7F
         for row, value in enumerate(EDGE_Z):
             packet["z"][0][20 + row] = value
         return packet
