@@ -284,7 +284,9 @@ The engine is a strip about five times as long as it is wide. The matrix
 engine sits on the north long edge with the token streams, and the L2
 slice on the south long edge with the state ports. The ring and scan
 ports sit on the short edges, ``ring_in`` to the west and ``ring_out`` to
-the east.
+the east. Each partition's scan ports sit on the edge nearer to it (bits 0
+to 15 west, 16 to 31 east), and the top's own chains run from the west
+edge to the east edge (``scan_in[39:32]`` west, ``scan_out[39:32]`` east).
 
 The row reads P0, channel, P1, top tile, P2, channel, P3 from west to
 east, so the top's logic sits in the middle and the farthest partition is

@@ -171,7 +171,9 @@ if {$level eq "ssm_part"} {
   set expected {* bottom}
 } else {
   set expected {tok_* top l2_* bottom clk bottom rst_n bottom ring_clk left ring_rst_n left ring_in_* left
-                test_mode left scan_en left mbist_mode left scan_in* left ring_out_* right scan_out* right}
+                test_mode left scan_en left mbist_mode left ring_out_* right
+                {scan_in\[[0-9]\]} left {scan_in\[1[0-5]\]} left {scan_in\[3[2-9]\]} left scan_in* right
+                {scan_out\[[0-9]\]} left {scan_out\[1[0-5]\]} left scan_out* right}
 }
 set wrong_side 0
 set high_pins 0

@@ -197,8 +197,26 @@ set tile_range "[expr {$tile_x}]-[expr {$tile_x + $tile_width}]"
 set band_range "0-[expr {$margin_y + $band_height}]"
 set_io_pin_constraint -region top:$tile_range -pin_names [get_ports tok_*]
 set_io_pin_constraint -region bottom:$tile_range -pin_names [get_ports {l2_* rst_n}]
-set_io_pin_constraint -region left:$band_range -pin_names [get_ports {ring_clk ring_rst_n ring_in_* scan_in* test_mode scan_en mbist_mode}]
-set_io_pin_constraint -region right:$band_range -pin_names [get_ports {ring_out_* scan_out*}]
+
+# Put both scan ports of partitions 0 and 1 on the west edge and those of
+# partitions 2 and 3 on the east edge. With every scan output on the east
+# edge, the chain out of partition 0 crossed 700 um and missed the 100 ps
+# output budget of func mode by 13.8 ps (run top-r8).
+set west_scan {}
+set east_scan {}
+for {set port 0} {$port < 32} {incr port} {
+  if {$port < 16} {
+    lappend west_scan "scan_in\[$port\]" "scan_out\[$port\]"
+  } else {
+    lappend east_scan "scan_in\[$port\]" "scan_out\[$port\]"
+  }
+}
+for {set port 32} {$port < 40} {incr port} {
+  lappend west_scan "scan_in\[$port\]"
+  lappend east_scan "scan_out\[$port\]"
+}
+set_io_pin_constraint -region left:$band_range -pin_names [concat [get_ports {ring_clk ring_rst_n ring_in_* test_mode scan_en mbist_mode}] [get_ports $west_scan]]
+set_io_pin_constraint -region right:$band_range -pin_names [concat [get_ports {ring_out_*}] [get_ports $east_scan]]
 
 # Keep other pins 1 um clear of the clock pin. The tree gives the clock's
 # root wire double spacing, which met an L2 pin one M5 track away.
