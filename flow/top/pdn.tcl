@@ -14,12 +14,18 @@ set_voltage_domain -power VDD -ground VSS
 # and twice as dense as the bumps' 21.6 um: at 1.6 um and 21.6 um, run
 # top-r4 dropped 3.27% of VDD at the partitions against the specification's
 # 2%. The bumps still land on every fourth strap of their rail.
+#
+# Each partition draws its current through its M6 pins, so the M6 run from
+# a pin to the nearest M7 strap adds to its drop. At a 10.8 um M7 pitch that
+# run was up to 5.4 um, about half of the 17 mV that run top-r8 dropped at
+# partition 0, so the M7 straps are twice as dense. M7 carries under 1% of
+# the top's signal wire (run top-r8).
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
