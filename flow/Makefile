@@ -108,9 +108,10 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_eco.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_route.odb
 
 # The ECO stage runs by level (FLOW_ECO_LEVEL=1), because its repairs
 # mean routing the block again. The partition's routed layout misses hold
-# and slew by a little and reroutes in minutes, the top's takes an hour.
+# and slew by a little and reroutes in minutes. The top's misses setup and
+# slew by a little too (run top-r9), and rerouting it takes an hour.
 FLOW_ECO_ssm_part ?= 1
-FLOW_ECO_ssm_top ?= 0
+FLOW_ECO_ssm_top ?= 1
 flow_final_start = $(if $(filter 1,$(FLOW_ECO_$(1))),8_eco,8_route)
 
 $(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/$$(call flow_final_start,$$*).odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/finish
