@@ -122,10 +122,10 @@ reason = "each reset is asserted asynchronously and released through its two-sta
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.cross_req", "u_ring.cross_ack", "core_rst"]
+from = ["u_ring.u_node.req_q", "u_ring.u_target.ack_q", "u_reset.core_rst"]
 reason = "ring register access request and acknowledge, and the core reset seen by the ring node, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.cross_addr", "u_ring.cross_wdata", "u_ring.cross_write", "u_ring.cross_rdata"]
+from = ["u_ring.u_node.addr_q", "u_ring.u_node.data_q", "u_ring.u_node.write_q", "u_ring.u_target.rdata_q"]
 reason = "access address, write data and read data are held stable from before the request until after the acknowledge, and loaded only on the synchronized handshake"
