@@ -71,7 +71,7 @@ named as in the testbench (``+test=NAME``).
        ends with random chain contents, releases both resets and checks
        that every register reads its reset value over the ring and that
        no ring flit, L2 request or token output appears in 500 cycles.
-       It passes at both levels (runs part-r7 and top-r8, the top with
+       It passes at both levels (runs part-r7 and top-r9, the top with
        its reset synchronizer stages modelled with their asynchronous
        clear); a run that releases only the core reset fails it.
    * - R8
@@ -99,7 +99,7 @@ named as in the testbench (``+test=NAME``).
      - ``test_mode``, ``mbist_mode`` and ``scan_en`` enter the partition
        unregistered and are timed as ports.
      - scan shift simulation through all 8 partition chains (and all 40
-       chains of the top with its partitions, runs part-r7 and top-r8),
+       chains of the top with its partitions, runs part-r7 and top-r9),
        and sign-off timing in ``shift``
    * - R12
      - A core reset shorter than three ring periods races the ring's
@@ -110,15 +110,23 @@ named as in the testbench (``+test=NAME``).
    * - R13
      - The top's scan capacity is close.
      - minor
-     - The budget lists the top's flop limits.
-     - scan check (``scripts/check_scan.py``) on run top-r8: 11,001
-       scan flip-flops on ``clk`` and 209 on ``ring_clk``, so seven chains
-       of 1,571 and 1,572. The check fails: the top is over its budget
-       (open). The largest groups are the page-out link buffers (1,536),
-       the history and parameter macros' write-data and read registers
-       (1,248, which the plan requires), the read-response stages (720)
-       and the L2 write slice (569). Meeting 7,000 needs a change of the
-       token path or of the page-out buffering, which is not made yet
+     - The budget lists the top's flop limits. The top then dropped the
+       registers that its function does not need: the gate's copy of y
+       and its separate output register, the L2 write skid register, the
+       read response register, the DMA's load register (a loaded beat
+       waits in the history write-data register, which both history
+       macros share), the B/C gather registers, the convolution's bias
+       delay, and the result and BIST status stages of partitions 1 and 2.
+     - scan check (``scripts/check_scan.py``) on run top-r9: 9,579 scan
+       flip-flops on ``clk`` and 207 on ``ring_clk``, so seven chains of
+       1,368 and 1,369 (run top-r8: 11,001). The check fails: the top is
+       over its budget (open). About 1,580 of the flip-flops are the
+       page-out link buffers, which the partition's six link credits
+       need, 1,240 the macros' write-data and read registers, which the
+       plan requires, 1,690 the arithmetic pipelines, 640 the register
+       sets of step and D, 590 the page-in stages and 500 the band
+       stages. No further cut was found that keeps the plan, the frozen
+       partition and the clock
    * - R14
      - The cell ceiling was read as 1.5 times the estimate.
      - none
@@ -138,7 +146,7 @@ named as in the testbench (``+test=NAME``).
      - the assertion holds in every bench run; the netlist check
        (``scripts/check_broadcast.py``) finds every partition loading the
        broadcast 2 cycles after the issue flip-flops (the routed partition
-       of run part-r7 inside the routed top of run top-r8), and fails on
+       of run part-r7 inside the routed top of run top-r9), and fails on
        a netlist with one partition's band flip-flop bypassed
    * - R17
      - Only ``FIGURE cycles`` was read as a figure.
@@ -176,10 +184,11 @@ named as in the testbench (``+test=NAME``).
      - The top's IR check carries no partition load.
      - serious
      - The top's IR run loads each partition with its full power.
-     - top IR run of run top-r8, in which sign-off loads each partition
-       with its own run's power; it reads 2.44% on VDD and 2.29% on VSS
-       against 2% (open; run top-r4 read 3.27% and 3.01% with half the
-       M8 and M9 strap density)
+     - top IR run of run top-r9, in which sign-off loads each partition
+       with its own run's power; it reads 1.72% on VDD and 1.86% on VSS
+       against 2% with M7 straps at 5.4 um (run top-r8 read 2.44% and
+       2.29% at 10.8 um, run top-r4 3.27% and 3.01% with half the M8 and
+       M9 strap density)
    * - S5
      - After a core reset, older L2 writes may land after a restore.
      - serious

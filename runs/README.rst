@@ -264,6 +264,18 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - not recorded
+   * - top-r9
+     - ``ssm_top``
+     - frozen top RTL (9,792 flip-flops, 67,582 cells in Yosys's
+       count), every register kept, scan ports on the nearer edge, M7
+       straps at 5.4 um
+     - detailed route, ECO, extracted, sign-off
+     - +0.4 (before the ECO -10.4)
+     - not recorded
+     - +5.0 at FF
+     - 0
+     - 2 shorts
+     - 76,232
 
 The records below give the cause and the fix of each decision.
 
@@ -288,6 +300,9 @@ The records below give the cause and the fix of each decision.
   memory clock leaves (runs part-r5 to part-r7), the top routed against
   the routed abstract with clock trunks to the partitions (runs top-r5 to
   top-r8), and the whole sign-off of both levels.
+- ``fifth_pass.rst``: the top's flip-flop reductions, its L2 read response
+  path and register pairing, the scan ports and M7 straps, the top's ECO
+  and its whole sign-off (run top-r9).
 
 RTL freeze
 ----------
@@ -299,10 +314,15 @@ gate-level runs of run top-r4: the partition's assertions wait for a reset
 (``fourth_pass.rst``), and runs part-r5 to part-r7 were made with it. Its
 outline is frozen with it (146.880 x 104.490 um die,
 ``doc/specification.rst``), and the floorplan builds that core whatever
-area synthesis gives. The top's RTL is not frozen:
-its flip-flop count (design review R13) and its cell count are over their
-budgets, and meeting them needs a change of the token path or of the
-page-out buffering.
+area synthesis gives.
+
+The top's RTL is frozen as of run top-r9, under the same rule, after the
+flip-flop reductions, the L2 read response path and the register pairing
+of ``fifth_pass.rst``. It is frozen over its flip-flop budget (design
+review R13, 9,583 flip-flops on ``clk`` at the first synthesis against
+7,000) and its size limit, because no further cut was found that keeps
+the plan, the frozen partition and the clock. Both stay open in
+``signoff/pending`` and the own checks.
 
 Sign-off figures
 ----------------
