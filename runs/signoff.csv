@@ -1,7 +1,7 @@
 name,figure,value
 ssm_part,bench_lanes,1
 ssm_part,bench_mbist_cycles,2627
-ssm_part,bench_pass_cycles,4312
+ssm_part,bench_pass_cycles,4329
 ssm_part,cell_area_um2,4510.06
 ssm_part,core_area_um2,14765
 ssm_part,die_area_um2,15347.5
@@ -9,25 +9,25 @@ ssm_part,excepted_endpoints,0
 ssm_part,exceptions,9
 ssm_part,hold_slack_ns,0.004838
 ssm_part,period_ns,1.06666
-ssm_part,power_mw,33.3313
+ssm_part,power_mw,33.389
 ssm_part,setup_slack_ns,0.018248
 ssm_part,synth_cells,26637
 ssm_part,timed_endpoints,35297
 ssm_part,wire_length_um,178089
 ssm_top,bench_lanes,1
 ssm_top,bench_mbist_cycles,2627
-ssm_top,bench_pass_cycles,4312
-ssm_top,cell_area_um2,10487.1
-ssm_top,core_area_um2,107765
-ssm_top,die_area_um2,109810
-ssm_top,excepted_endpoints,2150
+ssm_top,bench_pass_cycles,4329
+ssm_top,cell_area_um2,9578.59
+ssm_top,core_area_um2,106209
+ssm_top,die_area_um2,108230
+ssm_top,excepted_endpoints,3270
 ssm_top,exceptions,17
-ssm_top,hold_slack_ns,0.005086
+ssm_top,hold_slack_ns,0.005007
 ssm_top,max_delays_ns,16.0667
-ssm_top,pass_fill_cycles,216
+ssm_top,pass_fill_cycles,233
 ssm_top,period_ns,1.06666
-ssm_top,power_mw,184.447
-ssm_top,setup_slack_ns,-0.013824
-ssm_top,synth_cells,73117
-ssm_top,timed_endpoints,73514
-ssm_top,wire_length_um,754482
+ssm_top,power_mw,182.088
+ssm_top,setup_slack_ns,0.000365
+ssm_top,synth_cells,67573
+ssm_top,timed_endpoints,65130
+ssm_top,wire_length_um,712630
