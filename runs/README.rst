@@ -328,21 +328,21 @@ Sign-off figures
 ----------------
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs
-with ``--record`` (run part-r7 and run top-r8), which the ``record``
+with ``--record`` (run part-r7 and run top-r9), which the ``record``
 check compares later runs with.
 
 CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) ran its
-nine steps with 9 passed and 0 failed in 17 minutes 9 seconds on commit
-f9693a8: the case check 7 s, the model tests 6 s, the partition's
-testbench, coverage and mutants 201 s, the top's 486 s, the flow through
-scan stitching of the partition with its checks 136 s, the partition's
-shift simulation 33 s, the unknown-output check 14 s, and the early runs
-56 s and 90 s.
+nine steps with 9 passed and 0 failed in 18 minutes 43 seconds on commit
+12f7ba6, whose code and tests are those of run top-r9: the case check
+6 s, the model tests 6 s, the partition's testbench, coverage and mutants
+220 s, the top's 529 s, the flow through scan stitching of the partition
+with its checks 148 s, the partition's shift simulation 36 s, the
+unknown-output check 21 s, and the early runs 59 s and 97 s.
 
 Pictures
 --------
 
 ``ssm_part_route.png`` is the routed partition of run part-r7 and
-``ssm_top_route.png`` the routed top of run top-r8, both rendered from
+``ssm_top_route.png`` the routed top of run top-r9, both rendered from
 their final DEF by ``flow/picture.py``. ``ssm_top_place.png`` is the
 placed top of run top-l3.
