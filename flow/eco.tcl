@@ -31,6 +31,18 @@ foreach corner {SS FF} {
 }
 report_corner_slack "routed"
 
+# Judge and repair the top's paths into the partitions with 10 ps more hold
+# uncertainty, as the global route stage does. The top sees a partition
+# through its Liberty view, which put run top-r9's scan_in[5] path into
+# partition 0 at 5 ps or more of hold slack, while the flat timing across
+# both levels found -0.1 ps at FF.
+if {$level eq "ssm_top"} {
+  set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == ssm_part"] -filter "name == clk"]
+  puts "[llength $partition_clocks] partition clock pins get 20 ps of hold uncertainty"
+  set_clock_uncertainty -hold 20 $partition_clocks
+  report_corner_slack "routed, partition hold margin"
+}
+
 # Leave the layout as it is when nothing needs repair.
 source flow/port_buffers.tcl
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]

@@ -56,17 +56,29 @@ foreach net {VDD VSS} {
 
 # Keep top signals off M1 to M6 over the partitions, which route there
 # themselves, but leave their south edge open for pin access.
+#
+# M7 is the only vertical layer that the top routes over a partition, so
+# an M6 wire that climbs to M7 just inside a partition's side edge lands
+# its M6 end on the obstruction. Run top-r9's router left two such shorts
+# (M7 drops 0.1 um inside partition 2's west edge, M6 landing 0.14 um
+# over it) through 64 passes. The M6 obstruction therefore reaches
+# side_reach past each side edge, so that an M6 end must climb to M7 in
+# the channel, clear of the partition.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set pin_reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
+set pin_reach [expr {round(0.5 * $dbu)}]
+set side_reach [expr {round(0.5 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ssm_part"} {
     continue
   }
   set box [$inst getBBox]
   foreach name {M1 M2 M3 M4 M5 M6} {
+    set reach [expr {$name eq "M6" ? $side_reach : 0}]
     odb::dbObstruction_create $block [$tech findLayer $name] \
-      [$box xMin] [expr {[$box yMin] + $pin_reach}] [$box xMax] [$box yMax]
+      [expr {[$box xMin] - $reach}] [expr {[$box yMin] + $pin_reach}] \
+      [expr {[$box xMax] + $reach}] [$box yMax]
   }
 }
 
