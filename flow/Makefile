@@ -103,8 +103,12 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/%/7_groute.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/6_cts.od
 $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_route.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/7_groute.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/route
 	$(FLOW_OPENROAD) flow/detail_route.tcl $(FLOW_LOG)
 
+# The stage copies the routed database when nothing needs repair, and the
+# copy keeps the routed database's date, which is older than the stage's
+# stamp: touch it, or every later make runs the stage again.
 $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_eco.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_route.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/eco
 	$(FLOW_OPENROAD) flow/eco.tcl $(FLOW_LOG)
+	touch $@
 
 # The ECO stage runs by level (FLOW_ECO_LEVEL=1), because its repairs
 # mean routing the block again. The partition's routed layout misses hold
