@@ -57,28 +57,36 @@ foreach net {VDD VSS} {
 # Keep top signals off M1 to M6 over the partitions, which route there
 # themselves, but leave their south edge open for pin access.
 #
-# M7 is the only vertical layer that the top routes over a partition, so
-# an M6 wire that climbs to M7 just inside a partition's side edge lands
-# its M6 end on the obstruction. Run top-r9's router left two such shorts
-# (M7 drops 0.1 um inside partition 2's west edge, M6 landing 0.14 um
-# over it) through 64 passes. The M6 obstruction therefore reaches
-# side_reach past each side edge, so that an M6 end must climb to M7 in
-# the channel, clear of the partition.
+# The global router counts a routing cell that straddles a partition's
+# side edge as free where the obstruction does not cover it, but the
+# detailed router cannot use the last tracks beside the obstruction for a
+# via: run top-r9 left two M6 shorts where band nets climbed to M7 0.1 um
+# inside partition 2's west edge, and run top-r10, with the M6 obstruction
+# 0.5 um wider, left an M3 run on the last track beside that edge whose M2
+# landing stood 0.013 um from it. Each stayed through 64 passes. The
+# obstruction on M1 to M6 therefore reaches side_reach past each side
+# edge, where the partition has no pins, out to the next boundary of the
+# global router's cells (0.57 um from the die's origin, the GCELLGRID of
+# run top-r10's route), so that the router sees those cells as full and
+# the wires turn in the channel. The south edge, which holds every
+# partition pin, stays open.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set pin_reach [expr {round(0.5 * $dbu)}]
 set side_reach [expr {round(0.5 * $dbu)}]
+set gcell [expr {round(0.57 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ssm_part"} {
     continue
   }
   set box [$inst getBBox]
+  puts "[$inst getName]: side keep-out from [expr {(([$box xMin] - $side_reach) / $gcell) * $gcell / double($dbu)}] to [expr {(([$box xMax] + $side_reach + $gcell - 1) / $gcell) * $gcell / double($dbu)}] um"
   foreach name {M1 M2 M3 M4 M5 M6} {
-    set reach [expr {$name eq "M6" ? $side_reach : 0}]
+    set west [expr {(([$box xMin] - $side_reach) / $gcell) * $gcell}]
+    set east [expr {(([$box xMax] + $side_reach + $gcell - 1) / $gcell) * $gcell}]
     odb::dbObstruction_create $block [$tech findLayer $name] \
-      [expr {[$box xMin] - $reach}] [expr {[$box yMin] + $pin_reach}] \
-      [expr {[$box xMax] + $reach}] [$box yMax]
+      $west [expr {[$box yMin] + $pin_reach}] $east [$box yMax]
   }
 }
 
