@@ -39,7 +39,7 @@ flow_src_cts = flow/cts.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clo
 flow_src_groute = flow/global_route.tcl
 flow_src_route = flow/detail_route.tcl
 flow_src_eco = flow/eco.tcl flow/port_buffers.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
-flow_src_finish = flow/finish.tcl flow/gds.py
+flow_src_finish = flow/finish.tcl flow/vt_swap.tcl flow/gds.py
 flow_src_report = flow/report.tcl flow/picture.py $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_views = flow/abstract.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
 FLOW_STAGES := synth floorplan pdn scan global place stitch cts groute route eco finish report views
@@ -119,6 +119,8 @@ FLOW_ECO_ssm_top ?= 1
 flow_final_start = $(if $(filter 1,$(FLOW_ECO_$(1))),8_eco,8_route)
 
 $(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/$$(call flow_final_start,$$*).odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/finish
+	cd $(FLOW_ROOT) && mkdir -p $(FLOW_BUILD)/$*/logs && LEVEL=$* FLOW_START=$(call flow_final_start,$*) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/vt_swap.tcl \
+	  2>&1 | tee $(FLOW_BUILD)/$*/logs/9_vt_swap.log; exit $${PIPESTATUS[0]}
 	cd $(FLOW_ROOT) && mkdir -p $(FLOW_BUILD)/$*/logs && LEVEL=$* FLOW_START=$(call flow_final_start,$*) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/finish.tcl $(FLOW_LOG)
 
 $(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.gds $(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.v: $(FLOW_ROOT)/$(FLOW_BUILD)/%/9_final.odb

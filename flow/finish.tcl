@@ -9,6 +9,22 @@ read_db $out_dir/$start.odb
 read_corner_libs $level {SS FF}
 set_level_layers $level
 
+# Swap the drivers that flow/vt_swap.tcl found near the slew limit on this
+# start database to their low-Vt twins. Same footprint, same pins, so the
+# routing stands.
+set swap_file $report_dir/vt_swap.tcl
+if {![file exists $swap_file] || [file mtime $swap_file] < [file mtime $out_dir/$start.odb]} {
+  stop_flow "$swap_file is missing or older than $start.odb: run flow/vt_swap.tcl first"
+}
+set swap_source [open $swap_file]
+gets $swap_source swap_header
+close $swap_source
+if {![string match "*from $start.odb:*" $swap_header]} {
+  stop_flow "$swap_file was written for another start: $swap_header"
+}
+source $swap_file
+puts "swapped [expr {[llength [split [string trim [exec cat $swap_file]] \n]] - 1}] drivers to low Vt"
+
 # Write the database and the DEF ahead of extraction, which drops the
 # router's patches.
 connect_supplies

@@ -1,0 +1,99 @@
+# Drivers to swap from regular to low Vt before the final database
+#
+# The ECO stage routes the block again after its repairs, and the new
+# wires can leave a net a fraction of a picosecond over the slew limit
+# (run top-r10: place8987/Y 320.19 ps against 320 at SS, found by the
+# final report and by sign-off). A low-Vt cell has the same footprint and
+# pins as its regular-Vt twin, so swapping it needs no new routing.
+#
+# This session extracts the start database as the final stage does, finds
+# each pin whose slew is within slew_margin of its limit at SS, and writes
+# replace_cell commands for the regular-Vt drivers of those nets to
+# reports/vt_swap.tcl, which flow/finish.tcl sources ahead of writing the
+# final database. The database itself is not written here, because
+# extraction drops the router's patches from the session's copy.
+
+source flow/settings.tcl
+set level $::env(LEVEL)
+set out_dir build/flow/$level
+set report_dir $out_dir/reports
+set start [expr {[info exists ::env(FLOW_START)] ? $::env(FLOW_START) : "8_route"}]
+set slew_margin 0.02
+read_db $out_dir/$start.odb
+read_corner_libs $level {SS FF}
+set_level_layers $level
+
+set tech [ord::get_db_tech]
+foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $via] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/vt_swap.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/vt_swap.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/vt_swap.spef
+}
+
+# Every pin within the margin of its limit, from the violator report with
+# the limit tightened by the margin. The limit is the cells' Liberty
+# default, 320 ps; stop if a violator shows another.
+set slew_limit 320.0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set full_report [sta::redirect_string_end]
+foreach line [split $full_report "\n"] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name limit]} {
+    if {abs($limit - $slew_limit) > 0.01} {
+      stop_flow "slew limit of $pin_name is $limit ps, not $slew_limit"
+    }
+  }
+}
+set_max_transition [expr {$slew_limit * (1 - $slew_margin)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+
+set commands {}
+set unswapped 0
+set seen {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name limit slew slack]} {
+    continue
+  }
+  # Only the cells' pins carry the 320 ps limit: the partitions' and the
+  # memories' views give their pins none or another.
+  set pin [get_pins $pin_name]
+  if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set master [get_property $inst ref_name]
+    if {![regexp {^(\w+)_ASAP7_75t_R$} $master -> base]} {
+      puts "no faster twin for $name ($master), slew [format %.1f $slew] ps at $pin_name"
+      incr unswapped
+      continue
+    }
+    puts "swap $name from $master to ${base}_ASAP7_75t_L, slew [format %.1f $slew] ps at $pin_name"
+    lappend commands "replace_cell [list $name] ${base}_ASAP7_75t_L"
+  }
+}
+set file [open $report_dir/vt_swap.tcl w]
+puts $file "# written by flow/vt_swap.tcl from $start.odb: drivers within [expr {$slew_margin * 100}]% of the slew limit at SS"
+foreach command $commands {
+  puts $file $command
+}
+close $file
+puts "[llength $commands] drivers to swap, $unswapped without a faster twin"
