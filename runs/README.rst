@@ -276,6 +276,28 @@ Area is the standard-cell area without macros.
      - 0
      - 2 shorts
      - 76,232
+   * - top-r10
+     - ``ssm_top``
+     - as top-r9, rebuilt on a new machine; M6 keep-out past the
+       partitions' side edges, ECO hold margin into the partitions
+     - detailed route, ECO, extracted, sign-off stopped after IR
+     - +4.0 (before the ECO +2.6; sign-off slack passed)
+     - not recorded
+     - +6.3 at FF
+     - 0
+     - 1 spacing (M2)
+     - 76,231
+   * - top-r11
+     - ``ssm_top``
+     - as top-r10, keep-out on M1 to M6 past the side edges to the
+       global router's cell boundary
+     - detailed route
+     - -20.3 routed (global route -1.6 after repair)
+     - not recorded
+     - +6.0 at FF
+     - 0
+     - 0
+     - 76,230
 
 The records below give the cause and the fix of each decision.
 
@@ -303,6 +325,9 @@ The records below give the cause and the fix of each decision.
 - ``fifth_pass.rst``: the top's flip-flop reductions, its L2 read response
   path and register pairing, the scan ports and M7 straps, the top's ECO
   and its whole sign-off (run top-r9).
+- ``sixth_pass.rst``: the rebuild on a new machine, the top's ECO hold
+  margin into the partitions, the keep-out beside the partitions' side
+  edges (runs top-r10 and top-r11) and the final stage's low-Vt swap.
 
 RTL freeze
 ----------
