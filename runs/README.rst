@@ -291,13 +291,13 @@ Area is the standard-cell area without macros.
      - ``ssm_top``
      - as top-r10, keep-out on M1 to M6 past the side edges to the
        global router's cell boundary
-     - detailed route
-     - -20.3 routed (global route -1.6 after repair)
+     - detailed route, ECO, extracted, sign-off
+     - -1.8 (before the ECO -20.3)
      - not recorded
-     - +6.0 at FF
+     - +3.1 at FF
      - 0
      - 0
-     - 76,230
+     - 76,232
 
 The records below give the cause and the fix of each decision.
 

@@ -105,9 +105,63 @@ tightened the limit on every pin, so it also listed drivers of partition
 pins, whose view sets no limit (slews up to 330.9 ps); it now counts only
 the cells' pins.
 
-Run top-r11's stages to global route (6 threads) gave the same clock tree
-as runs top-r9 and top-r10 (+4.4 ps, hold +12.9 ps at SS and +8.8 ps at
-FF) and -1.6 ps of setup after the global route's repair (top-r10 +4.6
-ps), with no overflow. Its routed, extracted layout missed setup by 20.3
-ps (hold +6.0 ps, and -3.5 ps with the partitions' margin), which the
-ECO stage repairs.
+Top layout (run top-r11)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold FF (ps)
+     - overflow
+     - DRC
+   * - clock tree, after repair
+     - +4.4
+     - +8.8
+     - not run
+     - not run
+   * - global route, after repair
+     - -1.6
+     - +10.0
+     - 0
+     - not run
+   * - detailed route, extracted
+     - -20.3
+     - +6.0 (-3.5 with the partitions' margin)
+     - 0
+     - 0
+   * - ECO, final stage's extraction
+     - -1.8
+     - +3.1
+     - 0
+     - 0
+
+The stages to global route ran on 6 threads beside run top-r10's ECO and
+gave the same clock tree as runs top-r9 and top-r10. The ECO (14 threads,
+39 minutes) added, moved or resized 25 cells and routed the top again to
+0 violations. The slew swap found no driver within 2% of the limit. The
+reroute left setup 1.8 ps short at SS, on an L2 read response input:
+
+::
+
+   l2_rd_rsp_tag[6] (in)                                      1215.1
+   cts_port_buffer_264/Y (BUFx3_ASAP7_75t_L)                  1239.8
+   ...
+   clone13975/Y (BUFx8_ASAP7_75t_R)                           1496.9
+   clone13973/Y (BUFx4_ASAP7_75t_R)                           1577.6
+   _103189_/Y (AO32x1_ASAP7_75t_R)                            1622.1
+   u_dma_rd.g_stage[0].u_stage.held[213]$_SDFFCE_PN0P_/D      1622.2   required 1620.3
+   -1.8   slack (VIOLATED)
+
+The last three cells are regular Vt. A swap of the regular-Vt cells on the
+failing paths to low Vt, like the slew swap, needs no routing; it was not
+written or run in this pass. The miss is in ``signoff/pending``
+(``ssm_top:slack``).
+
+Own checks on run top-r11 (the partition's are run part-r7's layout): the
+partition's and the top's utilization and channel check, both levels' scan
+shift simulation, SLVT (0%), the broadcast stages (2 cycles) and the
+unknown-output check pass; the top's scan check fails as before (9,579
+flip-flops on ``clk`` in seven chains of 1,368 and 1,369, design review
+R13).
