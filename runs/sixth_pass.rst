@@ -155,9 +155,13 @@ reroute left setup 1.8 ps short at SS, on an L2 read response input:
    -1.8   slack (VIOLATED)
 
 The last three cells are regular Vt. A swap of the regular-Vt cells on the
-failing paths to low Vt, like the slew swap, needs no routing; it was not
-written or run in this pass. The miss is in ``signoff/pending``
-(``ssm_top:slack``).
+failing paths to low Vt, like the slew swap, needs no routing. It is not
+in the flow yet. A what-if in OpenROAD on run top-r11's final database
+and its final-stage parasitics swapped the 6 regular-Vt cells on the
+paths with negative setup slack (``_103189_``, ``clone13973``,
+``clone13975``, ``_103192_``, ``_103142_``, ``_103159_``): setup went from
+-1.8 ps to +8.2 ps at SS, and hold stayed at +3.1 ps at FF. No layout was
+written and nothing of it was signed off.
 
 Own checks on run top-r11 (the partition's are run part-r7's layout): the
 partition's and the top's utilization and channel check, both levels' scan
@@ -165,3 +169,66 @@ shift simulation, SLVT (0%), the broadcast stages (2 cycles) and the
 unknown-output check pass; the top's scan check fails as before (9,579
 flip-flops on ``clk`` in seven chains of 1,368 and 1,369, design review
 R13).
+
+Flat timing across both levels (``scripts/flat_timing.tcl``, both final
+netlists with sign-off's SPEF of each level) meets setup and hold in every
+mode: in ``func`` setup +20.5 ps at SS and hold +3.5 ps at FF; the path
+that missed hold by 0.1 ps on run top-r9 (``scan_in[5]`` into partition 0)
+now has +7.2 ps. The flat run's port budgets count from the mean clock
+arrival of both levels' flip-flops, so its port paths differ from
+sign-off's, which missed setup on an L2 input (below). The clock report
+across both levels (``scripts/clock_report.tcl``) still fails: 90.2 ps
+between single flip-flops at SS (61.8 ps at FF) against 53.3 ps, with the
+group means 30.3 ps (33.0 ps at FF) apart.
+
+Top sign-off (run top-r11)
+--------------------------
+
+The whole run with ``--record`` (8 jobs) began before the ``ssm_top:slack``
+row was written, so its setup miss is a failure, not an open item. The
+checks it had finished after 66 minutes:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  bench        16 of 16 items passed, 109 s
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  design       14 of 14 items passed, 132 s
+   PASS  coverage     3 of 3 items passed, 139 s
+   PASS  gatesim      24 of 24 items passed, 305 s
+   PASS  rtl          6 of 6 items passed, 312 s
+   PASS  placement    4 of 4 items passed, 531 s
+   PASS  mutants      2 of 2 items passed, 552 s
+   PASS  grid         7 of 7 items passed, 615 s
+   PASS  crossings    7 of 7 items passed, 1263 s
+   PASS  parasitics   3 of 3 items passed, 1786 s
+   PASS  electrical   19 of 19 items passed, 1786 s
+   FAIL  slack        61 of 63 items passed, 1788 s
+   PASS  corners      14 of 14 items passed, 1788 s
+   PASS  power        4 of 4 items passed, 2352 s
+   PASS  exceptions   3 of 3 items passed, 3486 s
+   PASS  constrained  26 of 26 items passed, 3486 s
+   PASS  clocks       24 of 24 items passed, 3486 s
+   PASS  sdc          30 of 30 items passed, 3487 s
+   PASS  macros       23 of 23 items passed, 3544 s
+   PASS  ir           2 of 2 items passed, 3734 s
+   PASS  lvs          7 of 7 items passed, 3925 s
+         fail setup/func/SS: -0.002584 ns (at least 0), l2_rd_rsp_tag[6] to u_dma_rd.g_stage[0].u_stage.held[213]$_SDFFCE_PN0P_/D; 7 of 21164 endpoints miss, by 0.007646 ns in all
+
+Electrical, IR, clocks, LVS, crossings, the rtl comparison, gate-level
+runs and mutants pass at the top.
+
+Left open
+---------
+
+- The top's setup miss of 2.6 ps at SS (``ssm_top:slack``), whose low-Vt
+  fix is measured in a what-if but not in the flow.
+- The top's size (62,664 cells against 48,000) and flip-flop budget
+  (design review R13); the top's RTL is frozen over both.
+- The skew between single flip-flops across the partitions' pins (90.2 ps
+  at SS against 53.3), which each side's own spread sets once the means
+  are aligned.
+- Two detailed routes cannot run side by side on this machine (each peaks
+  near 30 GB of 47).
