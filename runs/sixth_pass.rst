@@ -215,10 +215,12 @@ checks it had finished after 66 minutes:
    PASS  macros       23 of 23 items passed, 3544 s
    PASS  ir           2 of 2 items passed, 3734 s
    PASS  lvs          7 of 7 items passed, 3925 s
+   PASS  routing      6 of 6 items passed, 4586 s
          fail setup/func/SS: -0.002584 ns (at least 0), l2_rd_rsp_tag[6] to u_dma_rd.g_stage[0].u_stage.held[213]$_SDFFCE_PN0P_/D; 7 of 21164 endpoints miss, by 0.007646 ns in all
 
-Electrical, IR, clocks, LVS, crossings, the rtl comparison, gate-level
-runs and mutants pass at the top.
+Routing (no violation, the first time at the top), electrical, IR,
+clocks, LVS, crossings, the rtl comparison, gate-level runs and mutants
+pass at the top.
 
 Left open
 ---------
