@@ -185,8 +185,9 @@ Top sign-off (run top-r11)
 --------------------------
 
 The whole run with ``--record`` (8 jobs) began before the ``ssm_top:slack``
-row was written, so its setup miss is a failure, not an open item. The
-checks it had finished after 66 minutes:
+row was written, so its setup miss is a failure, not an open item. It
+took 85 minutes and recorded its figures in ``runs/signoff.csv`` (setup
+-2.584 ps, hold +3.211 ps, 65,130 timed endpoints, 182.1 mW):
 
 ::
 
@@ -216,9 +217,12 @@ checks it had finished after 66 minutes:
    PASS  ir           2 of 2 items passed, 3734 s
    PASS  lvs          7 of 7 items passed, 3925 s
    PASS  routing      6 of 6 items passed, 4586 s
+   PASS  drc          3 of 3 items passed, 5083 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL ssm_top (not signed off): 27 passed; failed: slack; open: size; not applicable: frozen, antenna, rebuilt, faults, record
          fail setup/func/SS: -0.002584 ns (at least 0), l2_rd_rsp_tag[6] to u_dma_rd.g_stage[0].u_stage.held[213]$_SDFFCE_PN0P_/D; 7 of 21164 endpoints miss, by 0.007646 ns in all
 
-Routing (no violation, the first time at the top), electrical, IR,
+Routing (no violation, the first time at the top), DRC, electrical, IR,
 clocks, LVS, crossings, the rtl comparison, gate-level runs and mutants
 pass at the top.
 

@@ -18,7 +18,8 @@ slew miss). The top is routed to GDS with the partition's layout merged in
 to each partition balanced against the partition's port flip-flops, a
 keep-out beside the partitions' side edges that let it route with no
 violation, and an ECO on its extracted layout. Its whole sign-off run is
-recorded and fails on setup: -2.6 ps at SS on an L2 read response input
+recorded (`SIGNOFF FAIL`, 27 passed, DRC and routing among them) and
+fails on setup: -2.6 ps at SS on an L2 read response input
 (7 endpoints), which the ECO's reroute left; a what-if low-Vt swap of the
 6 regular-Vt cells on those paths, which needs no routing, gave +8.2 ps
 and is not yet in the flow. It also misses the size limit (62,664 cells
@@ -65,7 +66,7 @@ committed RTL.
 | testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL; gate-level runs of both levels pass from random and all-ones starts | bench, part-r7, top-r9 |
 | coverage | 90% of lines and branches | partition 98.2% and 96.7%, top 98.9% and 97.7% | part-r7, CI |
 | mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 19 of 20; partition 28 of 30 and 16 of 20; each survivor answered in *Own checks*, section "Surviving mutants" | top-r9, part-r7 |
-| DRC, LVS, equivalence | sign-off | partition DRC, LVS, equivalence, rtl comparison, crossings and routing pass (part-r7); the top's LVS, equivalence, rtl comparison, crossings and routing check pass (top-r11, no routing violation) | part-r7, top-r11 |
+| DRC, LVS, equivalence | sign-off | partition DRC, LVS, equivalence, rtl comparison, crossings and routing pass (part-r7); the top's DRC, LVS, equivalence, rtl comparison, crossings and routing check pass (top-r11, no routing violation) | part-r7, top-r11 |
 | static IR drop | 1.0% partition plus 2.0% top | partition 0.39% (VDD and VSS); top 1.72% (VDD) and 1.86% (VSS) | part-r7, top-r9 |
 | clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **90.2 ps between single flip-flops at SS** (61.8 at FF), 30.3 ps between the group means | `scripts/clock_report.tcl` on part-r7, top-r11 |
 
