@@ -353,7 +353,7 @@ Sign-off figures
 ----------------
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs
-with ``--record`` (run part-r7 and run top-r9), which the ``record``
+with ``--record`` (run part-r7 and run top-r11), which the ``record``
 check compares later runs with.
 
 CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) ran its
@@ -368,6 +368,6 @@ Pictures
 --------
 
 ``ssm_part_route.png`` is the routed partition of run part-r7 and
-``ssm_top_route.png`` the routed top of run top-r9, both rendered from
+``ssm_top_route.png`` the routed top of run top-r11, both rendered from
 their final DEF by ``flow/picture.py``. ``ssm_top_place.png`` is the
 placed top of run top-l3.
