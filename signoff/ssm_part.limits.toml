@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size, twice the estimate of 22,000 cells
-cells = 44000
+# planned size, the estimate of 22,000 cells (the size check allows 1.5 times)
+cells = 22000
 
 # partition share of the 3% static drop
 [limits]
@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.032]
+
+# outline frozen at RTL freeze from the 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15348

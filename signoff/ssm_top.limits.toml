@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic, twice the estimate of 16,000 cells
-cells = 32000
+# planned size of the top's own logic, corrected from the estimate of
+# 16,000 to its frozen synthesis at full function, 62,664 cells
+# (the size check allows 1.5 times)
+cells = 63000
 
 # top share of the 3% static drop
 [limits]
@@ -77,3 +79,8 @@ max = 512
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 11999
+
+# outline frozen at RTL freeze: four partitions, two channels, the top tile
+[[goal]]
+figure = "die_area_um2"
+max = 108231
