@@ -129,8 +129,12 @@ named as in the testbench (``+test=NAME``).
        partition and the clock
    * - R14
      - The cell ceiling was read as 1.5 times the estimate.
-     - none
-     - No fault. The limit is twice the estimate.
+     - minor
+     - The limit is the planned size, and the size check allows 1.5 times
+       it. The partition's is its estimate of 22,000. The top's is its
+       synthesis at full function at RTL freeze, 63,000 cells, because
+       the first estimate of 16,000 left out the arithmetic pipelines and
+       the paging buffers (see the top's inventory in the specification).
      - sign-off size check
    * - R15
      - The same context in consecutive paged passes reads stale state.

@@ -432,9 +432,37 @@ Budgets
      - under 12,000 cycles
      - 10 operations on each of 256 addresses, plus the pipeline
    * - cells
-     - 22,000 a partition, 16,000 in the top
-     - the plan's estimates; the limits set twice these, and the size
-       check allows 1.5 times the limits
+     - 22,000 a partition, 63,000 in the top
+     - the partition's estimate, and the top's synthesis at full function
+       at RTL freeze (62,664 cells in run top-r11) in place of its first
+       estimate of 16,000; the size check allows 1.5 times each
+   * - die area
+     - at most 15,348 um2 a partition and 108,231 um2 for the top
+     - the outline frozen at RTL freeze, the partition at 52% utilization,
+       the top from four partitions, two channels and the top tile
+
+Top inventory
+-------------
+
+The table counts the top's flip-flops and cells by unit for the RTL of
+run top-r11 (``make inventory``). The flat column comes from the flow's
+own synthesis, which flattens the top and gives 9,792 flip-flops and
+62,664 cells. The other two columns come from a synthesis with the same
+mapping that keeps the hierarchy, so that every cell has a unit. It counts
+more (85,503 cells), because constants and shared terms no longer cross a
+unit's boundary, so use it for the split and not for the total.
+
+.. include:: top_inventory.rst
+
+The plan's first estimate of 16,000 cells for the top left out most of
+what the top holds at full function. The four page-out buffers hold six
+256-bit beats each for the partition's link credits (10,812 cells). The
+SiLU unit carries an FP32 multiplier and the logistic interpolation
+(16,974 cells), and the gate and the discretization add two more
+multipliers. The history and parameter macros' collars hold 256-bit and
+128-bit write-data and read registers, as the memory plan requires. These
+alone exceed the estimate, which is why the top's planned size is its
+synthesis at RTL freeze.
 
 Arithmetic
 ----------

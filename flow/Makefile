@@ -176,6 +176,18 @@ ssm_top-scan: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/5_3_scan.v
 scan-map: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/reports/scan_chains.rpt $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/reports/scan_chains.rpt
 	cd $(FLOW_ROOT) && $(PYTHON) scripts/scan_chain_map.py
 
+# flip-flops and cells per unit of the top, from a synthesis that keeps the
+# hierarchy beside the flat one
+.PHONY: inventory
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/reports/inventory.json: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/1_synth.v flow/inventory.tcl
+	cd $(FLOW_ROOT) && LEVEL=ssm_top RTL_FILES="$(FLOW_RTL_ssm_top)" PERIOD_PS=$(FLOW_PERIOD_PS) \
+	  yosys -c flow/inventory.tcl -q -l $(FLOW_BUILD)/ssm_top/logs/inventory.log > /dev/null
+
+inventory: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/reports/inventory.json
+	cd $(FLOW_ROOT) && $(PYTHON) scripts/unit_inventory.py $(FLOW_BUILD)/ssm_top/reports/inventory.json \
+	  $(FLOW_BUILD)/ssm_top/1_synth.v > $(FLOW_BUILD)/ssm_top/reports/inventory.rst
+	@echo "inventory written to $(FLOW_BUILD)/ssm_top/reports/inventory.rst"
+
 # level targets
 .PHONY: ssm_part-synth ssm_top-synth ssm_part-place ssm_top-place ssm_part-views flow-place flow-ci flow-clean
 ssm_part-synth ssm_top-synth: %-synth: $(FLOW_ROOT)/$(FLOW_BUILD)/%/1_synth.v

@@ -43,6 +43,14 @@ if {$level eq "ssm_top"} {
   report_corner_slack "routed, partition hold margin"
 }
 
+# Hold extracted slews 5% under the cells' limit of 320 ps, so that the
+# reroute after the repairs has room. With the limit itself as the goal,
+# run top-r10's reroute left a net at 320.2 ps.
+set slew_limit 320.0
+set slew_margin 0.05
+set_max_transition [expr {$slew_limit * (1 - $slew_margin)}] [current_design]
+puts "extracted slew goal [format %.0f [expr {$slew_limit * (1 - $slew_margin)}]] ps"
+
 # Leave the layout as it is when nothing needs repair.
 source flow/port_buffers.tcl
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
