@@ -241,7 +241,16 @@ Clocks and resets
 top's tree is balanced against the partitions' own insertion delay: each
 partition's clock pin has a buffer trunk of its own from the clock port,
 timed so that the partition's port flip-flops are clocked with the top's
-flip-flops across its pins.
+flip-flops across its pins. The trunks are set on the placement estimate
+when the tree is built, and the ECO sets them again on the extracted
+routing, adding delay in front of an early partition's pin or ahead of
+the top's tree when a partition comes late.
+
+Inside the partition, the port flip-flops behind a clock gate come one
+gate later than the free ones. After the tree is built, the free port
+flip-flops that come more than 22 ps ahead of the late group get a leaf
+buffer of their own, so that the skew between any two flip-flops across a
+partition pin stays within the larger of 5% of the period and 30 ps.
 ``ring_clk`` clocks only the ring node. A register access crosses from
 the ring node to the core domain through a request and acknowledge
 handshake with two-flop synchronizers, with its data held stable.

@@ -241,3 +241,67 @@ proc build_partition_trunks {partitions} {
   close $out
   puts [exec cat $report_dir/clock_trunks.rpt]
 }
+
+# Bring the partitions' port flip-flops back to the band's mean on the
+# extracted routing, in the ECO, since the placement estimate and its
+# extraction offset leave them tens of picoseconds apart (run top-r11:
+# group means 30.3 ps apart at SS). The timing must already hold the
+# routed parasitics. A partition that comes early gets delay buffers in
+# front of its pin. One that comes late delays the register tree instead,
+# which moves the band and every other top flip-flop. With apply 0 it only
+# tells whether any partition is out of line.
+proc realign_partition_trunks {partitions apply} {
+  global part_dir trunk_tolerance report_dir
+  set block [ord::get_db_block]
+  set file $part_dir/final/ssm_part_SS.clock
+  if {![file exists $file]} {
+    stop_flow "no $file: write the partition's routed views first"
+  }
+  set view [dict create]
+  foreach line [split [string trim [exec grep -v "^#" $file]] "\n"] {
+    dict set view {*}$line
+  }
+  set port_mean [dict get $view mean]
+  set band [flow_band_registers $partitions]
+  set added 0
+  set out [open $report_dir/clock_realign.rpt w]
+  puts $out "Partition port flip-flops against the band's mean, late arrival at SS on the extracted routing (ps)"
+  for {set round 0} {$round < 4} {incr round} {
+    set band_mean [lindex [flow_register_arrivals $band] 1]
+    set offsets [dict create]
+    foreach inst $partitions {
+      set name [$inst getName]
+      dict set offsets $name [expr {[flow_clock_arrival $name/clk] + $port_mean - $band_mean}]
+    }
+    puts $out [format "round %d: band mean %.1f, port offsets %s" $round $band_mean \
+      [join [lmap {name offset} $offsets {format "%s %+.1f" $name $offset}] ", "]]
+    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+    set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
+    if {!$apply} {
+      close $out
+      return [expr {$latest > 2 * $trunk_tolerance || $earliest < -$trunk_tolerance}]
+    }
+    set changed 0
+    if {$latest > 2 * $trunk_tolerance} {
+      set root [[$block findBTerm clk] getNet]
+      add_root_delay $root eco_$added
+      incr added
+      incr changed
+    } else {
+      foreach inst $partitions {
+        if {[dict get $offsets [$inst getName]] < -$trunk_tolerance} {
+          add_trunk_delay $inst eco_$added
+          incr added
+          incr changed
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts $out "delay buffers added: $added"
+  close $out
+  puts [exec cat $report_dir/clock_realign.rpt]
+  return $added
+}

@@ -149,6 +149,61 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slack "tree built"
 
+# Delay the early port flip-flops of the partition. The flip-flops behind a
+# clock gate come one gate later than the free ones, and the tree builder
+# balances the two coarsely: run part-r7's port flip-flops spread over 67 ps
+# at SS (106 gated ones 35 ps after the rest), which alone breaks the skew
+# limit across the partition's pins. Each round gives the early port
+# flip-flops of one leaf net a buffer of their own. A buffer adds about
+# 30 ps, so only flip-flops more than 22 ps ahead of the late group get
+# one (estimate at SS: 52 ps of spread down to 30 on run part-r7's tree).
+if {$level eq "ssm_part"} {
+  source flow/clock_insertion.tcl
+  set port_registers [flow_port_registers]
+  set port_buffers 0
+  foreach round {1 2 3} {
+    set arrivals [dict create]
+    foreach name $port_registers {
+      dict set arrivals $name [flow_clock_arrival $name/CLK]
+    }
+    set sorted [lsort -real [dict values $arrivals]]
+    if {$round == 1} {
+      set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
+    }
+    puts [format "port flip-flops, round %d: %.1f to %.1f ps, target %.1f ps" \
+      $round [lindex $sorted 0] [lindex $sorted end] $target]
+    set early [dict create]
+    dict for {name arrival} $arrivals {
+      if {$arrival < $target - 22.0} {
+        set inst [$block findInst $name]
+        dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net_name insts} $early {
+      set x 0
+      set y 0
+      foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set count [llength $insts]
+      set location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+      set cell [expr {$count > 8 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+      set pins [lmap inst $insts {get_pins [$inst getName]/CLK}]
+      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins -location $location \
+        -buffer_name clkbuf_port_$port_buffers -net_name clknet_port_$port_buffers
+      [[[lindex $insts 0] findITerm CLK] getNet] setSigType CLOCK
+      incr port_buffers
+    }
+    estimate_parasitics -placement
+  }
+  puts "$port_buffers leaf buffers delay early port flip-flops"
+}
+
 # Buffer the freed test nets, and any other net over its slew or
 # capacitance limit, before the router sees them. Left whole, the top's
 # scan enable (11,000 loads) drove one gcell edge of the global router past

@@ -43,6 +43,15 @@ if {$level eq "ssm_top"} {
   report_corner_slack "routed, partition hold margin"
 }
 
+# Find whether the partitions' port flip-flops have drifted from the band
+# on the routed clock.
+set realign 0
+if {$level eq "ssm_top"} {
+  source flow/clock_trunks.tcl
+  set partition_insts [lmap cell [get_cells -filter "ref_name == ssm_part"] {$block findInst [get_full_name $cell]}]
+  set realign [realign_partition_trunks $partition_insts 0]
+}
+
 # Hold extracted slews 5% under the cells' limit of 320 ps, so that the
 # reroute after the repairs has room. With the limit itself as the goal,
 # run top-r10's reroute left a net at 320.2 ps.
@@ -62,7 +71,7 @@ puts "to repair: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $sl
 # Copy the routed database as it is, because extraction has dropped the
 # router's patches from this session's copy (run part-r7: 8,012 M2 area
 # markers at sign-off).
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0} {
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0 && !$realign} {
   file copy -force $out_dir/8_route.odb $out_dir/8_eco.odb
   puts "nothing to repair, ECO of $level done"
   exit
@@ -120,6 +129,12 @@ foreach inst $slow_drivers {
 
 global_route -start_incremental
 buffer_direct_ports eco
+
+# Realign them ahead of the timing repairs that depend on the clock.
+if {$realign} {
+  realign_partition_trunks $partition_insts 1
+  report_corner_slack "trunks realigned"
+}
 
 # Repair slew and capacitance, which buffers the scan enable, then setup at
 # the slow corner and hold at both.

@@ -26,6 +26,45 @@ step() {
   fi
 }
 
+# start a step in the background, with its status in build/ci/NAME.status
+background() {
+  local name=$1
+  shift
+  mkdir -p build/ci
+  echo "ci: $name started in the background"
+  (
+    start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+      echo "passed $((SECONDS - start))" > "build/ci/$name.status"
+    else
+      echo "FAILED $((SECONDS - start))" > "build/ci/$name.status"
+    fi
+  ) &
+  background_pid=$!
+}
+
+# wait for the background step and count it
+collect() {
+  local name=$1
+  wait "$background_pid"
+  local verdict seconds
+  read -r verdict seconds < "build/ci/$name.status" || verdict=FAILED
+  if [ "$verdict" = passed ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in ${seconds:-?} s; last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Run the flow through scan stitching of the partition and synthesis of the
+# top beside the testbench steps, because neither needs the other. The two
+# take about the same time, so this halves the wait.
+background flow make -j2 flow-ci
+
 # reference model and its cases
 step cases make check-cases
 step model make test-model
@@ -35,8 +74,7 @@ for level in ssm_part ssm_top; do
   step "$level-bench" bash -c "signoff run signoff/$level.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/signoff/$level.ci | tee build/ci/$level-bench.out; exit \${PIPESTATUS[0]}"
 done
 
-# flow through scan stitching of the partition, synthesis of the top
-step flow make -j2 flow-ci
+collect flow
 
 # scan shift through the partition's chains, and known outputs after reset
 step ssm_part-shift python3 scripts/scan_shift_sim.py ssm_part --jobs 3
