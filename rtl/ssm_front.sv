@@ -18,9 +18,6 @@ module ssm_front
   output logic         front_set,
   input  logic [1:0]   set_free,
   output logic         alloc,
-  output logic [63:0]  alloc_step,
-  output logic         d_write,
-  output logic [127:0] d_value,
   output logic         a_valid,
   output logic [1:0]   a_head,
   output logic [31:0]  a_value,
@@ -41,6 +38,11 @@ module ssm_front
   output logic         hist_rd_data_valid,
   output logic [255:0] hist_rd_data,
   input  logic         hist_out_done,
+  input  logic         param_read,
+  input  logic [7:0]   param_read_addr,
+  output logic         param_grant,
+  input  logic         param_landing,
+  output logic [127:0] param_rdata,
   input  logic [1:0]   gate_pass,
   input  logic [7:0]   gate_index,
   output logic         xz_alloc,
@@ -70,6 +72,10 @@ module ssm_front
 
   localparam logic [6:0] LAST_BEAT = 7'(TOKEN_BEATS - 1);
   localparam int QUEUE_DEPTH = 8;
+
+  // words of the two register sets in the parameter macro
+  localparam logic [7:0] D_WORD = 8'd242;
+  localparam logic [7:0] STEP_WORD = 8'd244;
 
   front_state_t state;
 
@@ -158,7 +164,6 @@ module ssm_front
   logic         param_we;
   logic [7:0]   param_addr;
   logic [127:0] param_wdata;
-  logic [127:0] param_rdata;
   logic         hist0_ce;
   logic         hist0_we;
   logic [5:0]   hist0_addr;
@@ -271,13 +276,11 @@ module ssm_front
 
   // claim the register set
   // Packet k takes set k mod 2 (step, D and its half of the B/C buffer) only when the gate
-  // has released the last row of pass k-2, whose lookups all ended before. A and D leave the
-  // parameter macro next, before any weight is read, so the macro can take the next
-  // packet's parameters as soon as this packet's convolution has ended.
+  // has released the last row of pass k-2, whose lookups all ended before. Step and D are
+  // copied to the set's own macro words and A leaves the macro next, before any weight is
+  // read, so the macro can take the next packet's parameters as soon as this packet's
+  // convolution has ended.
   assign alloc = state == LOAD && load_seen && set_free[packet[0]];
-  assign alloc_step = in_data[63:0];
-  assign d_write = state == PARAM && param_count == 3'd3;
-  assign d_value = param_rdata;
   assign a_valid = state == PARAM && param_count[2];
   assign a_head = param_count[1:0];
   assign a_value = param_rdata[32*param_count[1:0] +: 32];
@@ -595,14 +598,38 @@ module ssm_front
     end
   end
 
+  // Another reader gets the port only where its word lands in the read register unused:
+  // at fetch counts 1 and 2, whose words land between the bias and the first weight, or
+  // when no group is in fetch or launch and neither PARAM nor a write needs the port.
+  assign param_grant = param_read && state != PARAM && !alloc
+                    && (fetch_busy ? fetch_count == 4'd1 || fetch_count == 4'd2
+                                   : !launch_active && !(param_wr_valid && load_free));
+
   always_comb begin
     param_ce = 1'b0;
     param_we = 1'b0;
     param_addr = 8'd0;
     param_wdata = param_high ? hist_wdata_q[255:128] : hist_wdata_q[127:0];
     if (state == PARAM) begin
-      param_ce = param_count == 3'd0 || param_count == 3'd1;
-      param_addr = param_count[0] ? 8'd240 : 8'd241;
+      // read D and A, then copy D from the read register to its set's word
+      case (param_count)
+        3'd0: begin
+          param_ce = 1'b1;
+          param_addr = 8'd241;
+        end
+        3'd1: begin
+          param_ce = 1'b1;
+          param_addr = 8'd240;
+        end
+        3'd3: begin
+          param_ce = 1'b1;
+          param_we = 1'b1;
+          param_addr = D_WORD + {7'd0, packet[0]};
+          param_wdata = param_rdata;
+        end
+        default: begin
+        end
+      endcase
     end else if (fetch_busy) begin
       // Read the bias first, then one weight every four cycles, so that each weight lands
       // in the read register just as its term starts.
@@ -630,10 +657,28 @@ module ssm_front
         default: begin
         end
       endcase
+    end else if (alloc) begin
+      param_ce = 1'b1;
+      param_we = 1'b1;
+      param_addr = STEP_WORD + {7'd0, packet[0]};
+      param_wdata = {64'd0, in_data[63:0]};
     end else if (param_wr_valid && load_free) begin
       param_ce = 1'b1;
       param_we = 1'b1;
       param_addr = {param_wr_index, param_high};
+    end
+    if (param_grant) begin
+      param_ce = 1'b1;
+      param_addr = param_read_addr;
+    end
+  end
+
+  // check that a granted read lands where no term or PARAM step reads the register
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(param_landing && launch_active && launch_count <= 4'd12));
+      assert (!(param_landing && fetch_busy && fetch_count == 4'd3));
+      assert (!(param_landing && state == PARAM && param_count >= 3'd3));
     end
   end
 

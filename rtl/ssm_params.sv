@@ -12,12 +12,14 @@ module ssm_params
   input  logic                  front_set,
   output logic [1:0]            set_free,
   input  logic                  alloc,
-  input  logic [63:0]           alloc_step,
-  input  logic                  d_write,
-  input  logic [127:0]          d_value,
   input  logic                  a_valid,
   input  logic [1:0]            a_head,
   input  logic [31:0]           a_value,
+  output logic                  param_read,
+  output logic [7:0]            param_read_addr,
+  input  logic                  param_grant,
+  output logic                  param_landing,
+  input  logic [127:0]          param_rdata,
   input  logic                  bc_written,
   input  logic                  bc_set,
   output logic                  pass_ready,
@@ -27,38 +29,57 @@ module ssm_params
   output logic [1:0]            stream_ready,
   input  logic                  stream_done,
   input  logic                  stream_set,
-  output logic [1:0][3:0][15:0] step,
-  output logic [1:0][3:0][31:0] d,
+  output logic [3:0][15:0]      step,
+  output logic [3:0][31:0]      d,
   input  logic                  gate_done,
-  input  logic                  gate_set
+  input  logic                  gate_set,
+  input  logic                  res_valid
 );
 
-  logic [1:0]             busy;
-  logic [1:0]             started;
-  logic [1:0]             streamed;
-  logic [1:0]             bc_done;
-  logic [1:0]             decay_done;
-  logic                   start_set;
-  logic [1:0][15:0]       ctx_queue;
-  logic [1:0]             header_count;
-  logic [1:0]             start_count;
-  logic [1:0]             header_count_next;
-  logic [1:0]             start_count_next;
-  logic                   decay_start;
-  logic                   decay_set;
-  logic [1:0]             decay_head;
-  logic                   exponential_done;
-  logic [31:0]            exponential;
+  // parameter macro words of the two sets, next to the packet's own 242
+  localparam logic [7:0] D_WORD = 8'd242;
+  localparam logic [7:0] STEP_WORD = 8'd244;
 
-  // queue header contexts
-  // The queue holds two contexts because the next header is taken as soon as the previous
-  // packet's beats are in, which can be before that packet's pass starts.
+  typedef enum logic [1:0] {
+    READ_D = 2'd0,
+    READ_STEP = 2'd1,
+    READ_DECAY = 2'd2
+  } read_kind_t;
+
+  logic [1:0]            busy;
+  logic [1:0]            started;
+  logic [1:0]            streamed;
+  logic [1:0]            bc_done;
+  logic [1:0]            decay_done;
+  logic                  start_set;
+  logic [15:0]           ctx;
+  logic [1:0]            header_count;
+  logic [1:0]            start_count;
+  logic [1:0]            header_count_next;
+  logic [1:0]            start_count_next;
+  logic                  decay_pending;
+  logic                  decay_set;
+  logic [1:0]            decay_head;
+  logic                  exponential_done;
+  logic [31:0]           exponential;
+  logic                  d_ready;
+  logic                  step_ready;
+  logic                  d_wanted;
+  logic                  step_wanted;
+  read_kind_t            read_choice;
+  read_kind_t            read_kind;
+  logic [RAM_RD_LAT-1:0] read_pipe;
+
+  // hold the context of the newest header
+  // The sequencer copies next_ctx when next_valid rises. Header k arrives only after the
+  // last beat of packet k-1, which waits for the gate to pass the end of pass k-2, so by
+  // then header k-1 has risen and one register is enough.
   assign header_count_next = header_count + {1'b0, header_push};
   assign start_count_next = start_count + {1'b0, pass_start};
 
   always_ff @(posedge clk) begin
     if (header_push) begin
-      ctx_queue[header_count[0]] <= header_ctx;
+      ctx <= header_ctx;
     end
   end
 
@@ -74,7 +95,7 @@ module ssm_params
     end
   end
 
-  assign next_ctx = ctx_queue[start_count[0]];
+  assign next_ctx = ctx;
 
   // track both sets
   always_ff @(posedge clk) begin
@@ -115,28 +136,94 @@ module ssm_params
   end
 
   assign set_free = ~busy;
-  assign stream_ready = busy & ~streamed;
   assign pass_ready = busy[start_set] && !started[start_set] && bc_done[start_set] && decay_done[start_set];
 
-  // hold step and D
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      step[front_set] <= alloc_step;
+  // hold only the sets in use
+  // The front end leaves each packet's step and D in the parameter macro, at STEP_WORD and
+  // D_WORD plus the set. The gate's D is loaded after the gate has finished the other set
+  // and the packet's decays are done, which is a round before its first row. The stream's
+  // step is loaded after the stream has finished the other set, and the stream waits for it.
+  assign d_wanted = !d_ready && busy[gate_set] && decay_done[gate_set];
+  assign step_wanted = !step_ready && !stream_done && busy[stream_set] && !streamed[stream_set];
+  assign stream_ready = busy & ~streamed & {2{step_ready && !stream_done}};
+
+  // read the parameter macro one word at a time
+  always_comb begin
+    read_choice = READ_DECAY;
+    if (d_wanted) begin
+      read_choice = READ_D;
+    end else if (step_wanted) begin
+      read_choice = READ_STEP;
     end
-    if (d_write) begin
-      d[front_set] <= d_value;
+  end
+
+  assign param_read = read_pipe == '0 && (d_wanted || step_wanted || decay_pending);
+
+  always_comb begin
+    case (read_choice)
+      READ_D: param_read_addr = D_WORD + {7'd0, gate_set};
+      READ_STEP: param_read_addr = STEP_WORD + {7'd0, stream_set};
+      default: param_read_addr = STEP_WORD + {7'd0, decay_set};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[RAM_RD_LAT-2:0], param_read && param_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (param_read && param_grant) begin
+      read_kind <= read_choice;
+    end
+  end
+
+  assign param_landing = read_pipe[RAM_RD_LAT-1];
+
+  always_ff @(posedge clk) begin
+    if (param_landing && read_kind == READ_D) begin
+      d <= param_rdata;
+    end
+    if (param_landing && read_kind == READ_STEP) begin
+      step <= param_rdata[63:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_ready <= 1'b0;
+      step_ready <= 1'b0;
+    end else begin
+      if (gate_done) begin
+        d_ready <= 1'b0;
+      end else if (param_landing && read_kind == READ_D) begin
+        d_ready <= 1'b1;
+      end
+      if (stream_done) begin
+        step_ready <= 1'b0;
+      end else if (param_landing && read_kind == READ_STEP) begin
+        step_ready <= 1'b1;
+      end
     end
   end
 
   // compute the decays one head at a time
   // Each head's A waits in its decay register, which the serial unit then overwrites with
-  // exp(step * A). The decays are needed once a pass, so one narrow unit serves all four.
+  // exp(step * A). A head starts when its step word lands in the macro read register, the
+  // only cycle in which the unit samples step.
   always_ff @(posedge clk) begin
     if (rst) begin
-      decay_start <= 1'b0;
+      decay_pending <= 1'b0;
       decay_head <= 2'd0;
     end else begin
-      decay_start <= (a_valid && a_head == 2'd3) || (exponential_done && decay_head != 2'd3);
+      if ((a_valid && a_head == 2'd3) || (exponential_done && decay_head != 2'd3)) begin
+        decay_pending <= 1'b1;
+      end else if (param_read && param_grant && read_choice == READ_DECAY) begin
+        decay_pending <= 1'b0;
+      end
       if (a_valid && a_head == 2'd3) begin
         decay_head <= 2'd0;
       end else if (exponential_done) begin
@@ -154,8 +241,8 @@ module ssm_params
   ssm_fp_decay u_decay (
     .clk(clk),
     .rst(rst),
-    .start(decay_start),
-    .step(step[decay_set][decay_head]),
+    .start(param_landing && read_kind == READ_DECAY),
+    .step(param_rdata[16*decay_head +: 16]),
     .a(decay[decay_head]),
     .done(exponential_done),
     .result(exponential)
@@ -174,9 +261,12 @@ module ssm_params
     end
   end
 
+  // check the header count, the context register and the gate's D
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(a_valid && header_count - start_count != 2'd1));
+      assert (!(header_push && header_count != start_count && !(header_count - start_count == 2'd1 && next_valid)));
+      assert (!(res_valid && !d_ready));
     end
   end
 

@@ -61,9 +61,6 @@ module ssm_token_path
   logic                  front_set;
   logic [1:0]            set_free;
   logic                  alloc;
-  logic [63:0]           alloc_step;
-  logic                  d_write;
-  logic [127:0]          d_value;
   logic                  a_valid;
   logic [1:0]            a_head;
   logic [31:0]           a_value;
@@ -71,8 +68,13 @@ module ssm_token_path
   logic [1:0]            stream_ready;
   logic                  stream_done;
   logic                  stream_set;
-  logic [1:0][3:0][15:0] step;
-  logic [1:0][3:0][31:0] d;
+  logic                  param_read;
+  logic [7:0]            param_read_addr;
+  logic                  param_grant;
+  logic                  param_landing;
+  logic [127:0]          param_rdata;
+  logic [3:0][15:0]      step;
+  logic [3:0][31:0]      d;
   logic                  gate_done;
   logic                  gate_set;
   logic [1:0]            gate_pass;
@@ -121,9 +123,6 @@ module ssm_token_path
     .front_set(front_set),
     .set_free(set_free),
     .alloc(alloc),
-    .alloc_step(alloc_step),
-    .d_write(d_write),
-    .d_value(d_value),
     .a_valid(a_valid),
     .a_head(a_head),
     .a_value(a_value),
@@ -144,6 +143,11 @@ module ssm_token_path
     .hist_rd_data_valid(hist_rd_data_valid),
     .hist_rd_data(hist_rd_data),
     .hist_out_done(hist_out_done),
+    .param_read(param_read),
+    .param_read_addr(param_read_addr),
+    .param_grant(param_grant),
+    .param_landing(param_landing),
+    .param_rdata(param_rdata),
     .gate_pass(gate_pass),
     .gate_index(gate_index),
     .xz_alloc(xz_alloc),
@@ -187,12 +191,14 @@ module ssm_token_path
     .front_set(front_set),
     .set_free(set_free),
     .alloc(alloc),
-    .alloc_step(alloc_step),
-    .d_write(d_write),
-    .d_value(d_value),
     .a_valid(a_valid),
     .a_head(a_head),
     .a_value(a_value),
+    .param_read(param_read),
+    .param_read_addr(param_read_addr),
+    .param_grant(param_grant),
+    .param_landing(param_landing),
+    .param_rdata(param_rdata),
     .bc_written(bc_written),
     .bc_set(bc_written_set),
     .pass_ready(pass_ready),
@@ -205,7 +211,8 @@ module ssm_token_path
     .step(step),
     .d(d),
     .gate_done(gate_done),
-    .gate_set(gate_set)
+    .gate_set(gate_set),
+    .res_valid(res_valid)
   );
 
   ssm_front_bc u_bc (
@@ -249,13 +256,14 @@ module ssm_token_path
     .bist_fail(bist_fail[3])
   );
 
+  // The stream and the gate each see their own pass's set on both set inputs
   ssm_disc u_disc (
     .clk(clk),
     .rst(rst),
     .stream_ready(stream_ready),
     .stream_done(stream_done),
     .stream_set(stream_set),
-    .step(step),
+    .step({step, step}),
     .write_pass(write_pass),
     .write_count(write_count),
     .read_request(disc_read),
@@ -280,7 +288,7 @@ module ssm_token_path
     .rdata(xz_rdata),
     .read_pass(gate_pass),
     .read_index(gate_index),
-    .d(d),
+    .d({d, d}),
     .silu_request(gate_silu_request),
     .silu_z(gate_silu_z),
     .silu_total(gate_silu_total),

@@ -39,6 +39,7 @@ runs=(
   "small +test=resident"
   "small +test=reset"
   "numerics +test=basic +packets=4"
+  "numerics +test=reloads +packets=4 +seed=5"
   "small +test=bist"
   "small +test=bist +ram_fault=u_xz_ram"
   "small +test=bist +ram_fault=u_hist1_ram"

@@ -88,6 +88,9 @@ module token_tb;
   int    framing_beat = -1;
   int    framing_seen = 0;
   int    loaded_at = 0;
+  bit    reloads = 1'b0;
+  int    d_reloads = 0;
+  int    step_reloads = 0;
 
   int    headers_seen = 0;
   int    header_ctx [MAX_PACKETS];
@@ -431,9 +434,42 @@ module token_tb;
     tok_out_ready = 1'b0;
   endtask
 
+  // force reloads of the held D and step in fetch counts 3 to 15 of a group
+  // Each reload reads the same word again through the extra port of the parameter macro,
+  // so only a grant that lands on a word still in use can change an output. D is reloaded
+  // just after a result burst, because the gate may not take a row before it is back.
+  task automatic force_reloads();
+    int last_result;
+    last_result = 0;
+    forever begin
+      @(negedge clk);
+      if (res_valid) begin
+        last_result = cycle;
+      end
+      if (!dut.u_front.fetch_busy || dut.u_front.fetch_count < 4'd3 || !chance(20)) begin
+        continue;
+      end
+      if (chance(50) && dut.u_params.d_ready && last_result != 0 && cycle - last_result > 8
+          && cycle - last_result < 100) begin
+        force dut.u_params.d_ready = 1'b0;
+        @(negedge clk);
+        release dut.u_params.d_ready;
+        d_reloads++;
+      end else if (dut.u_params.step_ready) begin
+        force dut.u_params.step_ready = 1'b0;
+        @(negedge clk);
+        release dut.u_params.step_ready;
+        step_reloads++;
+      end
+    end
+  endtask
+
   // start every bench process
   task automatic run_workers();
     fork
+      if (reloads) begin
+        force_reloads();
+      end
       feed_tokens();
       load_and_page();
       take_stepx();
@@ -545,6 +581,7 @@ module token_tb;
     void'($urandom(seed));
     stalls = test == "stall";
     resident = test == "resident";
+    reloads = test == "reloads";
     if (test == "framing") begin
       framing_beat = 40;
     end
@@ -606,6 +643,12 @@ module token_tb;
 
     if (test == "framing" && framing_seen != 1) begin
       fail($sformatf("framing errors seen: %0d", framing_seen));
+    end
+    if (reloads) begin
+      $display("forced reloads: %0d of D, %0d of step", d_reloads, step_reloads);
+      if (d_reloads < 20 || step_reloads < 20) begin
+        fail("too few forced reloads");
+      end
     end
     if (test != "framing" && framing_seen != 0) begin
       fail($sformatf("unexpected framing errors: %0d", framing_seen));
