@@ -147,9 +147,10 @@ register. A request reaches the read register three cycles after it is
 presented to the wrapper. The two history macros are never written in the
 same cycle, so they share one write-data register, which sits in the
 wrapper of the first. The parameter wrapper's write-data register takes
-its two words from that register too. The B/C buffer is written one
-channel at a time, into one 16-bit slice of the word through the register
-file's write mask.
+the two words of a beat from that register too, the copy of D from the
+parameter read register and the step from the token input register. The
+B/C buffer is written one channel at a time, into one 16-bit slice of the
+word through the register file's write mask.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,7 @@ file's write mask.
    * - ``fakeram_256x128``
      - 1
      - top
-     - parameters of one pass, 242 of 256 words
+     - parameters of one pass, and step and D of two, 246 of 256 words
      - 8 BF16 or 4 FP32
    * - ``fakeram7_256x32``
      - 1
@@ -216,11 +217,23 @@ outcome in each case is fixed.
    * - parameter macro
      - D and A of a packet are read first, before any weight, so the
        macro may take the next packet's parameters as soon as this
-       packet's convolution has ended.
+       packet's convolution has ended. Other reads take the port only
+       where their word lands in the read register while no convolution
+       term or PARAM step reads it. That is between a group's bias and
+       its first weight, or while no group is in flight and no write
+       needs the port.
    * - step and D
-     - Two register sets, current and next. Packet k uses set k mod 2
-       and claims it after its parameters are loaded. The set is freed
-       when the last row of pass k-2 has entered the gate.
+     - Two sets in the parameter macro, current and next, with the step
+       in word 244 plus the set and D in word 242 plus the set. Packet k
+       uses set k mod 2 and claims it after its parameters are loaded.
+       Its step is written then, and its D when it leaves the macro's read
+       register. The set is freed when the last row of pass k-2 has
+       entered the gate. The stream and the gate each hold their own
+       pass's set in registers. The stream's step is loaded when the
+       stream has finished the other set, and the stream waits for it.
+       The gate's D is loaded when the gate has finished the other set and
+       the pass's decays are done, at least a round before its first row.
+       The decay unit reads each head's step as it starts.
    * - decay
      - One register, written for the next pass after that pass's
        parameters arrive. The sequencer takes it when the pass starts,
