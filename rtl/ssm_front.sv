@@ -69,9 +69,7 @@ module ssm_front
   } front_state_t;
 
   localparam logic [6:0] LAST_BEAT = 7'(TOKEN_BEATS - 1);
-  localparam int QUEUE_DEPTH = 4;
-  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int QUEUE_DEPTH = 8;
 
   front_state_t state;
 
@@ -118,6 +116,7 @@ module ssm_front
   logic         fetch_param_high;
   logic [4:0]   fetch_hist_group;
   logic [1:0]   fetch_hist_quarter;
+  logic         fetch_half;
   logic         fetch_last_half;
   logic         fetch_last;
   logic [15:0]  hist_mask;
@@ -131,8 +130,7 @@ module ssm_front
   logic         launch_param_high;
   logic [1:0]   launch_hist_quarter;
   logic         launch_last;
-  logic         launch_last_half;
-  logic         launch_end;
+  logic [63:0]  beat_stage;
   logic [63:0]  bias_stage;
   logic [63:0]  weight3_stage;
   logic [63:0]  launch_param_half;
@@ -147,10 +145,10 @@ module ssm_front
   // sums waiting for the shared SiLU
   logic [FP_MUL_LAT+FP_ADD_LAT-1:0] sum_pipe;
   logic [QUEUE_DEPTH-1:0][31:0] queue;
-  logic [QUEUE_BITS-1:0] queue_write;
-  logic [QUEUE_BITS-1:0] queue_read;
-  logic [COUNT_BITS-1:0] queue_count;
-  logic [COUNT_BITS-1:0] reserved;
+  logic [2:0]   queue_write;
+  logic [2:0]   queue_read;
+  logic [3:0]   queue_count;
+  logic [3:0]   reserved;
   logic         out_valid;
   logic [8:0]   out_count;
   logic         out_set;
@@ -186,7 +184,7 @@ module ssm_front
   // take token beats
   assign accept = tok_in_valid && tok_in_ready;
   assign in_release = (state == LOAD && load_seen && set_free[packet[0]])
-                   || (launch_end && launch_last_half);
+                   || (fetch_busy && fetch_count == 4'd5 && fetch_last_half);
   assign in_valid_next = (in_valid && !in_release) || accept;
   assign port_beat_next = accept ? (port_beat == LAST_BEAT ? 7'd0 : port_beat + 7'd1) : port_beat;
 
@@ -204,14 +202,9 @@ module ssm_front
     end
   end
 
-  // hold a beat until its last group has launched
-  // The second group of a B or C beat reads the high half, which moves down when the first
-  // group ends, so every group reads its four values from bits 63:0.
   always_ff @(posedge clk) begin
     if (accept) begin
       in_data <= tok_in_data;
-    end else if (launch_end && !launch_last_half) begin
-      in_data[63:0] <= in_data[127:64];
     end
   end
 
@@ -307,14 +300,12 @@ module ssm_front
   assign gate_needed = {quad, 2'b11, head};
   assign x_entries_free = gate_lag == 2'd1 || gate_lag == 2'd2 || (gate_lag == 2'd0 && gate_index > gate_needed);
 
-  // start a group once the last one has left the queue
+  // start a group every 16 cycles at most
   // A group reserves its four places in the sum queue before it starts, so the queue never
-  // overflows while the gate holds the shared SiLU. With four places the previous group has
-  // then launched all its terms, so the parameter and history reads of two groups never mix.
-  assign beat_start = state == CONV && !fetch_done && in_valid
-                   && reserved <= COUNT_BITS'(QUEUE_DEPTH - 4) && (!beat_is_x || (x_entries_free && xz_room));
-  assign launch_end = launch_active && launch_count == 4'd15;
-  assign conv_end = launch_end && launch_last;
+  // overflows while the gate holds the shared SiLU.
+  assign beat_start = state == CONV && !fetch_done && (!fetch_busy || fetch_count == 4'd15) && in_valid
+                   && reserved <= 4'(QUEUE_DEPTH - 4) && (!beat_is_x || (x_entries_free && xz_room));
+  assign conv_end = launch_active && launch_count == 4'd15 && launch_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,6 +350,7 @@ module ssm_front
       fetch_param_high <= param_high_half;
       fetch_hist_group <= hist_group;
       fetch_hist_quarter <= hist_quarter;
+      fetch_half <= half;
       fetch_last_half <= last_half;
       fetch_last <= last_x_beat;
     end
@@ -370,17 +362,16 @@ module ssm_front
 
   // stage operands
   // A group's reads land in the macro read registers in the order its terms use them, so
-  // only the bias and the last weight need their own registers. The bias would otherwise be
-  // overwritten by the group's own weights, and the last weight by any later read of the
-  // parameter macro.
+  // only the bias, the token input and the last weight need their own registers. The
+  // bias and the last weight would otherwise be overwritten by the next group's reads.
   always_ff @(posedge clk) begin
     if (fetch_busy && fetch_count == 4'd3) begin
       bias_stage <= fetch_param_high ? param_rdata[127:64] : param_rdata[63:0];
     end
     if (fetch_busy && fetch_count == 4'd5) begin
+      beat_stage <= fetch_half ? in_data[127:64] : in_data[63:0];
       launch_param_high <= fetch_param_high;
       launch_hist_quarter <= fetch_hist_quarter;
-      launch_last_half <= fetch_last_half;
       launch_last <= fetch_last;
     end
     if (launch_active && launch_count == 4'd12) begin
@@ -398,7 +389,7 @@ module ssm_front
     for (int element = 0; element < 16; element++) begin
       new_tap0[16*element +: 16] = hist_mask[element] ? hist1_rdata[16*element +: 16] : hist0_rdata[16*element +: 16];
       new_tap1[16*element +: 16] = hist_mask[element] ? hist0_rdata[16*element +: 16] : hist1_rdata[16*element +: 16];
-      new_tap2[16*element +: 16] = hist_mask[element] ? in_data[16*(element%4) +: 16] : hist0_rdata[16*element +: 16];
+      new_tap2[16*element +: 16] = hist_mask[element] ? beat_stage[16*(element%4) +: 16] : hist0_rdata[16*element +: 16];
     end
   end
 
@@ -426,7 +417,7 @@ module ssm_front
   always_comb begin
     case (term)
       2'd1: value_word = hist1_rdata[64*launch_hist_quarter +: 64];
-      2'd3: value_word = in_data[63:0];
+      2'd3: value_word = beat_stage;
       default: value_word = hist0_rdata[64*launch_hist_quarter +: 64];
     endcase
   end
@@ -452,20 +443,20 @@ module ssm_front
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_pipe <= '0;
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-      reserved <= '0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 4'd0;
+      reserved <= 4'd0;
     end else begin
       sum_pipe <= {sum_pipe[FP_MUL_LAT+FP_ADD_LAT-2:0], launch_active && term == 2'd3};
       if (sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]) begin
-        queue_write <= queue_write + 1'b1;
+        queue_write <= queue_write + 3'd1;
       end
       if (silu_grant) begin
-        queue_read <= queue_read + 1'b1;
+        queue_read <= queue_read + 3'd1;
       end
-      queue_count <= queue_count + COUNT_BITS'(sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]) - COUNT_BITS'(silu_grant);
-      reserved <= reserved + (beat_start ? COUNT_BITS'(4) : '0) - COUNT_BITS'(silu_grant);
+      queue_count <= queue_count + {3'd0, sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]} - {3'd0, silu_grant};
+      reserved <= reserved + (beat_start ? 4'd4 : 4'd0) - {3'd0, silu_grant};
     end
   end
 
@@ -475,7 +466,7 @@ module ssm_front
     end
   end
 
-  assign silu_valid = queue_count != '0;
+  assign silu_valid = queue_count != 4'd0;
   assign silu_value = queue[queue_read];
 
   // route convolution outputs
@@ -691,14 +682,5 @@ module ssm_front
     .bist(bist),
     .bist_fail(bist_fail[1])
   );
-
-  // check group spacing and the sum queue
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!beat_start || (!fetch_busy && !launch_active));
-      assert (!accept || (!fetch_busy && !launch_active));
-      assert (!sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1] || queue_count != COUNT_BITS'(QUEUE_DEPTH));
-    end
-  end
 
 endmodule

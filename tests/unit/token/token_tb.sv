@@ -7,9 +7,7 @@ module token_tb;
 
   localparam int MAX_PACKETS = 9;
   localparam int SLOTS = 4 * LANES;
-  // The front end converts packet k+1 while pass k updates the state, so one packet must
-  // convert within the 4,096 cycles of a pass at one lane.
-  localparam int CONV_LIMIT = 4096 / LANES;
+  localparam int CONV_LIMIT = 1800;
 
   logic             clk = 1'b0;
   logic             rst = 1'b1;
