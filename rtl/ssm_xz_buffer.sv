@@ -24,7 +24,7 @@ module ssm_xz_buffer
   output logic        bist_fail
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 2;
 
   logic [DEPTH-1:0][5:0]       base;
   logic [DEPTH-1:0][3:0][15:0] z_values;
@@ -50,8 +50,9 @@ module ssm_xz_buffer
 
   // hold each x beat until its four x values are written
   // The z values arrive with the beat and the x values about 40 cycles later, so a beat
-  // keeps an entry from its start until its last word is written. Three entries cover the
-  // 16-cycle group rate of the convolution.
+  // keeps an entry from its start until its last word is written. Two entries let x groups
+  // start about every 20 cycles, which the gate's round of 256 cycles hides, and delay the
+  // last quad of a packet by about 10 cycles against three entries.
   assign room = count != 3'(DEPTH);
   assign write_ready = {1'b0, write_element} < filled[write_pointer];
   assign write_grant = write_ready && !gate_read;
@@ -132,5 +133,13 @@ module ssm_xz_buffer
     .bist(bist),
     .bist_fail(bist_fail)
   );
+
+  // check entry use
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!alloc || count != 3'(DEPTH));
+      assert (!x_valid || count != 3'd0);
+    end
+  end
 
 endmodule

@@ -7,7 +7,11 @@ module token_tb;
 
   localparam int MAX_PACKETS = 9;
   localparam int SLOTS = 4 * LANES;
-  localparam int CONV_LIMIT = 1800;
+  // B and C groups start every 16 cycles and x groups about every 20 (two x/z entries),
+  // 1,883 cycles in all. The next packet's B and C groups and the last quad's x groups lie
+  // on the pass's path, so a slower rate shows in the pass interval (a group every 31 cycles
+  // gave 6,401 cycles in the top testbench's workload run).
+  localparam int CONV_LIMIT = 1950;
 
   logic             clk = 1'b0;
   logic             rst = 1'b1;
