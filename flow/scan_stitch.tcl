@@ -108,6 +108,13 @@ set clocks [lsort -command {apply {{a b} {
 if {[llength $clocks] > $chain_count} {
   stop_flow "[llength $clocks] clocks for $chain_count chains"
 }
+# The top's ring_clk flops are too few for a chain of their own, so they
+# end the last clk chain behind a lockup latch, and clk takes all eight.
+set shared_clock ""
+if {$level eq "ssm_top" && [dict exists $domains ring_clk] && [dict exists $domains clk]} {
+  set shared_clock ring_clk
+  set clocks [lsearch -all -inline -not -exact $clocks ring_clk]
+}
 foreach clock $clocks {
   dict set chains_of $clock 1
 }
@@ -124,20 +131,34 @@ for {set spare [expr {$chain_count - [llength $clocks]}]} {$spare > 0} {incr spa
   dict incr chains_of $longest
 }
 
-# Split points into a number of groups of nearly equal size, in order of
-# one coordinate (1 for x, 2 for y).
-proc split_even {points groups index} {
+# Return the sizes of a number of nearly equal groups, the larger first.
+proc even_sizes {total groups} {
+  set size [expr {$total / $groups}]
+  set extra [expr {$total % $groups}]
+  set sizes {}
+  for {set group 0} {$group < $groups} {incr group} {
+    lappend sizes [expr {$size + ($group < $extra ? 1 : 0)}]
+  }
+  return $sizes
+}
+
+# Split points into groups of the given sizes, in order of one coordinate
+# (1 for x, 2 for y).
+proc split_sizes {points sizes index} {
   set sorted [lsort -integer -index $index $points]
-  set size [expr {[llength $sorted] / $groups}]
-  set extra [expr {[llength $sorted] % $groups}]
   set result {}
   set start 0
-  for {set group 0} {$group < $groups} {incr group} {
-    set end [expr {$start + $size + ($group < $extra ? 1 : 0)}]
+  foreach size $sizes {
+    set end [expr {$start + $size}]
     lappend result [lrange $sorted $start [expr {$end - 1}]]
     set start $end
   }
   return $result
+}
+
+# Split points into a number of groups of nearly equal size.
+proc split_even {points groups index} {
+  return [split_sizes $points [even_sizes [llength $points] $groups] $index]
 }
 
 # Order points in bands of the given width that advance along one axis,
@@ -203,6 +224,26 @@ proc order_strip {strip layout width eastward from_south} {
   return [concat [serpentine $west y $from_south $width] [serpentine $east y [expr {!$from_south}] $width]]
 }
 
+# Move the last flop that is not a synchronizer's first stage to the end
+# of an order.
+proc end_off_sync {order clock} {
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![is_sync_first_stage [[lindex $order $index 0] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    stop_flow "chain on $clock holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set point [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $point
+  }
+  return $order
+}
+
 # Cut each clock's flops into strips, try both layouts over a few band
 # widths, keep the one with the least wire from pin to pin, and keep each
 # chain from ending on a synchronizer's first stage.
@@ -219,11 +260,24 @@ foreach clock $clocks {
     lappend ins [port_point "scan_in\[[expr {$port + $index}]\]"]
     lappend outs [port_point "scan_out\[[expr {$port + $index}]\]"]
   }
+
+  # balance the shared segment into the sizes, on the last chain
+  set tail {}
+  if {$shared_clock ne "" && $clock eq "clk"} {
+    set tail [dict get $domains $shared_clock]
+  }
+  set sizes [even_sizes [expr {[llength $points] + [llength $tail]}] $count]
+  set shortest [expr {[lindex $sizes end] - [llength $tail]}]
+  if {$shortest < 1} {
+    stop_flow "[llength $tail] $shared_clock flops do not fit on one chain of [lindex $sizes end]"
+  }
+  lset sizes end $shortest
+
   set eastward [expr {[lindex $outs 0 1] >= [lindex $ins 0 1]}]
   set from_south [expr {[lindex $ins 0 2] <= $core_middle}]
   set best {}
   foreach layout {straight folded} {
-    set strips [split_even $points $count [expr {$layout eq "straight" ? 2 : 1}]]
+    set strips [split_sizes $points $sizes [expr {$layout eq "straight" ? 2 : 1}]]
     foreach microns {1 2 3 4 6 8 12} {
       set orders {}
       set length 0
@@ -241,21 +295,29 @@ foreach clock $clocks {
   }
   puts "clock $clock: $count chains, $best_layout, [format %.0f [expr {double($best_length) / $dbu}]] um from pin to pin"
   foreach order $best {
-    set last [expr {[llength $order] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![is_sync_first_stage [[lindex $order $index 0] getName]]} {
-        break
+    lappend chains [list $clock [end_off_sync $order $clock] 0]
+  }
+
+  # Run the shared segment in bands from the end of the last chain to its
+  # scan_out pin.
+  if {$tail ne {}} {
+    lassign [lindex $chains end] clock head
+    set from [lindex $head end]
+    set out [lindex $outs end]
+    set tail_best {}
+    foreach ascending {1 0} {
+      foreach microns {1 2 3 4 6 8 12} {
+        set order [serpentine $tail x $ascending [expr {$microns * $dbu}]]
+        set length [expr {[distance $from [lindex $order 0]] + [wire_length $order] + [distance [lindex $order end] $out]}]
+        if {$tail_best eq {} || $length < $tail_length} {
+          set tail_best $order
+          set tail_length $length
+        }
       }
     }
-    if {$index < 0} {
-      stop_flow "chain on $clock holds only synchronizer first stages"
-    }
-    if {$index != $last} {
-      set point [lindex $order $index]
-      set order [lreplace $order $index $index]
-      lappend order $point
-    }
-    lappend chains [list $clock $order]
+    set tail_best [end_off_sync $tail_best $shared_clock]
+    lset chains end [list "$clock,$shared_clock" [concat $head $tail_best] [llength $head]]
+    puts "clock $shared_clock: [llength $tail] flops after [llength $head] on $clock, [format %.0f [expr {double($tail_length) / $dbu}]] um"
   }
   incr port $count
 }
@@ -264,9 +326,10 @@ foreach clock $clocks {
 # the last QN to the scan_out driver in place of its tie cell.
 set removed_ties 0
 set report {}
+set lockups {}
 set chain 0
 foreach entry $chains {
-  lassign $entry clock order
+  lassign $entry clock order lockup_at
   set port [expr {$first_port + $chain}]
   set in_term [$block findBTerm "scan_in\[$port\]"]
   set out_term [$block findBTerm "scan_out\[$port\]"]
@@ -281,6 +344,25 @@ foreach entry $chains {
   set step 0
   foreach point $order {
     set inst [lindex $point 0]
+
+    # Put a latch that is open while the launching clock is low between
+    # the two clocks' segments. It holds the last clk flop's value for half
+    # a shift period, so the next flop may see its clock that much later,
+    # and the hold check between the clocks, which the constraints cut,
+    # is not needed.
+    if {$lockup_at > 0 && $step == $lockup_at} {
+      set launch [lindex $order [expr {$step - 1}] 0]
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup]
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm D] connect $feed
+      set feed [odb::dbNet_create $block scan_lockup_q]
+      [$latch findITerm Q] connect $feed
+      $latch setOrient [$launch getOrient]
+      $latch setLocation {*}[$launch getLocation]
+      $latch setPlacementStatus PLACED
+      lappend lockups [list $chain [lindex [split $clock ,] 0] [plain_name [$launch getName]] [plain_name [$inst getName]] $step]
+    }
+
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $feed
@@ -351,6 +433,12 @@ if {$held > 0} {
   stop_flow "$held scan inputs still on scan_en"
 }
 
+# legalize the lockup latch beside its launching flop
+if {$lockups ne {}} {
+  detailed_placement
+  check_placement -verbose
+}
+
 # report the chains
 set chained 0
 set lines {}
@@ -362,6 +450,10 @@ foreach row $report {
   lappend lines [format "%-57s %s" "" $last]
 }
 lappend lines ""
+foreach lockup $lockups {
+  lassign $lockup index launch_clock launch capture count
+  lappend lines "chain $index: lockup latch scan_lockup (DLLx1_ASAP7_75t_R on $launch_clock) after flop $count, from $launch to $capture"
+}
 lappend lines "level $level: $chained of $flop_total scan flops on [llength $report] chains, $removed_ties tie cells removed"
 lappend lines "not on a chain: [llength $unchained]"
 foreach line $unchained {

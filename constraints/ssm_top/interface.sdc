@@ -48,23 +48,21 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Test pins, given the state ports' budget. The scan ports take the
 # budget of the mode (scan_budget), since they are sampled only at the
-# shift clock. The last chain holds the ring node's flip-flops, so its two
-# ports are timed on ring_clk.
+# shift clock. The last chain ends on the ring node's flip-flops, behind
+# a lockup latch, so its scan_out is timed on ring_clk.
 set static_test_ports [get_ports {test_mode scan_en mbist_mode}]
 set_input_delay {*}$core -max 530 $static_test_ports
 set_input_delay {*}$core -min 0 $static_test_ports
-set core_scan_ports {}
-foreach port [get_ports {scan_in[*] scan_out[*]}] {
-  if {[get_full_name $port] ni {scan_in[39] scan_out[39]}} {
-    lappend core_scan_ports $port
+set core_scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne {scan_out[39]}} {
+    lappend core_scan_outputs $port
   }
 }
-set_input_delay {*}$core -max $scan_budget [get_ports -filter "direction == input" $core_scan_ports]
-set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" $core_scan_ports]
-set_output_delay {*}$core -max $scan_budget [get_ports -filter "direction == output" $core_scan_ports]
-set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" $core_scan_ports]
-set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[39]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[39]}]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[39]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[39]}]
 
