@@ -10,8 +10,13 @@ from pathlib import Path
 CHAINS = 8
 MAX_CHAIN = 1000
 FIRST_PORT = {"ssm_part": 0, "ssm_top": 32}
-# flops per clock in the top, from the specification's scan budget
-TOP_CLOCK_LIMITS = {"clk": 7000, "ring_clk": 1000}
+# flops in the top, from the specification's scan budget
+TOP_CLOCKS = ("clk", "ring_clk")
+TOP_FLOP_LIMIT = 8000
+# The top's ring_clk flops share one chain with clk flops, behind a latch
+# that is open while clk is low, since every scan flop takes the rising edge.
+SHARED_CLOCK = {"ssm_top": "ring_clk"}
+LOCKUP_LATCH = re.compile(r"DLLx\d")
 SYNC_FIRST_STAGE = re.compile(r"sync\.stage0($|[$\[])")
 # Only the reset synchronizers keep flops without scan: ASAP7 has no scan flop
 # with an asynchronous clear, and test_mode bypasses them.
@@ -78,11 +83,17 @@ class Netlist:
 def output_pins(kind):
     if kind.startswith("SDF") or kind.startswith("DFF"):
         return {"QN", "Q"}
+    if is_latch(kind):
+        return {"Q"}
     if kind.startswith("ICG"):
         return {"GCLK"}
     if kind.startswith("TIE"):
         return {"H", "L"}
     return {"Y"}
+
+
+def is_latch(kind):
+    return kind.startswith("DLL") or kind.startswith("DHL")
 
 
 def is_buffer(kind):
@@ -110,8 +121,8 @@ def clock_of(netlist, net, seen=None):
 
 
 # Return what a net reaches through buffers and inverters: the scan flops
-# whose SI it drives and whether it reaches a given port, each with the
-# number of inverters on the way.
+# whose SI it drives, the latches whose D it drives, and whether it reaches
+# a given port, each with the number of inverters on the way.
 def reach(netlist, net, port):
     flops = []
     found = None
@@ -126,14 +137,15 @@ def reach(netlist, net, port):
             found = inverters
         for name, pin in netlist.loads[root]:
             kind, pins = netlist.cells[name]
-            if pin == "SI":
+            if pin == "SI" or (pin == "D" and is_latch(kind)):
                 flops.append((name, inverters))
             elif pin == "A" and is_buffer(kind) and "Y" in pins:
                 pending.append((netlist.find(pins["Y"]), inverters + kind.startswith("INV")))
     return flops, found
 
 
-# Follow a chain from its scan_in port, flop by flop, to the scan_out port.
+# Follow a chain from its scan_in port, flop by flop and through any latch,
+# to the scan_out port.
 def trace(netlist, first, last):
     flops = []
     inverters = 0
@@ -150,7 +162,8 @@ def trace(netlist, first, last):
             return flops, inverters, f"loop at {name}"
         flops.append(name)
         inverters += on_way
-        net = netlist.cells[name][1].get("QN", "")
+        kind, pins = netlist.cells[name]
+        net = pins.get("Q", "") if is_latch(kind) else pins.get("QN", "")
     return flops, inverters, "no end"
 
 
@@ -169,31 +182,75 @@ def check_level(level, path):
     sync_flops = {name for name in plain_flops
                   if RESET_SYNC_STAGE.search(name) and ASYNC_CLEAR_FLOP.match(netlist.cells[name][0])}
     plain_flops -= sync_flops
-    clocks = {name: clock_of(netlist, netlist.cells[name][1].get("CLK", "")) for name in scan_flops | sync_flops}
-    verdict(not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan"
-            + f" besides {len(sync_flops)} reset synchronizer stages")
-    for name in sorted(sync_flops):
-        print(f"  reset synchronizer stage: {name} ({netlist.cells[name][0]}, {clocks[name]})")
-    for name in sorted(plain_flops)[:10]:
-        print(f"  without scan: {name} ({netlist.cells[name][0]})")
+    clocks = {name: clock_of(netlist, netlist.cells[name][1].get("CLK", "")) for name in netlist.cells
+              if name in scan_flops | plain_flops | sync_flops}
     enabled = sum(netlist.find(netlist.cells[name][1].get("SE", "")) == netlist.find("scan_en") for name in scan_flops)
     verdict(enabled == len(scan_flops), f"{enabled} of {len(scan_flops)} scan enables on scan_en")
 
-    # each chain
+    # each chain, cut into one segment per clock
+    shared = SHARED_CLOCK.get(level)
     chained = set()
+    lockups = set()
     lengths = []
+    shared_chains = []
     for index in range(CHAINS):
         port = FIRST_PORT[level] + index
         first, last = f"scan_in[{port}]", f"scan_out[{port}]"
-        flops, inverters, problem = trace(netlist, first, last)
+        stages, inverters, problem = trace(netlist, first, last)
+        flops = [name for name in stages if name in scan_flops]
         chained.update(flops)
         lengths.append(len(flops))
-        chain_clocks = sorted({str(clocks[name]) for name in flops})
         verdict(problem is None and flops, f"chain {index} runs from {first} to {last}"
                 + (f" ({problem})" if problem else ""))
         verdict(len(flops) <= MAX_CHAIN, f"chain {index} has {len(flops)} flops (limit {MAX_CHAIN})")
-        verdict(len(chain_clocks) == 1 and chain_clocks[0] != "None",
-                f"chain {index} is on one clock ({', '.join(chain_clocks) or 'none'})")
+
+        segments = []
+        faults = []
+        latch = None
+        for name in stages:
+            kind = netlist.cells[name][0]
+            if is_latch(kind):
+                if latch:
+                    faults.append(f"latches {latch} and {name} in a row")
+                latch = name
+                continue
+            clock = str(clocks[name])
+            if segments and segments[-1]["clock"] == clock:
+                if latch:
+                    faults.append(f"latch {latch} between two {clock} flops")
+            else:
+                if not segments and latch:
+                    faults.append(f"latch {latch} ahead of the first flop")
+                if segments and not latch:
+                    faults.append(f"{segments[-1]['last']} on {segments[-1]['clock']} drives {name} on {clock}"
+                                  " without a lockup latch")
+                if segments and latch:
+                    latch_kind = netlist.cells[latch][0]
+                    if not LOCKUP_LATCH.match(latch_kind) or str(clocks[latch]) != segments[-1]["clock"]:
+                        faults.append(f"latch {latch} ({latch_kind} on {clocks[latch]}) is not open while"
+                                      f" {segments[-1]['clock']} is low")
+                    lockups.add(latch)
+                segments.append({"clock": clock, "count": 0, "last": name, "latch": latch})
+            segments[-1]["count"] += 1
+            segments[-1]["last"] = name
+            latch = None
+        if latch:
+            faults.append(f"latch {latch} ends the chain")
+        names = [segment["clock"] for segment in segments]
+        if shared in names:
+            shared_chains.append(index)
+        allowed = len(segments) == 1 or (len(segments) == 2 and shared in names and names[0] != names[1])
+        verdict(not faults and allowed and "None" not in names,
+                f"chain {index} is on " + ", then ".join(
+                    f"{segment['clock']} ({segment['count']})"
+                    + (f" behind lockup latch {segment['latch']} ({netlist.cells[segment['latch']][0]}"
+                       f" on {clocks[segment['latch']]})" if segment["latch"] else "")
+                    for segment in segments)
+                + "".join(f"; {fault}" for fault in faults))
+        for segment in segments[:-1]:
+            verdict(not SYNC_FIRST_STAGE.search(segment["last"]),
+                    f"chain {index}'s {segment['clock']} segment ends on {segment['last']},"
+                    " not on a synchronizer's first stage")
         if flops:
             verdict(not SYNC_FIRST_STAGE.search(flops[-1]),
                     f"chain {index} ends on {flops[-1]}, not on a synchronizer's first stage")
@@ -204,13 +261,25 @@ def check_level(level, path):
         print(f"  not on a chain: {name}")
     if lengths:
         print(f"INFO {level}: chain lengths {min(lengths)} to {max(lengths)}")
+    if shared:
+        verdict(len(shared_chains) == 1, f"{shared} flops on {len(shared_chains)} chain(s)"
+                f" ({', '.join(map(str, shared_chains)) or 'none'}), which must be one")
+
+    # flops without scan
+    plain_flops -= lockups
+    verdict(not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan"
+            + f" besides {len(sync_flops)} reset synchronizer stages and {len(lockups)} lockup latches")
+    for name in sorted(sync_flops):
+        print(f"  reset synchronizer stage: {name} ({netlist.cells[name][0]}, {clocks[name]})")
+    for name in sorted(plain_flops)[:10]:
+        print(f"  without scan: {name} ({netlist.cells[name][0]})")
 
     # flops of each clock in the top
     # The synchronizer stages are off the chains, so they are kept out of
     # the budget and only need a known clock.
     per_clock = defaultdict(int)
     for name in scan_flops | plain_flops:
-        per_clock[str(clocks.get(name) or clock_of(netlist, netlist.cells[name][1].get("CLK", "")))] += 1
+        per_clock[str(clocks[name])] += 1
     sync_per_clock = defaultdict(int)
     for name in sync_flops:
         sync_per_clock[str(clocks[name])] += 1
@@ -218,12 +287,14 @@ def check_level(level, path):
         print(f"INFO {level}: reset synchronizer stages off the chains: "
               + ", ".join(f"{count} on {clock}" for clock, count in sorted(sync_per_clock.items())))
     if level == "ssm_top":
-        for clock, limit in TOP_CLOCK_LIMITS.items():
-            verdict(per_clock[clock] <= limit, f"{per_clock[clock]} flops on {clock} (limit {limit})")
+        total = sum(per_clock[clock] for clock in TOP_CLOCKS)
+        verdict(total <= TOP_FLOP_LIMIT, f"{total} flops, "
+                + " and ".join(f"{per_clock[clock]} on {clock}" for clock in TOP_CLOCKS)
+                + f" (limit {TOP_FLOP_LIMIT} in all)")
     others = defaultdict(int)
     for counts in (per_clock, sync_per_clock):
         for clock, count in counts.items():
-            if clock not in TOP_CLOCK_LIMITS:
+            if clock not in TOP_CLOCKS:
                 others[clock] += count
     if others:
         verdict(False, "flops on no known clock: " + ", ".join(f"{count} on {clock}" for clock, count in others.items()))
