@@ -56,6 +56,13 @@ what = "unread_input"
 names = ["l2_wr_rsp_tag[0]", "l2_wr_rsp_tag[1]", "l2_wr_rsp_tag[2]", "l2_wr_rsp_tag[3]"]
 reason = "write responses return in order and are matched by generation alone, so the engine reads only the tag's generation bits"
 
+# The scan stitching adds the lockup latch between the clk and ring_clk
+# segments of the last chain.
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "scan lockup latch (DLLx1) between the clk and ring_clk flip-flops of the chain from scan_in[39] to scan_out[39]; it is clocked by clk and open while clk is low, so it holds the last clk flip-flop's value across the ring_clk edge in shift, and it drives only a scan input, so it takes no part in the function"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
