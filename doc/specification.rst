@@ -265,12 +265,46 @@ reset the DMA can wait for every older response and discard it.
 Test
 ----
 
-Scan has 8 chains in each partition and 8 in the top (one of them for
-the ``ring_clk`` flip-flops), none over 1,000 flip-flops, each on one
-clock. In ``shift`` both clocks run at 100 MHz, and ``test_mode``
+Scan has 8 chains in each partition and 8 in the top, none over 1,000
+flip-flops. In ``shift`` both clocks run at 100 MHz, and ``test_mode``
 bypasses the clock gates and the reset synchronizers. ``test_mode`` and
 ``mbist_mode`` change only while both resets are asserted, so no scan
 state survives into functional operation.
+
+Every partition chain is on ``clk``. In the top, the 207 ``ring_clk``
+flip-flops of the ring node end the chain from ``scan_in[39]`` to
+``scan_out[39]``, after that chain's ``clk`` flip-flops, and the
+stitching balances all eight chains to within one flip-flop. A lockup
+latch (``scan_lockup``, a DLLx1) joins the two segments. It is clocked by
+``clk`` and open while ``clk`` is low, so it holds the last ``clk``
+flip-flop's value until half a shift period after the rising edge. The
+first ``ring_clk`` flip-flop may therefore see its clock up to about 5 ns
+after ``clk`` without losing a bit, and the hold check between the two
+clocks, which the constraints cut, is not needed. The latch neither
+inverts nor adds a shift cycle. The scan shift simulation runs
+``ring_clk`` 2.5 ns (a quarter of the shift period) behind ``clk``, so
+that the chain fails without the latch.
+
+With this plan the top can hold 8,000 scan flip-flops (7,793 on ``clk``
+beside the 207 on ``ring_clk``) in eight chains of 1,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops at the budget
+     - clocks
+   * - 0 to 6 (``scan_in[38:32]``)
+     - 1,000 each
+     - ``clk``
+   * - 7 (``scan_in[39]``)
+     - 793, lockup latch, 207
+     - ``clk``, then ``ring_clk``
+
+The frozen top RTL has 9,786 scan flip-flops, so its chains hold 1,223
+and 1,224, over the budget (chain 7 holds 1,016 on ``clk`` and 207 on
+``ring_clk``). The chains as stitched are listed in the document "Scan
+chains".
 
 The March C- controller in the top broadcasts each operation to all 21
 collars through the broadcast pipeline, so every collar acts in the same
@@ -423,8 +457,10 @@ Budgets
      - at each level and in total
    * - scan
      - 8 chains a level, at most 1,000 flip-flops each
-     - at most 8,000 flip-flops in a partition, and 7,000 on ``clk`` and
-       1,000 on ``ring_clk`` in the top (one chain a clock at least)
+     - at most 8,000 flip-flops in a partition, and 8,000 in the top,
+       where the ``ring_clk`` flip-flops share a chain with ``clk``
+       flip-flops behind a lockup latch (7,793 on ``clk`` beside 207 on
+       ``ring_clk``)
    * - pass interval
      - at most 4,608 cycles
      - ``4096 / LANES + 512`` at ``LANES = 1``, sustained with paging

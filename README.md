@@ -61,7 +61,7 @@ committed RTL.
 | partition cells | estimate 22,000 (size check 66,000) | 26,637 synthesized | part-r7 |
 | top cells | estimate 16,000 (size check 48,000) | **67,573 synthesized (62,664 in sign-off's count), over the size check** | top-r9 |
 | partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r7 |
-| top flip-flops and chains | at most 7,000 on `clk` and 1,000 on `ring_clk`, 8 chains of at most 1,000 | **9,579 on `clk` in 7 chains of 1,368 and 1,369** (9,583 at the first synthesis), 207 on `ring_clk`, 6 reset synchronizer stages off the chains | top-r9 |
+| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,579 on `clk` in 7 chains of 1,368 and 1,369** (9,583 at the first synthesis), 207 on `ring_clk`, 6 reset synchronizer stages off the chains | top-r9 |
 | scan shift | every chain shifts, and leaving scan changes no register | passes at both levels | `scripts/scan_shift_sim.py` on part-r7, top-r11 |
 | testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL; gate-level runs of both levels pass from random and all-ones starts | bench, part-r7, top-r9 |
 | coverage | 90% of lines and branches | partition 98.2% and 96.7%, top 98.9% and 97.7% | part-r7, CI |
