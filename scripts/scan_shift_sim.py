@@ -15,6 +15,7 @@ ROOT = Path(__file__).absolute().parent.parent
 LIBERTY_GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SIMPLE": "211120", "SEQ": "220123"}
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+LATCH_PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ROW = re.compile(r"^(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)\s+(\S+)", re.M)
 
 
@@ -43,7 +44,7 @@ def cell_types(netlists):
 
 
 # Read the cells of a Liberty file: the function of each output pin and
-# the state of each flop.
+# the state of each flop and latch.
 def liberty_cells(path):
     opener = gzip.open if str(path).endswith(".gz") else open
     cells = {}
@@ -57,10 +58,13 @@ def liberty_cells(path):
                 kind, name = opening.group(1), opening.group(2).strip().strip('"')
                 group.append((kind, name))
                 if kind == "cell":
-                    cell = cells.setdefault(name, {"inputs": [], "outputs": {}, "flops": [], "other": False})
+                    cell = cells.setdefault(name, {"inputs": [], "outputs": {}, "flops": [], "latches": [],
+                                                   "other": False})
                 elif kind == "ff" and cell is not None:
                     cell["flops"].append({"names": [part.strip() for part in name.split(",")]})
-                elif kind in ("latch", "statetable") and cell is not None:
+                elif kind == "latch" and cell is not None:
+                    cell["latches"].append({"names": [part.strip() for part in name.split(",")]})
+                elif kind == "statetable" and cell is not None:
                     cell["other"] = True
             for _ in range(line.count("}")):
                 if group and group.pop()[0] == "cell":
@@ -81,6 +85,8 @@ def liberty_cells(path):
                     cell["outputs"][name] = value
             elif kind == "ff" and key != "power_down_function":
                 cell["flops"][-1][key] = value
+            elif kind == "latch" and key != "power_down_function":
+                cell["latches"][-1][key] = value
     return cells
 
 
@@ -95,6 +101,11 @@ FLOP_ATTRIBUTES = {"clocked_on", "next_state", "clear", "preset", "clear_preset_
 def plain_flop(flop):
     return len(flop["names"]) == 2 and {"clocked_on", "next_state"} <= set(flop) <= FLOP_ATTRIBUTES | {"names"} \
         and all(flop.get(key, "L") in ("L", "H", "N", "T", "X") for key in ("clear_preset_var1", "clear_preset_var2"))
+
+
+# accept only latches with a data input and an enable
+def plain_latch(latch):
+    return len(latch["names"]) == 2 and set(latch) == {"names", "data_in", "enable"}
 
 
 # Return the value that a clear_preset_var gives a state variable.
@@ -147,6 +158,11 @@ def cell_model(name, cell):
         lines.append(f"  reg {state};")
         lines.append(f"  wire {inverse} = ~{state};")
         lines.append(f"  always @(posedge {flop['clocked_on']}) {state} <= {expression(flop['next_state'])};")
+    for latch in cell["latches"]:
+        state, inverse = latch["names"]
+        lines.append(f"  reg {state};")
+        lines.append(f"  wire {inverse} = ~{state};")
+        lines.append(f"  always @* if ({expression(latch['enable'])}) {state} = {expression(latch['data_in'])};")
     for pin, function in cell["outputs"].items():
         lines.append(f"  assign {pin} = {expression(function)};")
     lines.append("endmodule")
@@ -154,7 +170,7 @@ def cell_model(name, cell):
 
 
 # Write models of the standard cells from the kit's Liberty, which gives
-# every function except the clock gate's.
+# every function except the clock gate's, and of the lockup latch.
 def cell_models(types, work):
     kit = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
     own = {path.stem: path for path in (ROOT / "models").glob("*.v")}
@@ -174,7 +190,8 @@ def cell_models(types, work):
             for name, cell in liberty_cells(matches[0]).items():
                 if name not in wanted:
                     continue
-                if cell["other"] or None in cell["outputs"].values() or not all(map(plain_flop, cell["flops"])):
+                if cell["other"] or None in cell["outputs"].values() or not all(map(plain_flop, cell["flops"])) \
+                        or not all(map(plain_latch, cell["latches"])):
                     sys.exit(f"scan_shift_sim: {name} has no plain function in {matches[0].name}, write its model")
                 models.append(cell_model(name, cell))
                 wanted.discard(name)
@@ -184,6 +201,23 @@ def cell_models(types, work):
     generated.write_text("".join(models))
     listed.write_text(key)
     return [generated] + [own[name] for name in types if name in own]
+
+
+# Write a copy of a netlist without the lockup latch, in which the flop
+# behind it takes the latch's input straight.
+def bypass_lockup(netlist, copy):
+    text = Path(netlist).read_text()
+    latch = re.search(r"^\s*DLL\w+\s+(\\\S+\s|\w+)\s*\((.*?)\);", text, re.M | re.S)
+    if not latch:
+        sys.exit(f"scan_shift_sim: no lockup latch in {netlist}")
+    pins = dict(LATCH_PIN.findall(latch.group(2)))
+    loads = re.compile(r"\.SI\(" + re.escape(pins["Q"]) + r"\s*\)")
+    bypassed, count = loads.subn(f".SI({pins['D']})", text[:latch.start()] + text[latch.end():])
+    if count != 1:
+        sys.exit(f"scan_shift_sim: the lockup latch drives {count} scan inputs")
+    copy.write_text(bypassed)
+    log(f"lockup latch {latch.group(1).strip()} removed and bypassed in {copy}")
+    return copy
 
 
 def main():
@@ -202,6 +236,10 @@ def main():
                         help="leave test mode with ring_rst_n released (a case that must fail)")
     parser.add_argument("--no-reset", action="store_true",
                         help="leave test mode without any reset (a case that must fail)")
+    parser.add_argument("--ring-lag-ns", type=float, default=2.5,
+                        help="ring_clk behind clk in shift, under half the shift period")
+    parser.add_argument("--bypass-lockup", action="store_true",
+                        help="shift with the top's lockup latch bypassed (a case that must fail)")
     parser.add_argument("--lanes", type=int, help="LANES that the ID register shows (default from rtl/ssm_pkg.sv)")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
@@ -227,6 +265,10 @@ def main():
     for netlist in netlists:
         if not netlist.exists():
             sys.exit(f"scan_shift_sim: {netlist} missing")
+    if args.bypass_lockup:
+        if args.level != "ssm_top":
+            sys.exit("scan_shift_sim: only the top has a lockup latch")
+        netlists[0] = bypass_lockup(top_netlist, work / "ssm_top_bypassed.v")
     log(f"{args.level}: {len(lengths)} chains, longest {max(lengths.values())} flops, netlists {' '.join(map(str, netlists))}")
 
     # cell and macro models
@@ -270,6 +312,7 @@ def main():
     # run
     plusargs = [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
     plusargs += [f"+seed={args.seed}", f"+reset_ns={args.reset_ns}", f"+quiet_cycles={args.quiet_cycles}",
+                 f"+ring_lag_ns={args.ring_lag_ns}",
                  f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"]
     if args.level == "ssm_top":
         lanes = args.lanes or re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)",

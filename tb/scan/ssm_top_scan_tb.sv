@@ -132,9 +132,19 @@ module ssm_top_scan_tb;
   bit watching;
   bit ring_watching;
 
-  // Both clocks start together, so they run in phase while shifting.
+  // Start ring_clk a set time after clk (+ring_lag_ns), so that in shift
+  // the chain that crosses from clk to ring_clk sees its capturing clock
+  // late, which only the lockup latch tolerates.
   always #(clk_half) clk = ~clk;
-  always #(ring_half) ring_clk = ~ring_clk;
+
+  initial begin
+    real ring_lag;
+    if (!$value$plusargs("ring_lag_ns=%f", ring_lag)) begin
+      ring_lag = 0.0;
+    end
+    #(ring_lag);
+    forever #(ring_half) ring_clk = ~ring_clk;
+  end
 
   // Drive new scan inputs after the falling edge, and take scan_out there,
   // when it shows the last flop's value after the rising edge.
