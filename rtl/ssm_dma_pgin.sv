@@ -7,6 +7,7 @@ module ssm_dma_pgin #(
   input  logic         rst,
   // beat from the read response, for the two partitions in turn
   input  logic         load,
+  input  logic         capture,
   input  logic [255:0] beat,
   output logic         take_next,
   // links towards the partitions
@@ -74,11 +75,21 @@ module ssm_dma_pgin #(
   end
 
   // shift the held beat one flit per send
+  // The read side captures a beat whenever this stage is predicted free, and
+  // counts it only when it is fresh.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (capture) begin
       held <= beat;
     end else if (send) begin
       held <= {64'd0, held[255:64]};
+    end
+  end
+
+  // capture only into a free stage, and every counted beat
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!capture || remaining_idle == 3'd0);
+      assert (!load || capture);
     end
   end
 

@@ -122,16 +122,24 @@ module ssm_dma_rd #(
   logic         load_waits;
   logic         ready_held;
   logic         ready_step;
+  logic         free_held;
+  logic         free_step;
+  logic [1:0]   take_state_q;
+  logic         take_load_q;
+  logic [1:0]   stage_capture;
 
   assign l2_rd_req_valid = req_valid & port_active;
   assign l2_rd_req_addr = {rd_addr, 5'd0};
   assign l2_rd_req_tag = {generation, 2'd0, rd_stream};
   assign req_accept = l2_rd_req_valid & l2_rd_req_ready;
-  // Register every fresh response at the port straight into the register
-  // that it is for, a page-in stage or the load register. The ready and the
-  // choice between state and load come from flip-flops that predict the next
-  // response's kind, so only the generation compare acts on the port's
-  // inputs. A stale response is dropped at the port.
+  // Register every response at the port straight into the register that
+  // the next one by request order is for, a page-in stage or the load
+  // register. The data enables come from flip-flops that predict that
+  // register and find it free, so the port's valid is their only late term.
+  // The generation compare of the tag acts only on the narrow control
+  // (stage counts, load valid, kind pointer, ready). A stale response then
+  // overwrites a data register that is free at that edge, its last flit
+  // leaving or its beat written, and sets no valid, so it is dropped.
   assign l2_rd_rsp_ready = port_active && rsp_ready_q;
   assign port_rsp_accept = l2_rd_rsp_valid && l2_rd_rsp_ready;
   assign port_rsp_fresh = l2_rd_rsp_tag[7:4] == generation;
@@ -337,6 +345,9 @@ module ssm_dma_rd #(
     end
   end
 
+  assign stage_capture[0] = l2_rd_rsp_valid && port_active && take_state_q[0];
+  assign stage_capture[1] = l2_rd_rsp_valid && port_active && take_state_q[1];
+
   // Stage state beats in two registers, one for partitions 0 and 2 and one for
   // 1 and 3, taking turns. At one lane the partitions take half a beat a cycle
   // in all, which is what two registers of four flits deliver.
@@ -349,6 +360,7 @@ module ssm_dma_rd #(
       .clk         (clk),
       .rst         (rst),
       .load        (stage_load[pair] || stage_load[pair+2]),
+      .capture     (stage_capture[pair]),
       .beat        (l2_rd_rsp_data),
       .take_next   (stage_take_next[pair]),
       .flit_valid  ({pg_valid[pair+2], pg_valid[pair]}),
@@ -396,7 +408,7 @@ module ssm_dma_rd #(
 
   // The token path registers the beat itself, in the history write-data
   // register, which holds it until the write.
-  assign load_capture = rsp_fresh && rsp_load;
+  assign load_capture = l2_rd_rsp_valid && port_active && take_load_q;
   assign load_data = l2_rd_rsp_data;
 
   always_ff @(posedge clk) begin
@@ -434,9 +446,11 @@ module ssm_dma_rd #(
   // fresh state beat moves the turn to the other stage. Neither way asks a
   // stage that is loaded in this cycle, so take_next ignores its own load.
   assign load_waits = load_valid && !load_taken;
-  assign ready_held = hold || (next_is_load_held ? !load_waits : stage_take_next[state_part[0]]);
-  assign ready_step = hold || (next_is_load_step ? !rsp_load && !load_waits
-                                                 : stage_take_next[state_part[0] ^ !rsp_load]);
+  assign free_held = next_is_load_held ? !load_waits : stage_take_next[state_part[0]];
+  assign free_step = next_is_load_step ? !rsp_load && !load_waits
+                                       : stage_take_next[state_part[0] ^ !rsp_load];
+  assign ready_held = hold || free_held;
+  assign ready_step = hold || free_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,6 +459,38 @@ module ssm_dma_rd #(
     end else begin
       rsp_load <= rsp_fresh ? next_is_load_step : next_is_load_held;
       rsp_ready_q <= rsp_fresh ? ready_step : ready_held;
+    end
+  end
+
+  // predict the data register of the next response
+  // Leave these out while the read side holds, because every response then
+  // belongs to an older generation.
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      take_state_q <= 2'd0;
+      take_load_q <= 1'b0;
+    end else if (rsp_fresh) begin
+      take_load_q <= next_is_load_step && free_step;
+      take_state_q[0] <= !next_is_load_step && free_step && (state_part[0] != rsp_load);
+      take_state_q[1] <= !next_is_load_step && free_step && (state_part[0] == rsp_load);
+    end else begin
+      take_load_q <= next_is_load_held && free_held;
+      take_state_q[0] <= !next_is_load_held && free_held && !state_part[0];
+      take_state_q[1] <= !next_is_load_held && free_held && state_part[0];
+    end
+  end
+
+  // check the predicted destination against the tag
+  always_ff @(posedge clk) begin
+    if (!rst && rsp_fresh) begin
+      assert (rsp_load == (l2_rd_rsp_tag[3:0] != STREAM_STATE));
+      assert (rsp_load ? take_load_q : take_state_q[state_part[0]]);
+      assert (!rsp_load || rsp_hist == (load_with_hist && hist_received != 7'(HISTORY_BEATS)));
+    end
+    if (!rst) begin
+      assert (!(take_load_q && take_state_q != 2'd0));
+      assert (take_state_q != 2'd3);
+      assert (!(take_load_q || take_state_q != 2'd0) || rsp_ready_q);
     end
   end
 
