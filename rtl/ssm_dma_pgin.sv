@@ -14,9 +14,8 @@ module ssm_dma_pgin #(
   output logic [1:0]   flit_valid,
   output logic [63:0]  flit_data,
   input  logic [1:0]   credit,
-  // credits returned since the last clear
-  input  logic         clear_count,
-  output logic [11:0]  returned [2]
+  // every flit sent and acknowledged
+  output logic         idle
 );
 
   logic [255:0]  held;
@@ -93,15 +92,7 @@ module ssm_dma_pgin #(
     end
   end
 
-  // count credits of the running page-in
-  for (genvar side = 0; side < 2; side++) begin : g_count
-    always_ff @(posedge clk) begin
-      if (rst || clear_count) begin
-        returned[side] <= 12'd0;
-      end else if (credit[side]) begin
-        returned[side] <= returned[side] + 12'd1;
-      end
-    end
-  end
+  // Report the stage idle once its flits are sent and every credit is back.
+  assign idle = (remaining == 3'd0) && (credits[0] == 6'(DEPTH)) && (credits[1] == 6'(DEPTH));
 
 endmodule

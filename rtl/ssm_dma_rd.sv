@@ -100,7 +100,9 @@ module ssm_dma_rd #(
   logic [1:0]   state_part_next;
   logic [3:0]   stage_load;
   logic [1:0]   stage_take_next;
-  logic [11:0]  returned [4];
+  logic [11:0]  state_received;
+  logic         state_beat;
+  logic [1:0]   stage_idle;
   logic         load_valid;
   logic         load_valid_next;
   logic         load_param;
@@ -157,13 +159,17 @@ module ssm_dma_rd #(
   assign state_check_addr = {state_base, 5'd0};
   assign load_check_addr = {load_base, 5'd0};
 
-  // latch job addresses
+  // The sequencer holds each job's base from the cycle after its start until
+  // the next start.
+  assign state_base = state_addr[31:5];
+  assign load_base = load_addr[31:5];
+
   always_ff @(posedge clk) begin
-    if (state_start) begin
-      state_base <= state_addr[31:5];
+    if (!rst && state_active && !$past(state_start)) begin
+      assert (state_addr == $past(state_addr));
     end
-    if (load_start) begin
-      load_base <= load_addr[31:5];
+    if (!rst && load_active && !$past(load_start)) begin
+      assert (load_addr == $past(load_addr));
     end
   end
 
@@ -352,8 +358,6 @@ module ssm_dma_rd #(
   // 1 and 3, taking turns. At one lane the partitions take half a beat a cycle
   // in all, which is what two registers of four flits deliver.
   for (genvar pair = 0; pair < 2; pair++) begin : g_stage
-    logic [11:0] pair_returned [2];
-
     ssm_dma_pgin #(
       .DEPTH (PGIN_DEPTH)
     ) u_stage (
@@ -366,18 +370,43 @@ module ssm_dma_rd #(
       .flit_valid  ({pg_valid[pair+2], pg_valid[pair]}),
       .flit_data   (pg_data[pair]),
       .credit      ({pg_credit[pair+2], pg_credit[pair]}),
-      .clear_count (state_start),
-      .returned    (pair_returned)
+      .idle        (stage_idle[pair])
     );
 
     assign pg_data[pair+2] = pg_data[pair];
-    assign returned[pair] = pair_returned[0];
-    assign returned[pair+2] = pair_returned[1];
   end
 
-  assign state_done = state_active && !state_wait
-                    && (returned[0] == 12'd2048) && (returned[1] == 12'd2048)
-                    && (returned[2] == 12'd2048) && (returned[3] == 12'd2048);
+  // Finish the page-in when all its beats are in and both stages are idle.
+  // Every partition then has its 2,048 flits and has returned every credit,
+  // because a page-in starts with the stages idle and sends each partition
+  // exactly 512 beats.
+  // Count from a registered strobe, because the tag compare comes too late
+  // for the adder. The count then trails by a cycle, which never delays
+  // state_done: the last beat's four flits and their credits take longer.
+  always_ff @(posedge clk) begin
+    if (rst || state_start) begin
+      state_beat <= 1'b0;
+    end else begin
+      state_beat <= rsp_fresh && !rsp_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state_start) begin
+      state_received <= 12'd0;
+    end else if (state_beat) begin
+      state_received <= state_received + 12'd1;
+    end
+  end
+
+  assign state_done = state_active && !state_wait && (state_received == 12'd2048) && (stage_idle == 2'b11);
+
+  always_ff @(posedge clk) begin
+    if (!rst && state_start) begin
+      assert (stage_idle == 2'b11);
+      assert (!state_active || state_done);
+    end
+  end
 
   // hold one history or parameter beat for the token path
   assign hist_wr_valid = load_valid && !load_param;

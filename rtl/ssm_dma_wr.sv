@@ -295,9 +295,12 @@ module ssm_dma_wr #(
     end
   end
 
+  // The sequencer holds the history base while the page-out runs.
+  assign hist_base = hist_addr[31:5];
+
   always_ff @(posedge clk) begin
-    if (hist_start) begin
-      hist_base <= hist_addr[31:5];
+    if (!rst && hist_active && !$past(hist_start)) begin
+      assert (hist_addr == $past(hist_addr));
     end
   end
 

@@ -74,6 +74,19 @@ module ssm_seq
     S_FLUSH_DRAIN
   } seq_state_t;
 
+  // Only these commands occur, so the pipe carries a code and decodes it
+  // into the issue flops.
+  typedef enum logic [2:0] {
+    P_NONE,
+    P_STEP,
+    P_STEPX,
+    P_PASS_PAGED,
+    P_PASS_PAGEIN,
+    P_PASS_RESIDENT,
+    P_FLUSH,
+    P_FILL
+  } pipe_code_t;
+
   typedef enum logic [2:0] {
     H_IDLE,
     H_HOLD,
@@ -116,7 +129,6 @@ module ssm_seq
   logic        run_paged;
   logic        run_flush;
   logic [15:0] run_ctx;
-  logic [31:5] run_base;
   logic [6:0]  hold_time;
   logic        header_seen;
   logic [11:0] steps_issued;
@@ -154,12 +166,14 @@ module ssm_seq
   logic        pagein;
 
   // command pipe
-  logic        pipe_valid [STAGES];
-  logic [2:0]  pipe_cmd [STAGES];
-  logic [7:0]  pipe_arg [STAGES];
-  logic        decide_valid;
-  logic [2:0]  decide_cmd;
-  logic [7:0]  decide_arg;
+  pipe_code_t  pipe_code [STAGES-1];
+  pipe_code_t  decide_code;
+  logic        pipe_valid;
+  logic [2:0]  pipe_cmd;
+  logic [7:0]  pipe_arg;
+  logic        last_valid;
+  logic [2:0]  last_cmd;
+  logic [7:0]  last_arg;
 
   // find the settings of each packet and compute its context address
   always_ff @(posedge clk) begin
@@ -190,7 +204,7 @@ module ssm_seq
     .clk            (clk),
     .rst            (rst),
     .start          (header_rise),
-    .context_number (next_ctx),
+    .context_number (packet_ctx),
     .ctx_base       (head_base),
     .ctx_stride     (head_stride),
     .done           (addr_done),
@@ -283,25 +297,24 @@ module ssm_seq
 
   assign go_fill = (state == S_IDLE) && !mem_dirty && !pagein_armed && packet_pending && !packet_direct;
 
+  // A page-in is armed only behind a paged pass.
   always_comb begin
-    decide_valid = 1'b1;
-    decide_cmd = BC_NOP;
-    decide_arg = 8'd0;
     if (go_step) begin
-      decide_cmd = BC_STEP;
+      decide_code = P_STEP;
     end else if (go_stepx) begin
-      decide_cmd = BC_STEPX;
+      decide_code = P_STEPX;
+    end else if (go_pass && pagein) begin
+      decide_code = P_PASS_PAGEIN;
+    end else if (go_pass && run_paged) begin
+      decide_code = P_PASS_PAGED;
     end else if (go_pass) begin
-      decide_cmd = BC_PASS;
-      decide_arg = {4'd0, pagein, 1'b0, !run_paged, run_paged};
+      decide_code = P_PASS_RESIDENT;
     end else if (go_flush) begin
-      decide_cmd = BC_PASS;
-      decide_arg = 8'h04;
+      decide_code = P_FLUSH;
     end else if (go_fill) begin
-      decide_cmd = BC_FILL;
-      decide_arg = 8'h01;
+      decide_code = P_FILL;
     end else begin
-      decide_valid = 1'b0;
+      decide_code = P_NONE;
     end
   end
 
@@ -479,24 +492,45 @@ module ssm_seq
   // delay commands until B and C of a step are looked up
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < STAGES; s++) begin
-        pipe_valid[s] <= 1'b0;
+      for (int s = 0; s < STAGES - 1; s++) begin
+        pipe_code[s] <= P_NONE;
       end
+      pipe_valid <= 1'b0;
     end else begin
-      pipe_valid[0] <= decide_valid;
-      for (int s = 1; s < STAGES; s++) begin
-        pipe_valid[s] <= pipe_valid[s-1];
+      pipe_code[0] <= decide_code;
+      for (int s = 1; s < STAGES - 1; s++) begin
+        pipe_code[s] <= pipe_code[s-1];
       end
+      pipe_valid <= last_valid;
     end
   end
 
+  // decode the command into the issue flops
+  always_comb begin
+    last_valid = 1'b1;
+    last_cmd = BC_PASS;
+    last_arg = 8'd0;
+    case (pipe_code[STAGES-2])
+      P_STEP: last_cmd = BC_STEP;
+      P_STEPX: last_cmd = BC_STEPX;
+      P_PASS_PAGED: last_arg = 8'h01;
+      P_PASS_PAGEIN: last_arg = 8'h09;
+      P_PASS_RESIDENT: last_arg = 8'h02;
+      P_FLUSH: last_arg = 8'h04;
+      P_FILL: begin
+        last_cmd = BC_FILL;
+        last_arg = 8'h01;
+      end
+      default: begin
+        last_valid = 1'b0;
+        last_cmd = BC_NOP;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    pipe_cmd[0] <= decide_cmd;
-    pipe_arg[0] <= decide_arg;
-    for (int s = 1; s < STAGES; s++) begin
-      pipe_cmd[s] <= pipe_cmd[s-1];
-      pipe_arg[s] <= pipe_arg[s-1];
-    end
+    pipe_cmd <= last_cmd;
+    pipe_arg <= last_arg;
   end
 
   always_ff @(posedge clk) begin
@@ -511,21 +545,27 @@ module ssm_seq
     bc_n <= steps_issued[5:0];
   end
 
-  assign issue_valid = pipe_valid[STAGES-1];
-  assign issue_cmd = pipe_cmd[STAGES-1];
-  assign issue_arg = pipe_arg[STAGES-1];
-  assign issue_stepx = pipe_valid[STAGES-1] && (pipe_cmd[STAGES-1] == BC_STEPX);
+  assign issue_valid = pipe_valid;
+  assign issue_cmd = pipe_cmd;
+  assign issue_arg = pipe_arg;
+  assign issue_stepx = pipe_valid && (pipe_cmd == BC_STEPX);
   assign stepx_ready = issue_stepx;
 
   // DMA jobs
+  // The DMA reads the job bases from incoming_base and hist_base, which stay
+  // unchanged until the next job of their kind starts.
   assign state_start = go_fill || start_incoming;
-  assign state_addr = packet_addr;
+  assign state_addr = {incoming_base, 5'd0};
   assign stream_push = (go_pass && run_paged) || go_flush;
-  assign stream_addr = {go_flush ? mem_base : run_base, 5'd0};
+
+  // A paged pass writes back the context that was paged in for it, which
+  // incoming_base still holds at go_pass, because the next page-in is armed
+  // only there.
+  assign stream_addr = {go_flush ? mem_base : incoming_base, 5'd0};
 
   always_ff @(posedge clk) begin
-    if (go_pass_start) begin
-      run_base <= packet_addr[31:5];
+    if (!rst && go_pass_start && !packet_resident) begin
+      assert (incoming_valid && incoming_base == packet_addr[31:5]);
     end
   end
 
@@ -533,7 +573,7 @@ module ssm_seq
   assign hist_keep = packet_resident && hist_resident && (hist_base == packet_addr[31:5]);
   assign load_start = packet_pending && !packet_loaded && load_free && !mbist_mode
                     && (hist_state == H_IDLE || hist_state == H_CLEAR);
-  assign load_addr = packet_addr;
+  assign load_addr = {hist_base, 5'd0};
   assign load_hist = !hist_keep;
 
   always_ff @(posedge clk) begin

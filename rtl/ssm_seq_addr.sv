@@ -11,9 +11,9 @@ module ssm_seq_addr (
   output logic [31:0] addr
 );
 
-  logic [15:0] multiplier;
   logic [31:0] addend;
   logic [4:0]  steps;
+  logic [3:0]  bit_index;
 
   // add the shifted stride once per context bit, one bit a cycle
   always_ff @(posedge clk) begin
@@ -29,15 +29,17 @@ module ssm_seq_addr (
     end
   end
 
+  // Take the context bits from the caller's register, which holds the
+  // context number from the cycle after start until the next start.
+  assign bit_index = 4'(5'd16 - steps);
+
   always_ff @(posedge clk) begin
     if (start) begin
-      multiplier <= context_number;
       addend <= {ctx_stride[31:5], 5'd0};
       addr <= {ctx_base[31:5], 5'd0};
     end else if (steps != 5'd0) begin
-      multiplier <= {1'b0, multiplier[15:1]};
       addend <= {addend[30:0], 1'b0};
-      if (multiplier[0]) begin
+      if (context_number[bit_index]) begin
         addr <= addr + addend;
       end
     end
