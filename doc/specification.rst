@@ -108,12 +108,17 @@ The L2 read request port ends in a register slice of two entries, a main
 register that drives the port and a skid register behind it. The port's
 ready only enables these registers, and the DMA picks its next read from
 flip-flops, among them the slice's room flag, so a picked read enters the
-slice in the same cycle. A fresh read response is registered at the port
+slice in the same cycle. A read response is registered at the port
 straight into the register that it is for. A state beat goes into one of
 the two page-in stages. A history or parameter beat goes into the history
 write-data register, which holds it until the front end writes it into
 its macro. The response ready is a flip-flop, set when the register for
-the next response by request order can take it at the next edge.
+the next response by request order can take it at the next edge. Three
+more flip-flops, set in the same cycle, name that register, so the
+port's valid is the only late input of the data registers' load enables.
+The tag's generation compare acts only on the control that counts and
+marks a beat. A stale beat therefore lands only in a register that is free at
+that edge, and it is never marked valid, so nothing reads it.
 
 The L2 write request port has a single port register. A picked write is
 registered first in the copy register, while its beat stays in the
