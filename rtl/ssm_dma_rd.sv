@@ -63,8 +63,10 @@ module ssm_dma_rd #(
   logic [31:5] load_base;
   logic [31:5] rd_addr;
   logic [1:0]  rd_stream;
-  logic [31:5] pick_addr;
+  logic [11:0] pick_offset;
   logic [1:0]  pick_stream;
+  logic [13:0] slice_entry;
+  logic [31:5] slice_addr;
   logic        req_valid;
   logic        req_accept;
   logic        req_accepted;
@@ -255,29 +257,37 @@ module ssm_dma_rd #(
 
   always_comb begin
     if (pick_state) begin
-      pick_addr = state_base + {16'd0, state_issued[1:0], state_issued[10:2]};
+      pick_offset = {1'b0, state_issued[1:0], state_issued[10:2]};
       pick_stream = 2'(STREAM_STATE);
     end else if (hist_can) begin
-      pick_addr = load_base + 27'h000_0800 + {20'd0, hist_issued};
+      pick_offset = 12'h800 + {5'd0, hist_issued};
       pick_stream = 2'(STREAM_HIST);
     end else begin
-      pick_addr = load_base + 27'h000_0880 + {20'd0, param_issued};
+      pick_offset = 12'h880 + {5'd0, param_issued};
       pick_stream = 2'(STREAM_PARAM);
     end
   end
 
   // register the request at the port, with a skid entry for a late ready
+  // The skid entry keeps the offset in the job, and the base is added on the
+  // way into the port register. Both bases stay unchanged until every
+  // request of their job has been answered.
+  assign slice_addr = ((slice_entry[13:12] == 2'(STREAM_STATE)) ? state_base : load_base) + {15'd0, slice_entry[11:0]};
+
   ssm_l2_slice #(
-    .WIDTH (29)
+    .WIDTH       (29),
+    .ENTRY_WIDTH (14)
   ) u_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (pick_state || pick_load),
-    .in_data   ({pick_stream, pick_addr}),
-    .room      (slice_room),
-    .out_valid (req_valid),
-    .out_data  ({rd_stream, rd_addr}),
-    .out_take  (req_accept)
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (pick_state || pick_load),
+    .in_data    ({pick_stream, pick_offset}),
+    .room       (slice_room),
+    .entry      (slice_entry),
+    .entry_port ({slice_entry[13:12], slice_addr}),
+    .out_valid  (req_valid),
+    .out_data   ({rd_stream, rd_addr}),
+    .out_take   (req_accept)
   );
 
   // count issued beats

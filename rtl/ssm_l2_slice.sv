@@ -1,23 +1,27 @@
 // L2 request register slice
 
 module ssm_l2_slice #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int ENTRY_WIDTH = WIDTH
 ) (
-  input  logic             clk,
-  input  logic             rst,
+  input  logic                   clk,
+  input  logic                   rst,
   // entering request, only while room is set
-  input  logic             in_valid,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             room,
+  input  logic                   in_valid,
+  input  logic [ENTRY_WIDTH-1:0] in_data,
+  output logic                   room,
+  // request for the main register, and its port form
+  output logic [ENTRY_WIDTH-1:0] entry,
+  input  logic [WIDTH-1:0]       entry_port,
   // main register
-  output logic             out_valid,
-  output logic [WIDTH-1:0] out_data,
-  input  logic             out_take
+  output logic                   out_valid,
+  output logic [WIDTH-1:0]       out_data,
+  input  logic                   out_take
 );
 
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             load_main;
+  logic                   skid_valid;
+  logic [ENTRY_WIDTH-1:0] skid_data;
+  logic                   load_main;
 
   // The take comes late in the cycle, so it only enables the main register
   // and never reaches the room flag combinationally.
@@ -37,11 +41,13 @@ module ssm_l2_slice #(
   end
 
   // refill the main register, oldest first
+  // The caller turns the entry into its port form, so the skid register
+  // can hold a shorter form.
+  assign entry = skid_valid ? skid_data : in_data;
+
   always_ff @(posedge clk) begin
-    if (load_main && skid_valid) begin
-      out_data <= skid_data;
-    end else if (load_main && in_valid) begin
-      out_data <= in_data;
+    if (load_main && (skid_valid || in_valid)) begin
+      out_data <= entry_port;
     end
   end
 
