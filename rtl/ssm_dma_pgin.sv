@@ -7,15 +7,15 @@ module ssm_dma_pgin #(
   input  logic         rst,
   // beat from the read response, for the two partitions in turn
   input  logic         load,
+  input  logic         capture,
   input  logic [255:0] beat,
   output logic         take_next,
   // links towards the partitions
   output logic [1:0]   flit_valid,
   output logic [63:0]  flit_data,
   input  logic [1:0]   credit,
-  // credits returned since the last clear
-  input  logic         clear_count,
-  output logic [11:0]  returned [2]
+  // every flit sent and acknowledged
+  output logic         idle
 );
 
   logic [255:0]  held;
@@ -74,23 +74,25 @@ module ssm_dma_pgin #(
   end
 
   // shift the held beat one flit per send
+  // The read side captures a beat whenever this stage is predicted free, and
+  // counts it only when it is fresh.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (capture) begin
       held <= beat;
     end else if (send) begin
       held <= {64'd0, held[255:64]};
     end
   end
 
-  // count credits of the running page-in
-  for (genvar side = 0; side < 2; side++) begin : g_count
-    always_ff @(posedge clk) begin
-      if (rst || clear_count) begin
-        returned[side] <= 12'd0;
-      end else if (credit[side]) begin
-        returned[side] <= returned[side] + 12'd1;
-      end
+  // capture only into a free stage, and every counted beat
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!capture || remaining_idle == 3'd0);
+      assert (!load || capture);
     end
   end
+
+  // Report the stage idle once its flits are sent and every credit is back.
+  assign idle = (remaining == 3'd0) && (credits[0] == 6'(DEPTH)) && (credits[1] == 6'(DEPTH));
 
 endmodule

@@ -63,8 +63,10 @@ module ssm_dma_rd #(
   logic [31:5] load_base;
   logic [31:5] rd_addr;
   logic [1:0]  rd_stream;
-  logic [31:5] pick_addr;
+  logic [11:0] pick_offset;
   logic [1:0]  pick_stream;
+  logic [13:0] slice_entry;
+  logic [31:5] slice_addr;
   logic        req_valid;
   logic        req_accept;
   logic        req_accepted;
@@ -100,7 +102,9 @@ module ssm_dma_rd #(
   logic [1:0]   state_part_next;
   logic [3:0]   stage_load;
   logic [1:0]   stage_take_next;
-  logic [11:0]  returned [4];
+  logic [11:0]  state_received;
+  logic         state_beat;
+  logic [1:0]   stage_idle;
   logic         load_valid;
   logic         load_valid_next;
   logic         load_param;
@@ -122,16 +126,24 @@ module ssm_dma_rd #(
   logic         load_waits;
   logic         ready_held;
   logic         ready_step;
+  logic         free_held;
+  logic         free_step;
+  logic [1:0]   take_state_q;
+  logic         take_load_q;
+  logic [1:0]   stage_capture;
 
   assign l2_rd_req_valid = req_valid & port_active;
   assign l2_rd_req_addr = {rd_addr, 5'd0};
   assign l2_rd_req_tag = {generation, 2'd0, rd_stream};
   assign req_accept = l2_rd_req_valid & l2_rd_req_ready;
-  // Register every fresh response at the port straight into the register
-  // that it is for, a page-in stage or the load register. The ready and the
-  // choice between state and load come from flip-flops that predict the next
-  // response's kind, so only the generation compare acts on the port's
-  // inputs. A stale response is dropped at the port.
+  // Register every response at the port straight into the register that
+  // the next one by request order is for, a page-in stage or the load
+  // register. The data enables come from flip-flops that predict that
+  // register and find it free, so the port's valid is their only late term.
+  // The generation compare of the tag acts only on the narrow control
+  // (stage counts, load valid, kind pointer, ready). A stale response then
+  // overwrites a data register that is free at that edge, its last flit
+  // leaving or its beat written, and sets no valid, so it is dropped.
   assign l2_rd_rsp_ready = port_active && rsp_ready_q;
   assign port_rsp_accept = l2_rd_rsp_valid && l2_rd_rsp_ready;
   assign port_rsp_fresh = l2_rd_rsp_tag[7:4] == generation;
@@ -149,13 +161,17 @@ module ssm_dma_rd #(
   assign state_check_addr = {state_base, 5'd0};
   assign load_check_addr = {load_base, 5'd0};
 
-  // latch job addresses
+  // The sequencer holds each job's base from the cycle after its start until
+  // the next start.
+  assign state_base = state_addr[31:5];
+  assign load_base = load_addr[31:5];
+
   always_ff @(posedge clk) begin
-    if (state_start) begin
-      state_base <= state_addr[31:5];
+    if (!rst && state_active && !$past(state_start)) begin
+      assert (state_addr == $past(state_addr));
     end
-    if (load_start) begin
-      load_base <= load_addr[31:5];
+    if (!rst && load_active && !$past(load_start)) begin
+      assert (load_addr == $past(load_addr));
     end
   end
 
@@ -241,29 +257,37 @@ module ssm_dma_rd #(
 
   always_comb begin
     if (pick_state) begin
-      pick_addr = state_base + {16'd0, state_issued[1:0], state_issued[10:2]};
+      pick_offset = {1'b0, state_issued[1:0], state_issued[10:2]};
       pick_stream = 2'(STREAM_STATE);
     end else if (hist_can) begin
-      pick_addr = load_base + 27'h000_0800 + {20'd0, hist_issued};
+      pick_offset = 12'h800 + {5'd0, hist_issued};
       pick_stream = 2'(STREAM_HIST);
     end else begin
-      pick_addr = load_base + 27'h000_0880 + {20'd0, param_issued};
+      pick_offset = 12'h880 + {5'd0, param_issued};
       pick_stream = 2'(STREAM_PARAM);
     end
   end
 
   // register the request at the port, with a skid entry for a late ready
+  // The skid entry keeps the offset in the job, and the base is added on the
+  // way into the port register. Both bases stay unchanged until every
+  // request of their job has been answered.
+  assign slice_addr = ((slice_entry[13:12] == 2'(STREAM_STATE)) ? state_base : load_base) + {15'd0, slice_entry[11:0]};
+
   ssm_l2_slice #(
-    .WIDTH (29)
+    .WIDTH       (29),
+    .ENTRY_WIDTH (14)
   ) u_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (pick_state || pick_load),
-    .in_data   ({pick_stream, pick_addr}),
-    .room      (slice_room),
-    .out_valid (req_valid),
-    .out_data  ({rd_stream, rd_addr}),
-    .out_take  (req_accept)
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (pick_state || pick_load),
+    .in_data    ({pick_stream, pick_offset}),
+    .room       (slice_room),
+    .entry      (slice_entry),
+    .entry_port ({slice_entry[13:12], slice_addr}),
+    .out_valid  (req_valid),
+    .out_data   ({rd_stream, rd_addr}),
+    .out_take   (req_accept)
   );
 
   // count issued beats
@@ -337,35 +361,62 @@ module ssm_dma_rd #(
     end
   end
 
+  assign stage_capture[0] = l2_rd_rsp_valid && port_active && take_state_q[0];
+  assign stage_capture[1] = l2_rd_rsp_valid && port_active && take_state_q[1];
+
   // Stage state beats in two registers, one for partitions 0 and 2 and one for
   // 1 and 3, taking turns. At one lane the partitions take half a beat a cycle
   // in all, which is what two registers of four flits deliver.
   for (genvar pair = 0; pair < 2; pair++) begin : g_stage
-    logic [11:0] pair_returned [2];
-
     ssm_dma_pgin #(
       .DEPTH (PGIN_DEPTH)
     ) u_stage (
       .clk         (clk),
       .rst         (rst),
       .load        (stage_load[pair] || stage_load[pair+2]),
+      .capture     (stage_capture[pair]),
       .beat        (l2_rd_rsp_data),
       .take_next   (stage_take_next[pair]),
       .flit_valid  ({pg_valid[pair+2], pg_valid[pair]}),
       .flit_data   (pg_data[pair]),
       .credit      ({pg_credit[pair+2], pg_credit[pair]}),
-      .clear_count (state_start),
-      .returned    (pair_returned)
+      .idle        (stage_idle[pair])
     );
 
     assign pg_data[pair+2] = pg_data[pair];
-    assign returned[pair] = pair_returned[0];
-    assign returned[pair+2] = pair_returned[1];
   end
 
-  assign state_done = state_active && !state_wait
-                    && (returned[0] == 12'd2048) && (returned[1] == 12'd2048)
-                    && (returned[2] == 12'd2048) && (returned[3] == 12'd2048);
+  // Finish the page-in when all its beats are in and both stages are idle.
+  // Every partition then has its 2,048 flits and has returned every credit,
+  // because a page-in starts with the stages idle and sends each partition
+  // exactly 512 beats.
+  // Count from a registered strobe, because the tag compare comes too late
+  // for the adder. The count then trails by a cycle, which never delays
+  // state_done: the last beat's four flits and their credits take longer.
+  always_ff @(posedge clk) begin
+    if (rst || state_start) begin
+      state_beat <= 1'b0;
+    end else begin
+      state_beat <= rsp_fresh && !rsp_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state_start) begin
+      state_received <= 12'd0;
+    end else if (state_beat) begin
+      state_received <= state_received + 12'd1;
+    end
+  end
+
+  assign state_done = state_active && !state_wait && (state_received == 12'd2048) && (stage_idle == 2'b11);
+
+  always_ff @(posedge clk) begin
+    if (!rst && state_start) begin
+      assert (stage_idle == 2'b11);
+      assert (!state_active || state_done);
+    end
+  end
 
   // hold one history or parameter beat for the token path
   assign hist_wr_valid = load_valid && !load_param;
@@ -396,7 +447,7 @@ module ssm_dma_rd #(
 
   // The token path registers the beat itself, in the history write-data
   // register, which holds it until the write.
-  assign load_capture = rsp_fresh && rsp_load;
+  assign load_capture = l2_rd_rsp_valid && port_active && take_load_q;
   assign load_data = l2_rd_rsp_data;
 
   always_ff @(posedge clk) begin
@@ -434,9 +485,11 @@ module ssm_dma_rd #(
   // fresh state beat moves the turn to the other stage. Neither way asks a
   // stage that is loaded in this cycle, so take_next ignores its own load.
   assign load_waits = load_valid && !load_taken;
-  assign ready_held = hold || (next_is_load_held ? !load_waits : stage_take_next[state_part[0]]);
-  assign ready_step = hold || (next_is_load_step ? !rsp_load && !load_waits
-                                                 : stage_take_next[state_part[0] ^ !rsp_load]);
+  assign free_held = next_is_load_held ? !load_waits : stage_take_next[state_part[0]];
+  assign free_step = next_is_load_step ? !rsp_load && !load_waits
+                                       : stage_take_next[state_part[0] ^ !rsp_load];
+  assign ready_held = hold || free_held;
+  assign ready_step = hold || free_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,6 +498,38 @@ module ssm_dma_rd #(
     end else begin
       rsp_load <= rsp_fresh ? next_is_load_step : next_is_load_held;
       rsp_ready_q <= rsp_fresh ? ready_step : ready_held;
+    end
+  end
+
+  // predict the data register of the next response
+  // Leave these out while the read side holds, because every response then
+  // belongs to an older generation.
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      take_state_q <= 2'd0;
+      take_load_q <= 1'b0;
+    end else if (rsp_fresh) begin
+      take_load_q <= next_is_load_step && free_step;
+      take_state_q[0] <= !next_is_load_step && free_step && (state_part[0] != rsp_load);
+      take_state_q[1] <= !next_is_load_step && free_step && (state_part[0] == rsp_load);
+    end else begin
+      take_load_q <= next_is_load_held && free_held;
+      take_state_q[0] <= !next_is_load_held && free_held && !state_part[0];
+      take_state_q[1] <= !next_is_load_held && free_held && state_part[0];
+    end
+  end
+
+  // check the predicted destination against the tag
+  always_ff @(posedge clk) begin
+    if (!rst && rsp_fresh) begin
+      assert (rsp_load == (l2_rd_rsp_tag[3:0] != STREAM_STATE));
+      assert (rsp_load ? take_load_q : take_state_q[state_part[0]]);
+      assert (!rsp_load || rsp_hist == (load_with_hist && hist_received != 7'(HISTORY_BEATS)));
+    end
+    if (!rst) begin
+      assert (!(take_load_q && take_state_q != 2'd0));
+      assert (take_state_q != 2'd3);
+      assert (!(take_load_q || take_state_q != 2'd0) || rsp_ready_q);
     end
   end
 
