@@ -58,13 +58,6 @@ module ssm_fp_logistic (
     18'h00182, 18'h0016B
   };
 
-  // Classify the input
-  logic value_nan;
-  logic value_clamped;
-
-  assign value_nan = value[30:23] == 8'hFF && value[22:0] != 23'd0;
-  assign value_clamped = value[30:23] > 8'd129 && !value_nan;
-
   // Scale the magnitude to 20 fraction bits
   logic [7:0]  distance;
   logic [4:0]  shift;
@@ -77,39 +70,32 @@ module ssm_fp_logistic (
   // Stage 1 registers
   logic [22:0] scaled_1;
   logic [31:0] value_1;
-  logic        high_1;
-  logic        low_1;
 
   always_ff @(posedge clk) begin
     scaled_1 <= scaled;
     value_1 <= value;
-    high_1 <= value_clamped && !value[31];
-    low_1 <= value_clamped && value[31];
   end
 
-  // Look up the table
+  // Look up the slope
+  logic [17:0] slope_2;
+  logic [6:0]  index_2;
+  logic [15:0] offset_2;
+  logic [31:0] value_2;
+
+  always_ff @(posedge clk) begin
+    slope_2 <= SILU_SLOPE[scaled_1[22:16]];
+    index_2 <= scaled_1[22:16];
+    offset_2 <= scaled_1[15:0];
+    value_2 <= value_1;
+  end
+
+  // Look up the base beside the interpolation
   // A negative input needs 2^24 - G[i], which is ~G[i] + 1 because G[i] has 24 bits.
   logic [23:0] base;
   logic [23:0] complement;
 
-  assign base = SILU_BASE[scaled_1[22:16]];
+  assign base = SILU_BASE[index_2];
   assign complement = ~base + 24'd1;
-
-  logic [23:0] base_2;
-  logic [17:0] slope_2;
-  logic [15:0] offset_2;
-  logic [31:0] value_2;
-  logic        high_2;
-  logic        low_2;
-
-  always_ff @(posedge clk) begin
-    base_2 <= value_1[31] ? complement : base;
-    slope_2 <= SILU_SLOPE[scaled_1[22:16]];
-    offset_2 <= scaled_1[15:0];
-    value_2 <= value_1;
-    high_2 <= high_1;
-    low_2 <= low_1;
-  end
 
   // Interpolate
   logic [33:0] step_sum;
@@ -122,64 +108,77 @@ module ssm_fp_logistic (
     .carry_row(step_carry)
   );
 
+  // Reduce the low half of the rows to its carry
+  // Only floor(slope * r / 2^16) is used, so the low 16 bits matter only through the
+  // carry they pass into bit 16.
+  logic low_carry;
+
+  ssm_fp_prefix_add #(.WIDTH(16)) u_low_add (
+    .a(step_sum[15:0]),
+    .b(step_carry[15:0]),
+    .carry_in(1'b0),
+    .sum(),
+    .carry_out(low_carry)
+  );
+
   // Stage 3 registers
   logic [23:0] base_3;
-  logic [33:0] step_sum_3;
-  logic [33:0] step_carry_3;
+  logic [17:0] step_sum_3;
+  logic [17:0] step_carry_3;
+  logic        low_carry_3;
   logic [31:0] value_3;
-  logic        high_3;
-  logic        low_3;
 
   always_ff @(posedge clk) begin
-    base_3 <= base_2;
-    step_sum_3 <= step_sum;
-    step_carry_3 <= step_carry;
+    base_3 <= value_2[31] ? complement : base;
+    step_sum_3 <= step_sum[33:16];
+    step_carry_3 <= step_carry[33:16];
+    low_carry_3 <= low_carry;
     value_3 <= value_2;
-    high_3 <= high_2;
-    low_3 <= low_2;
   end
 
   // Add the step to the base, or subtract it from the complement for a
-  // negative input. The subtraction rounds the step down as the addition
-  // does, so the low half of the base row is filled with ones.
+  // negative input. The subtraction takes both rows and the carry of the
+  // low half as one step, so it rounds the step down as the addition does.
   logic        negative;
-  logic [39:0] row_base;
-  logic [39:0] row_step_sum;
-  logic [39:0] row_step_carry;
-  logic [39:0] row_sum;
-  logic [39:0] row_carry;
-  logic [39:0] interpolated;
+  logic [23:0] row_step_sum;
+  logic [23:0] row_step_carry;
+  logic [23:0] row_sum;
+  logic [23:0] row_carry;
   logic [23:0] logistic;
 
   assign negative = value_3[31];
-  assign row_base = {base_3, {16{negative}}};
   assign row_step_sum = negative ? ~{6'd0, step_sum_3} : {6'd0, step_sum_3};
   assign row_step_carry = negative ? ~{6'd0, step_carry_3} : {6'd0, step_carry_3};
-  assign row_sum = row_base ^ row_step_sum ^ row_step_carry;
-  assign row_carry = {((row_base[38:0] & row_step_sum[38:0]) | (row_base[38:0] & row_step_carry[38:0]) | (row_step_sum[38:0] & row_step_carry[38:0])), negative};
+  assign row_sum = base_3 ^ row_step_sum ^ row_step_carry;
+  assign row_carry = {((base_3[22:0] & row_step_sum[22:0]) | (base_3[22:0] & row_step_carry[22:0]) | (row_step_sum[22:0] & row_step_carry[22:0])), negative};
 
-  ssm_fp_prefix_add #(.WIDTH(40)) u_logistic_add (
+  ssm_fp_prefix_add #(.WIDTH(24)) u_logistic_add (
     .a(row_sum),
     .b(row_carry),
-    .carry_in(negative),
-    .sum(interpolated),
+    .carry_in(negative ^ low_carry_3),
+    .sum(logistic),
     .carry_out()
   );
-
-  assign logistic = interpolated[39:16];
 
   // Stage 4 registers
   logic [23:0] logistic_4;
   logic [31:0] value_4;
-  logic        high_4;
-  logic        low_4;
 
   always_ff @(posedge clk) begin
     logistic_4 <= logistic;
     value_4 <= value_3;
-    high_4 <= high_3;
-    low_4 <= low_3;
   end
+
+  // Classify the input
+  logic value_nan;
+  logic value_clamped;
+  logic high;
+  logic low;
+
+  assign value_nan = value_4[30:23] == 8'hFF && value_4[22:0] != 23'd0;
+  assign value_clamped = value_4[30:23] > 8'd129 && !value_nan;
+  assign high = value_clamped && !value_4[31];
+  assign low = value_clamped && value_4[31];
 
   // Normalize the logistic value, which is at least 2^-12
   logic [3:0]  leading_zeros;
@@ -200,8 +199,8 @@ module ssm_fp_logistic (
   // A clamped input goes through the multiplier as v * 1 or -0 * 1, which
   // gives v itself or -0 without a select after the multiplier.
   always_ff @(posedge clk) begin
-    factor <= low_4 ? 32'h80000000 : value_4;
-    scale <= high_4 || low_4 ? 32'h3F800000 : {1'b0, 8'd126 - {4'd0, leading_zeros}, normalized[22:0]};
+    factor <= low ? 32'h80000000 : value_4;
+    scale <= high || low ? 32'h3F800000 : {1'b0, 8'd126 - {4'd0, leading_zeros}, normalized[22:0]};
   end
 
 endmodule
