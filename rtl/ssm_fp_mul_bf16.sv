@@ -37,23 +37,35 @@ module ssm_fp_mul_bf16 (
     .carry_row(carry_row)
   );
 
+  // Fold zero and infinity into the exponent
+  // A zero operand stands as -512 and an infinite one as +448. Both stay out of range
+  // after the normalize step, so the range checks give the zero and the infinity, and
+  // a zero times an infinity is already NaN.
+  logic [9:0] exponent;
+
+  always_comb begin
+    if (a_zero || b_zero) begin
+      exponent = 10'h200;
+    end else if (a_special || b_special) begin
+      exponent = 10'h1C0;
+    end else begin
+      exponent = {2'b00, a[14:7]} + {2'b00, b[14:7]} - 10'd127;
+    end
+  end
+
   // Stage 1 registers
   logic [15:0] sum_row_1;
   logic [15:0] carry_row_1;
   logic [9:0]  exponent_1;
   logic        sign_1;
   logic        nan_1;
-  logic        infinite_1;
-  logic        zero_1;
 
   always_ff @(posedge clk) begin
     sum_row_1 <= sum_row;
     carry_row_1 <= carry_row;
-    exponent_1 <= {2'b00, a[14:7]} + {2'b00, b[14:7]} - 10'd127;
+    exponent_1 <= exponent;
     sign_1 <= a[15] ^ b[15];
     nan_1 <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
-    infinite_1 <= a_special || b_special;
-    zero_1 <= a_zero || b_zero;
   end
 
   // Add the rows
@@ -67,45 +79,46 @@ module ssm_fp_mul_bf16 (
     .carry_out()
   );
 
+  // Check the range for both normalize steps while the rows are added
+  logic below_one;
+  logic below_zero;
+  logic above_254;
+  logic above_253;
+
+  assign below_one = exponent_1[9] || exponent_1 == 10'd0;
+  assign below_zero = exponent_1[9];
+  assign above_254 = !exponent_1[9] && exponent_1[8:0] > 9'd254;
+  assign above_253 = !exponent_1[9] && exponent_1[8:0] > 9'd253;
+
   // Normalize by at most one place, exactly
-  logic [9:0]  exponent_norm;
+  logic [7:0]  exponent_norm;
   logic [14:0] fraction_norm;
+  logic        underflow;
+  logic        overflow;
 
-  assign exponent_norm = exponent_1 + {9'd0, full_product[15]};
+  assign exponent_norm = full_product[15] ? exponent_1[7:0] + 8'd1 : exponent_1[7:0];
   assign fraction_norm = full_product[15] ? full_product[14:0] : {full_product[13:0], 1'b0};
-
-  // Stage 2 registers
-  logic [14:0] fraction_2;
-  logic [7:0]  exponent_2;
-  logic        underflow_2;
-  logic        overflow_2;
-  logic        sign_2;
-  logic        nan_2;
-  logic        infinite_2;
-  logic        zero_2;
-
-  always_ff @(posedge clk) begin
-    fraction_2 <= fraction_norm;
-    exponent_2 <= exponent_norm[7:0];
-    underflow_2 <= exponent_norm[9] || exponent_norm == 10'd0;
-    overflow_2 <= !exponent_norm[9] && exponent_norm[8:0] > 9'd254;
-    sign_2 <= sign_1;
-    nan_2 <= nan_1;
-    infinite_2 <= infinite_1;
-    zero_2 <= zero_1;
-  end
+  assign underflow = full_product[15] ? below_zero : below_one;
+  assign overflow = full_product[15] ? above_253 : above_254;
 
   // Select the result
+  // The product is exact, so it is final here and the last stage only holds it.
+  logic [31:0] product_2;
+
   always_ff @(posedge clk) begin
-    if (nan_2) begin
-      product <= 32'h7FC00000;
-    end else if (infinite_2 || overflow_2) begin
-      product <= {sign_2, 8'hFF, 23'd0};
-    end else if (zero_2 || underflow_2) begin
-      product <= {sign_2, 31'd0};
+    if (nan_1) begin
+      product_2 <= 32'h7FC00000;
+    end else if (overflow) begin
+      product_2 <= {sign_1, 8'hFF, 23'd0};
+    end else if (underflow) begin
+      product_2 <= {sign_1, 31'd0};
     end else begin
-      product <= {sign_2, exponent_2, fraction_2, 8'd0};
+      product_2 <= {sign_1, exponent_norm, fraction_norm, 8'd0};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= product_2;
   end
 
 endmodule
