@@ -37,7 +37,7 @@ module ssm_conv_datapath (
 
   assign addend = first_delay[FP_MUL_LAT-1] ? bf16_to_fp32(bias) : sum;
 
-  ssm_fp_add u_add (
+  ssm_fp_add_compact u_add (
     .clk(clk),
     .a(addend),
     .b(product),

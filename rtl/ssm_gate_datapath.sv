@@ -35,7 +35,7 @@ module ssm_gate_datapath (
   // Add the skip term
   logic [31:0] sum;
 
-  ssm_fp_add u_add (
+  ssm_fp_add_compact u_add (
     .clk(clk),
     .a(y_delay[FP_MUL_LAT-1]),
     .b(skip),

@@ -8,6 +8,7 @@ module fp_add_tb;
   logic [31:0] a = '0;
   logic [31:0] b = '0;
   logic [31:0] sum;
+  logic [31:0] compact_sum;
   logic [95:0] vectors [$];
   logic [95:0] line;
   string       path;
@@ -19,6 +20,14 @@ module fp_add_tb;
     .a(a),
     .b(b),
     .sum(sum)
+  );
+
+  // The top's adder must give the same sums
+  ssm_fp_add_compact compact (
+    .clk(clk),
+    .a(a),
+    .b(b),
+    .sum(compact_sum)
   );
 
   always #1 clk = ~clk;
@@ -46,6 +55,13 @@ module fp_add_tb;
         if (errors <= 10) begin
           $display("fp_add: %h + %h gave %h, expected %h", vectors[i-FP_ADD_LAT][95:64],
                    vectors[i-FP_ADD_LAT][63:32], sum, vectors[i-FP_ADD_LAT][31:0]);
+        end
+      end
+      if (i >= FP_ADD_LAT && compact_sum !== vectors[i-FP_ADD_LAT][31:0]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("fp_add: compact %h + %h gave %h, expected %h", vectors[i-FP_ADD_LAT][95:64],
+                   vectors[i-FP_ADD_LAT][63:32], compact_sum, vectors[i-FP_ADD_LAT][31:0]);
         end
       end
       if (i < vectors.size()) begin
