@@ -44,7 +44,7 @@ module ssm_front_silu
 
   // form silu(z) for the gate
   // The factor of a gate row is z or -0, so its low half is zero.
-  ssm_fp_mul_narrow u_gate_silu (
+  ssm_fp_mul_narrow_compact u_gate_silu (
     .clk(clk),
     .a(scale),
     .b(factor[31:16]),

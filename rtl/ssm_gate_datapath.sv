@@ -15,7 +15,7 @@ module ssm_gate_datapath (
   // Scale the skip input
   logic [31:0] skip;
 
-  ssm_fp_mul_narrow u_skip (
+  ssm_fp_mul_narrow_compact u_skip (
     .clk(clk),
     .a(d),
     .b(x),

@@ -8,6 +8,7 @@ module mul_narrow_tb;
   logic [31:0] a = '0;
   logic [15:0] b = '0;
   logic [31:0] product;
+  logic [31:0] compact_product;
   logic [79:0] vectors [$];
   logic [79:0] line;
   string       path;
@@ -19,6 +20,14 @@ module mul_narrow_tb;
     .a(a),
     .b(b),
     .product(product)
+  );
+
+  // The top's multiplier must give the same products
+  ssm_fp_mul_narrow_compact compact (
+    .clk(clk),
+    .a(a),
+    .b(b),
+    .product(compact_product)
   );
 
   always #1 clk = ~clk;
@@ -46,6 +55,13 @@ module mul_narrow_tb;
         if (errors <= 10) begin
           $display("mul_narrow: %h * %h gave %h, expected %h", vectors[i-FP_MUL_LAT][79:48],
                    vectors[i-FP_MUL_LAT][47:32], product, vectors[i-FP_MUL_LAT][31:0]);
+        end
+      end
+      if (i >= FP_MUL_LAT && compact_product !== vectors[i-FP_MUL_LAT][31:0]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("mul_narrow: compact %h * %h gave %h, expected %h", vectors[i-FP_MUL_LAT][79:48],
+                   vectors[i-FP_MUL_LAT][47:32], compact_product, vectors[i-FP_MUL_LAT][31:0]);
         end
       end
       if (i < vectors.size()) begin
