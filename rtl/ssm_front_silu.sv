@@ -25,7 +25,7 @@ module ssm_front_silu
   logic [SILU_LAT:0]     front_pipe;
   logic [31:0]           multiplier_a;
   logic [31:0]           multiplier_b;
-  logic [31:0]           product;
+  logic [17:0]           product;
 
   // give the gate every cycle it asks for
   // A gate row uses the full multiplier SILU_LAT cycles after its request, and a
@@ -65,7 +65,7 @@ module ssm_front_silu
   assign multiplier_a = gate_pipe[SILU_LAT-1] ? gate_total : factor;
   assign multiplier_b = gate_pipe[SILU_LAT-1] ? gate_value : scale;
 
-  ssm_fp_mul u_multiply (
+  ssm_fp_mul_silu u_multiply (
     .clk(clk),
     .a(multiplier_a),
     .b(multiplier_b),
@@ -73,8 +73,10 @@ module ssm_front_silu
   );
 
   // narrow to BF16
+  // The multiplier keeps fraction bits 14 to 0 as one sticky bit, which is all that
+  // the rounding reads of them.
   always_ff @(posedge clk) begin
-    result <= fp32_to_bf16(product);
+    result <= fp32_to_bf16({product, 14'd0});
   end
 
   assign front_result_valid = front_pipe[SILU_LAT];

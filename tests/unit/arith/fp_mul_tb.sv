@@ -8,6 +8,8 @@ module fp_mul_tb;
   logic [31:0] a = '0;
   logic [31:0] b = '0;
   logic [31:0] product;
+  logic [17:0] silu_product;
+  logic [31:0] expected;
   logic [95:0] vectors [$];
   logic [95:0] line;
   string       path;
@@ -19,6 +21,14 @@ module fp_mul_tb;
     .a(a),
     .b(b),
     .product(product)
+  );
+
+  // The SiLU's multiplier keeps fraction bits 14 to 0 as one sticky bit
+  ssm_fp_mul_silu silu (
+    .clk(clk),
+    .a(a),
+    .b(b),
+    .product(silu_product)
   );
 
   always #1 clk = ~clk;
@@ -46,6 +56,14 @@ module fp_mul_tb;
         if (errors <= 10) begin
           $display("fp_mul: %h * %h gave %h, expected %h", vectors[i-FP_MUL_LAT][95:64],
                    vectors[i-FP_MUL_LAT][63:32], product, vectors[i-FP_MUL_LAT][31:0]);
+        end
+      end
+      expected = i >= FP_MUL_LAT ? vectors[i-FP_MUL_LAT][31:0] : '0;
+      if (i >= FP_MUL_LAT && silu_product !== {expected[31:15], expected[14:0] != 15'd0}) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("fp_mul: silu %h * %h gave %h, expected %h", vectors[i-FP_MUL_LAT][95:64],
+                   vectors[i-FP_MUL_LAT][63:32], silu_product, {expected[31:15], expected[14:0] != 15'd0});
         end
       end
       if (i < vectors.size()) begin
