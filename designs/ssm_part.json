@@ -45,6 +45,9 @@
    "rtl/ssm_sram_64x64.sv",
    "rtl/ssm_fp_decay.sv",
    "rtl/ssm_fp_logistic.sv",
+   "rtl/ssm_fp_add_compact.sv",
+   "rtl/ssm_fp_mul_narrow_compact.sv",
+   "rtl/ssm_fp_mul_silu.sv",
    "rtl/ssm_front_silu.sv",
    "rtl/ssm_conv_datapath.sv",
    "rtl/ssm_gate_datapath.sv",
