@@ -7,8 +7,12 @@ module ssm_disc_datapath (
   output logic [31:0] stepx
 );
 
+  import ssm_pkg::*;
+
   // Multiply exactly, since both operands are BF16
-  ssm_fp_mul_bf16 u_multiply (
+  ssm_fp_mul_bf16 #(
+    .LATENCY(DISC_LAT)
+  ) u_multiply (
     .clk(clk),
     .a(step),
     .b(x),

@@ -1,6 +1,8 @@
 // BF16 product in FP32
 
-module ssm_fp_mul_bf16 (
+module ssm_fp_mul_bf16 #(
+  parameter int LATENCY = 3
+) (
   input  logic        clk,
   input  logic [15:0] a,
   input  logic [15:0] b,
@@ -102,7 +104,7 @@ module ssm_fp_mul_bf16 (
   assign overflow = full_product[15] ? above_253 : above_254;
 
   // Select the result
-  // The product is exact, so it is final here and the last stage only holds it.
+  // The product is exact, so it is final here and a third stage only holds it.
   logic [31:0] product_2;
 
   always_ff @(posedge clk) begin
@@ -117,8 +119,12 @@ module ssm_fp_mul_bf16 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    product <= product_2;
+  if (LATENCY > 2) begin : hold
+    always_ff @(posedge clk) begin
+      product <= product_2;
+    end
+  end else begin : direct
+    assign product = product_2;
   end
 
 endmodule

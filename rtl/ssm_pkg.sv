@@ -25,7 +25,7 @@ package ssm_pkg;
   localparam int FP_ADD_LAT = 4;
   localparam int SILU_LAT = 8;
   localparam int GATE_LAT = SILU_LAT + FP_MUL_LAT + 1;
-  localparam int DISC_LAT = FP_MUL_LAT;
+  localparam int DISC_LAT = FP_MUL_LAT - 1;
 
   // wrapper request to read register
   localparam int RAM_RD_LAT = 3;
