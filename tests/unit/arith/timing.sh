@@ -19,7 +19,7 @@ export UNIT_LIB_DIR=$lib
 export UNIT_OUT_DIR=$out
 export UNIT_SOURCES="$(ls rtl/ssm_pkg.sv rtl/ssm_fp_*.sv rtl/ssm_*_datapath.sv rtl/ssm_front_silu.sv 2>/dev/null)"
 
-for top in ${*:-ssm_fp_mul ssm_fp_add ssm_fp_mul_bf16 ssm_fp_mul_narrow ssm_fp_decay ssm_fp_logistic ssm_disc_datapath ssm_conv_datapath ssm_gate_datapath ssm_front_silu}; do
+for top in ${*:-ssm_fp_mul ssm_fp_add ssm_fp_mul_bf16 ssm_fp_mul_narrow ssm_fp_mul_silu ssm_fp_add_compact ssm_fp_mul_narrow_compact ssm_fp_decay ssm_fp_logistic ssm_disc_datapath ssm_conv_datapath ssm_gate_datapath ssm_front_silu}; do
   export UNIT_TOP=$top
   echo "== $top: synthesizing"
   timeout 900 yosys -q -l "$out/$top.yosys.log" -c tests/unit/arith/synth.tcl > /dev/null
