@@ -22,8 +22,12 @@ named as in the testbench (``+test=NAME``).
        its own, and the parameter macro takes a later context's A and D
        while the gate still finishes rows 56 to 63.
      - serious
-     - Step and D are held in current and next register sets, and D of
-       a pass retires after the gate releases its last row. The decay is
+     - The discretization and the gate each hold the step or D of the
+       pass they work on, and the next pass's step and D wait in free
+       words of the parameter macro until the current pass's are
+       retired (since the top register recovery; before it, in a second
+       register set). D of a pass retires after the gate releases its
+       last row. The decay is
        taken by the sequencer when its pass starts, long before the next
        packet's can be written, which an assertion in the parameter
        block checks.
@@ -199,3 +203,100 @@ named as in the testbench (``+test=NAME``).
      - Outstanding counts survive a core reset, and ``STATUS.l2_idle``
        shows when older requests are answered.
      - ``core_reset``
+
+Top register recovery
+---------------------
+
+The top's RTL was changed after its freeze to bring its scan flip-flops
+toward the scan budget (R13). The plan of the cut (see the top inventory
+in the specification) was reviewed in the same way before any RTL
+changed, by a reviewer who saw only the requirements, the specification
+and the plan. Rows T1 to T7 are the review's. T8 and T9 were found while
+the cut was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The parameter macro's new reads of the next pass's D and step land
+       in the read register in cycles that are free only while tap 3's
+       weight is staged. With that staging register removed, a read
+       granted as the fetch goes idle overwrites weight 3 before terms
+       13 to 15 take it.
+     - serious
+     - The weight-3 staging register stays. The new reads are granted
+       only at fetch counts 1 and 2 of a group, or with no group in fetch
+       or launch, and an assertion in the front end checks that no read
+       lands while a term or the PARAM step reads the register.
+     - token unit run ``numerics +test=reloads``, which forces D and step
+       reloads at fetch counts 3 to 15 and compares every output
+   * - T2
+     - The four cuts together save about 1,200 flip-flops, short of the
+       1,786 that 8 chains of 1,000 need.
+     - serious
+     - None found that keeps the plan and the frozen partition. The miss
+       stays open with its figure.
+     - scan check (``scripts/check_scan.py``) on the new top
+   * - T3
+     - Taking a read response's load enables from ``hold`` instead of
+       the tag's generation accepts old responses as fresh when the L2
+       answers reads that were outstanding across a reset of both
+       domains.
+     - serious
+     - The generation compare stays on every control term. Only the wide
+       data registers load on the port's valid and a flip-flop that names
+       the free register for the next response, so an old beat can land
+       only in a register that nothing reads.
+     - assertions in ``ssm_dma_rd`` that every fresh response's stream
+       matches the predicted register, and every bench run
+   * - T4
+     - A four-entry SiLU queue and x/z staging in the port register would
+       let the front end bind the pass at two or three lanes.
+     - minor
+     - Those cuts did not land (T8).
+     - ``workload``
+   * - T5
+     - The claim that holding x beats in the port register leaves the pass
+       interval unchanged was not shown.
+     - minor
+     - Measured: the pass interval rose to 6,402 cycles, so that cut did
+       not land.
+     - ``workload`` (``FIGURE pass_cycles``)
+   * - T6
+     - The compact multipliers move exponent and range logic into the
+       product stage with no depth argument.
+     - minor
+     - Kept only with at least 150 ps of unit slack on every changed
+       stage: 178 ps for the SiLU multiplier and 214 ps for the FP32 x
+       BF16 multiplier.
+     - ``tests/unit/arith/timing.sh``
+   * - T7
+     - Sharing the SiLU's operand select between the gate and the front
+       end removed a pipe whose exclusivity no check covered.
+     - minor
+     - That cut was dropped.
+     - none needed
+   * - T8
+     - The sequencer waits at most 64 cycles after a pass starts for the
+       next packet's header. A front end about 14 cycles slower in the
+       last row quad misses the window, and the next pass then runs
+       without its page-in, so the interval jumps from about 4,330 to
+       6,400 cycles.
+     - minor
+     - Open. The two-entry x/z staging uses 10 of the 24 cycles of
+       margin that were measured.
+     - ``workload`` (``FIGURE pass_cycles``)
+   * - T9
+     - After a reset of both domains with reads outstanding, each old
+       response still decrements the read count, which wraps, so reads
+       stay blocked.
+     - minor
+     - Open. The bench's L2 model stops a run that issues reads while
+       older responses are pending, so no bench run reaches the case.
+     - none
