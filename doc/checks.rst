@@ -237,6 +237,26 @@ How each check was seen to fail
      - ``FAIL`` skew of 1694.5 ps against the limit of 53.3 ps; also a
        missing SPEF, a partition netlist without ``ssm_part`` and ideal
        clocks each fail
+   * - hand-off SDC (``flow/handoff_sdc_check.tcl``)
+     - the partition's ``func`` SDC at SS with the output delay of
+       ``res_valid`` raised to 500 ps
+     - ``FAIL res_valid slack_max 51.205429 ps, 87.673370 ps with the
+       project's constraints`` (exit status 1)
+   * - hand-off timing model (``flow/handoff_views.tcl``)
+     - the partition's constraints read with the driver kept
+     - ``FLOW FAIL: ... ssm_part_TT.model.sdc still sets an input driver``
+   * - hand-off folder (``scripts/check_handoff.py``)
+     - the partition's LEF without the pin ``bc_arg[3]`` and with ``VSS``
+       as a signal pin
+     - ``FAIL ssm_part.lef has a pin for every port and no other signal
+       pin (318 matched, 1 without pin, 1 extra)``, and ``FAIL ssm_part.lef
+       supply pin VSS, USE GROUND``
+   * - hand-off top layout (``scripts/check_handoff.py``)
+     - a top GDS made for the test, whose four ``ssm_part`` instances hold
+       only the partition's own shapes and none of its cells
+     - ``FAIL ssm_top.gds holds the partition's layout shape for shape on
+       every layer (50/0: 3312 of 18028; ...)``; the same GDS with the
+       partition's whole tree passes
 
 Surviving mutants
 -----------------

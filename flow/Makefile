@@ -207,3 +207,74 @@ ifeq ($(abspath $(CURDIR)),$(abspath $(FLOW_ROOT)/flow))
 .PHONY: ci
 ci: flow-ci
 endif
+
+# Hand-off to chip integration
+#
+# The hand-off reads the final files as they stand and never restarts the
+# flow, so that it holds exactly the layout that was signed off. A stamp of
+# each level holds the checksum of those files and changes only with them;
+# run make flow-final first.
+HANDOFF_DIR := $(FLOW_ROOT)/build/handoff
+HANDOFF_CORNERS := SS TT FF
+handoff_finals_ssm_part := 9_final.odb 9_final.def 9_final.v 9_final.spef 9_final.gds \
+  final/ssm_part.lef final/ssm_part_SS.lib final/ssm_part_TT.lib final/ssm_part_FF.lib
+handoff_finals_ssm_top := 9_final.odb 9_final.def 9_final.v 9_final.spef 9_final.gds
+
+$(HANDOFF_DIR)/work/%.finals: FORCE
+	@mkdir -p $(@D)
+	@cd $(FLOW_ROOT)/$(FLOW_BUILD)/$* && for file in $(handoff_finals_$*); do \
+	  test -s $$file || { echo "handoff: $(FLOW_BUILD)/$*/$$file missing, run make flow-final first"; exit 1; }; \
+	done
+	@set -o pipefail; sums=$$(cd $(FLOW_ROOT)/$(FLOW_BUILD)/$* && sha256sum $(handoff_finals_$*)) || exit 1; \
+	if [ "$$sums" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sums" > $@; echo "handoff: final files of $* changed"; fi
+
+HANDOFF_LEVELS := ssm_part ssm_top
+HANDOFF_RUN = cd $(FLOW_ROOT) && mkdir -p $(HANDOFF_DIR)/logs && env
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+# Copy what the flow already wrote from the final database. The
+# partition's LEF and Liberty are the routed views that the top was built
+# and signed off against. ASAP7 has one set of extraction rules, so the
+# extracted wires are the same at every corner.
+define handoff_level_rules
+$$(HANDOFF_DIR)/$(1).gds $$(HANDOFF_DIR)/$(1).v: $$(HANDOFF_DIR)/$(1).%: $$(HANDOFF_DIR)/work/$(1).finals
+	cp $$(FLOW_ROOT)/$$(FLOW_BUILD)/$(1)/9_final.$$* $$@
+
+$$(HANDOFF_DIR)/$(1)_%.spef: $$(HANDOFF_DIR)/work/$(1).finals
+	cp $$(FLOW_ROOT)/$$(FLOW_BUILD)/$(1)/9_final.spef $$@
+
+$$(HANDOFF_DIR)/$(1).%.sdc: $$(HANDOFF_DIR)/work/$(1).finals flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl $$(wildcard $$(FLOW_ROOT)/constraints/$(1)/*.sdc)
+	$$(HANDOFF_RUN) LEVEL=$(1) MODE=$$(word 1,$$(subst ., ,$$*)) CORNER=$$(word 2,$$(subst ., ,$$*)) \
+	  $$(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $$(HANDOFF_DIR)/logs/$(1).$$*.log 2>&1 || { tail -5 $$(HANDOFF_DIR)/logs/$(1).$$*.log; exit 1; }
+	$$(HANDOFF_RUN) LEVEL=$(1) MODE=$$(word 1,$$(subst ., ,$$*)) CORNER=$$(word 2,$$(subst ., ,$$*)) \
+	  $$(HANDOFF_OPENROAD) flow/handoff_sdc_check.tcl > $$(HANDOFF_DIR)/logs/$(1).$$*.check.log 2>&1 || { tail -5 $$(HANDOFF_DIR)/logs/$(1).$$*.check.log; exit 1; }
+	tail -1 $$(HANDOFF_DIR)/logs/$(1).$$*.check.log
+
+HANDOFF_FILES_$(1) := $$(addprefix $$(HANDOFF_DIR)/$(1),.gds .v .lef $$(foreach corner,$$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) \
+  $$(foreach mode,$$(FLOW_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),.$$(mode).$$(corner).sdc)))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
+
+$(HANDOFF_DIR)/ssm_part.lef: $(HANDOFF_DIR)/work/ssm_part.finals
+	cp $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part.lef $@
+
+$(HANDOFF_DIR)/ssm_part_%.lib: $(HANDOFF_DIR)/work/ssm_part.finals
+	cp $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_$*.lib $@
+
+# top timing models, one session a corner, and its abstract from the slow one
+$(HANDOFF_DIR)/ssm_top_%.lib: $(HANDOFF_DIR)/work/ssm_top.finals flow/handoff_views.tcl constraints/ssm_top/func.sdc constraints/ssm_top/interface.sdc
+	$(HANDOFF_RUN) LEVEL=ssm_top CORNER=$* $(HANDOFF_OPENROAD) flow/handoff_views.tcl > $(HANDOFF_DIR)/logs/ssm_top_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/logs/ssm_top_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/ssm_top.lef: $(HANDOFF_DIR)/ssm_top_SS.lib
+	test -s $@
+
+# Check the folder, then list every file with its source and checksum.
+.PHONY: handoff handoff-ssm_part handoff-ssm_top
+handoff-ssm_part handoff-ssm_top: handoff-%: $$(HANDOFF_FILES_$$*)
+	cd $(FLOW_ROOT) && python3 scripts/check_handoff.py $*
+	cd $(FLOW_ROOT) && python3 scripts/handoff_manifest.py $*
+
+handoff: $(HANDOFF_FILES_ssm_part) $(HANDOFF_FILES_ssm_top)
+	cd $(FLOW_ROOT) && python3 scripts/check_handoff.py ssm_part ssm_top
+	cd $(FLOW_ROOT) && python3 scripts/handoff_manifest.py ssm_part ssm_top

@@ -86,6 +86,7 @@ with NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make flow-place` | synthesis, floorplan, power grid, scan flops and placement of both levels |
 | `make flow-final` | both levels through scan stitching, clock tree, routing and GDS, with the partition's routed views |
 | `make signoff` | `flow-final`, then `signoff run` on both levels and the own checks of `doc/checks.rst` (`scripts/signoff.sh`) |
+| `make handoff` | every view of both levels for chip integration in `build/handoff/`, from the final databases, with its check and manifest (see `doc/integration.rst`) |
 
 `make ci` ends with a line `N passed, N failed`, one count for each step.
 
@@ -102,5 +103,5 @@ with NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `flow/` | the Yosys and OpenROAD flow, one script per stage |
 | `scripts/` | the floorplan, scan, utilization, SLVT and broadcast checks, the scan shift simulation, flat timing, the clock skew report across levels, the IR sum, the top's supply bump sources, and the CI and sign-off steps |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `doc/` | specification, interface, arithmetic and design review |
+| `doc/` | specification, interface, arithmetic, design review and the integration guide |
 | `runs/` | run records, report excerpts, layout pictures and the recorded sign-off figures (`runs/signoff.csv`) |
