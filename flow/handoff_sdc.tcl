@@ -9,7 +9,7 @@ set handoff_dir build/handoff
 set name $level.$mode.$corner
 file mkdir $handoff_dir/work
 
-# Read the final layout at one corner, as sign-off times it. The
+# Read the final layout at one corner, as flow/finish.tcl times it. The
 # parasitics go in ahead of the constraints and again after them, because
 # a load set later is timed wrongly until they are read again.
 read_db $out_dir/9_final.odb
