@@ -115,29 +115,10 @@ flip-flops across its pins. The timing models are written with propagated
 clocks and a source latency of zero, so the insertion delay of ``ssm_top``
 is inside its arcs, and you need not add it to your own budget.
 
-The partition's own arrival at its port flip-flops, from its clock pin,
-was measured on its final database (``final/ssm_part_CORNER.clock``, 300
-port flip-flops):
+The top's trunks are balanced against the partition's own insertion
+delay, given below for each corner.
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - least (ps)
-     - mean (ps)
-     - greatest (ps)
-   * - SS
-     - 289.5
-     - 326.6
-     - 356.8
-   * - TT
-     - 222.0
-     - 245.1
-     - 264.1
-   * - FF
-     - 181.1
-     - 198.5
-     - 211.0
+.. include:: integration/ssm_part_clock.rst
 
 The insertion delay from the ``clk`` and ``ring_clk`` ports and the skew
 across the partition pins come from ``scripts/clock_report.tcl`` on both

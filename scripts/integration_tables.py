@@ -151,6 +151,26 @@ def chain_table(level, netlist_path):
     return text
 
 
+# Write the partition's own clock arrival at its port flip-flops, as
+# flow/abstract.tcl gives it for the top's clock trunks.
+def clock_table(level, final):
+    rows = []
+    count = None
+    for corner in ("SS", "TT", "FF"):
+        path = final / "final" / f"{level}_{corner}.clock"
+        if not path.exists():
+            sys.exit(f"integration_tables: {path} missing")
+        figures = dict(line.split() for line in path.read_text().splitlines() if line and not line.startswith("#"))
+        count = figures["port_flip_flops"]
+        rows.append((corner, figures["least"], figures["mean"], figures["greatest"]))
+    text = header(final / "final" / f"{level}_CORNER.clock")
+    text += paragraph(f"Clock arrival at the {count} port flip-flops of ``{level}``, from its clock pin, "
+                      "on its final database and extracted wires.")
+    text += list_table(("corner", "least (ps)", "mean (ps)", "greatest (ps)"), rows)
+    print(f"integration_tables: {level} clock arrival from {final / 'final'}")
+    return text
+
+
 # Return the flip-flops that reach a net through buffers and logic, at
 # most depth cells back.
 def flops_behind(netlist, net, depth):
@@ -246,7 +266,7 @@ def main():
     parser.add_argument("levels", nargs="+", choices=("ssm_part", "ssm_top"))
     parser.add_argument("--build", default="build/flow", help="flow build folder")
     parser.add_argument("--out", default="doc/integration", help="folder of the included tables")
-    parser.add_argument("--tables", nargs="+", choices=("pins", "chains", "bist"), default=["pins", "chains", "bist"])
+    parser.add_argument("--tables", nargs="+", choices=("pins", "chains", "bist", "clock"), default=["pins", "chains", "bist", "clock"])
     parser.add_argument("--def", dest="definition", help="DEF of the pin table instead of the final one, for one level")
     args = parser.parse_args()
     if args.definition and len(args.levels) != 1:
@@ -266,6 +286,8 @@ def main():
             (out / f"{level}_pins.rst").write_text(pin_table(level, args.definition or definition))
         if "chains" in args.tables:
             (out / f"{level}_chains.rst").write_text(chain_table(level, netlist))
+        if "clock" in args.tables and level == "ssm_part":
+            (out / f"{level}_clock.rst").write_text(clock_table(level, final))
         if "bist" in args.tables:
             bist = partition_bist_table if level == "ssm_part" else top_bist_table
             (out / f"{level}_bist.rst").write_text(bist(netlist, definition))
