@@ -220,10 +220,17 @@ handoff_finals_ssm_part := 9_final.odb 9_final.def 9_final.v 9_final.spef 9_fina
   final/ssm_part.lef final/ssm_part_SS.lib final/ssm_part_TT.lib final/ssm_part_FF.lib
 handoff_finals_ssm_top := 9_final.odb 9_final.def 9_final.v 9_final.spef 9_final.gds
 
+# The partition's routed views are written after its final database, so
+# views older than the database belong to an earlier run.
+handoff_views_ssm_part := final/ssm_part.lef final/ssm_part_SS.lib final/ssm_part_TT.lib final/ssm_part_FF.lib
+
 $(HANDOFF_DIR)/work/%.finals: FORCE
 	@mkdir -p $(@D)
 	@cd $(FLOW_ROOT)/$(FLOW_BUILD)/$* && for file in $(handoff_finals_$*); do \
 	  test -s $$file || { echo "handoff: $(FLOW_BUILD)/$*/$$file missing, run make flow-final first"; exit 1; }; \
+	done
+	@cd $(FLOW_ROOT)/$(FLOW_BUILD)/$* && for file in $(handoff_views_$*); do \
+	  test $$file -nt 9_final.odb || { echo "handoff: $(FLOW_BUILD)/$*/$$file is older than 9_final.odb, run make flow-final first"; exit 1; }; \
 	done
 	@set -o pipefail; sums=$$(cd $(FLOW_ROOT)/$(FLOW_BUILD)/$* && sha256sum $(handoff_finals_$*)) || exit 1; \
 	if [ "$$sums" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sums" > $@; echo "handoff: final files of $* changed"; fi
@@ -274,6 +281,9 @@ $(HANDOFF_DIR)/ssm_top.lef: $(HANDOFF_DIR)/ssm_top_SS.lib
 handoff-ssm_part handoff-ssm_top: handoff-%: $$(HANDOFF_FILES_$$*)
 	cd $(FLOW_ROOT) && python3 scripts/check_handoff.py $*
 	cd $(FLOW_ROOT) && python3 scripts/handoff_manifest.py $*
+
+# The top's layout is compared with the partition's.
+handoff-ssm_top: $(HANDOFF_DIR)/ssm_part.gds
 
 handoff: $(HANDOFF_FILES_ssm_part) $(HANDOFF_FILES_ssm_top)
 	cd $(FLOW_ROOT) && python3 scripts/check_handoff.py ssm_part ssm_top
