@@ -527,6 +527,54 @@ multipliers. The history and parameter macros' collars hold 256-bit and
 alone exceed the estimate, which is why the top's planned size is its
 synthesis at RTL freeze.
 
+The top's RTL was then changed to bring its flip-flops toward the scan
+budget (design review R13 and T1 to T9). The flat synthesis went from
+9,792 to 9,081 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops at freeze
+     - after
+     - change
+   * - ``u_token.u_params``
+     - 668
+     - 467
+     - one set of D and step held, the next pass's set in free words of
+       the parameter macro, one context entry
+   * - ``u_token.u_xz``
+     - 509
+     - 372
+     - two x/z staging entries instead of three
+   * - ``u_dma_rd``, ``u_dma_wr``, ``u_seq``
+     - 3,622
+     - 3,425
+     - job bases read from the sequencer, one page-in beat count in place
+       of four credit counts, the command pipe encoded, the context
+       multiplier and the request skid narrowed
+   * - ``u_token.u_silu``, ``u_token.u_gate``, ``u_token.u_disc``,
+       ``u_token.u_front``
+     - 3,875
+     - 3,699
+     - top-only adder and multiplier copies that fold zero and infinity
+       into the exponent and keep only the bits their consumers read,
+       the logistic's table one stage later, the discretization's product
+       in two stages
+   * - every other unit
+     - 1,118
+     - 1,118
+     -
+
+The scan flip-flops are then 9,075 (8,868 on ``clk``), against 8,000 in
+eight chains of 1,000, so the scan target is still missed. The page-out
+buffers (1,536 flip-flops) follow from the partition's six link credits,
+the macros' write-data and read registers from the memory plan, and the
+remaining pipeline registers from the clock. Cuts that would have slowed
+the front end's last row quad (a four-entry SiLU queue, x beats held in
+the port register) made the next header miss the sequencer's 64-cycle
+wait and raised the pass interval to 6,400 cycles (T8).
+
 Arithmetic
 ----------
 
