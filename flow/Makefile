@@ -188,6 +188,16 @@ inventory: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/reports/inventory.json
 	  $(FLOW_BUILD)/ssm_top/1_synth.v > $(FLOW_BUILD)/ssm_top/reports/inventory.rst
 	@echo "inventory written to $(FLOW_BUILD)/ssm_top/reports/inventory.rst"
 
+# pictures of the final placement, without wires or supply straps
+.PHONY: pictures
+pictures: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/9_final.odb $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/9_final.odb
+	cd $(FLOW_ROOT) && for level in ssm_part ssm_top; do \
+	  lefs="$(flow_lefs_ssm_top)"; \
+	  [ $$level = ssm_part ] && lefs="$(flow_lefs_ssm_part)"; \
+	  python3 flow/density_picture.py $(FLOW_BUILD)/$$level/9_final.def \
+	    $(FLOW_BUILD)/$$level/reports/$${level}_final.png $$([ $$level = ssm_top ] && echo 2400 || echo 900) $$lefs || exit 1; \
+	done
+
 # level targets
 .PHONY: ssm_part-synth ssm_top-synth ssm_part-place ssm_top-place ssm_part-views flow-place flow-ci flow-clean
 ssm_part-synth ssm_top-synth: %-synth: $(FLOW_ROOT)/$(FLOW_BUILD)/%/1_synth.v

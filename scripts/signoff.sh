@@ -26,9 +26,14 @@ step() {
   fi
 }
 
-# the sign-off command, partition first, since the top needs its verdict
+# the sign-off command, partition first, since the top needs its verdict;
+# RECORD=1 lets it add its figures to runs/signoff.csv
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 for level in ssm_part ssm_top; do
-  step "$level" signoff run signoff/$level.toml -j "$jobs" --out build/signoff/$level
+  step "$level" signoff run signoff/$level.toml -j "$jobs" "${record[@]}" --out build/signoff/$level
   grep -E "^SIGNOFF" "build/signoff/logs/$level.log"
 done
 
