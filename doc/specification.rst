@@ -415,11 +415,11 @@ example from run part-l3 (``runs/``):
      - 144.288 x 102.330 um, 14,765 um2
    * - partition die, with 1.296 um and 1.080 um margins (frozen)
      - 146.880 x 104.490 um, 15,347.5 um2
-   * - top core (four partitions, two 5.2 um channels, a 168.9 um top
+   * - top core (four partitions, two 5.2 um channels, a 163.3 um top
        tile and a 34.0 um band)
-     - 766.800 x 138.510 um, 5.5 to 1
+     - 761.184 x 138.510 um, 5.5 to 1
    * - top die, with 1.296 um and 1.080 um margins
-     - 769.392 x 140.670 um, 108,230 um2
+     - 763.776 x 140.670 um, 107,440 um2
 
 The routed partition of run part-r7 holds 4,565 um2 of cells in this
 core, 49.9% of the 9,147 um2 of core less the macros
@@ -428,9 +428,11 @@ core, 49.9% of the 9,147 um2 of core less the macros
 The partition's height is chosen so that the whole engine stays a strip of
 about five to one, and its width then follows from the area. The
 partition's outline above is frozen with the partition's RTL. The top
-tile's width follows from the top's synthesized area (8,086 um2 for the
-frozen top RTL, run top-r9, at a tile density of 0.60), so the top's
-outline is fixed by its frozen RTL.
+tile's width follows from the top's synthesized area at a tile density of
+0.60. The outline frozen at RTL freeze (run top-r9, 8,086 um2, a 168.9 um
+tile, 108,230 um2 of die) sets the die-area goal. After the register
+recovery the top synthesizes to 7,755 um2, which gives the 163.3 um tile
+and the die in the table (run top-r12).
 
 Budgets
 -------
