@@ -266,7 +266,10 @@ survivor is answered with a test that kills it, or with the reason why it
 cannot be told apart from the RTL. The RTL is never changed to remove
 one. The table lists the survivors of the command's default draw, from
 ``signoff run signoff/ssm_part.toml`` and from
-``signoff run signoff/ssm_top.toml --only mutants``.
+``signoff run signoff/ssm_top.toml --only mutants``. The draw numbers its
+mutants anew when the RTL changes, so each top row also names the RTL it
+was drawn on: the first top, or the top after its register recovery
+(*Design review*, section "Top register recovery").
 
 The command proves a partition mutant at the partition's own ports, where
 every broadcast field is free. Several partition survivors differ from
@@ -350,7 +353,7 @@ ever issues such a command, you must answer them again with a test.
        of its argument.
      - Equivalent in the engine. The sequencer issues a fill only with
        the argument 0x01.
-   * - ``ssm_top`` 30 (all)
+   * - ``ssm_top`` 30 (all), first top
      - ``ssm_fp_mul_bf16.sv:87``, in the step·x multiplier of the
        discretization unit: the zero flag of the last stage is stuck at
        0, so a zero step or x gives a product with the other operand's
@@ -360,12 +363,68 @@ ever issues such a command, you must answer them again with a test.
        mutant's product is near 2 and changes 38 beats of the final
        state. The draw's earlier cases had no zero step with an x of 2 or
        more, so the tiny product vanished in every sum.
-   * - ``ssm_top`` 100 (control)
-     - ``ssm_dma_rd.sv:196``: ``load_with_hist`` loses its reset.
+   * - ``ssm_top`` 15 (all), register recovery
+     - ``ssm_fp_add_compact.sv:151``, in the convolution adder: bit 1 of
+       the coarse normalize shift is inverted. When the sum has 7, 11, 15,
+       19, 23 or 27 leading zeros, it leaves with its last fraction bit
+       set. With 0 to 3 leading zeros the bit lands in the sticky, round or
+       last bit instead.
+     - Killed by the ``numerics`` run. Rows 33 and 34 of head 1 in its
+       first context add a bias near 2\ :sup:`9` and 2\ :sup:`10` to the
+       product of a weight and the token input, cancel seven leading bits,
+       and give 10.90625 and 18.5625. Both are BF16 ties that round to
+       even, so the mutant's low bit rounds x up and the run fails with
+       "pass 0 beat 16 head 1 row 33: expected 3e88 seen 3e89". Random
+       sums almost never cancel seven bits onto an exact tie.
+   * - ``ssm_top`` 22 (all), register recovery
+     - ``ssm_fp_logistic.sv:158``: the carry into the logistic add is
+       the inverse of the sign, without the carry of the low half of the
+       interpolation rows. Where that half gives no carry, the logistic is
+       one unit of 2\ :sup:`-24` too large for a positive argument and
+       one unit too small for a negative one.
+     - Killed by the ``numerics`` run. Three more convolution sums
+       between -7.9 and -7.2 join the silu arguments in rows 17 to 32 of
+       head 1, where the logistic is near 2\ :sup:`-11` and one unit
+       moves the BF16 silu. Rows 34 of head 0 and 33 of head 2 in the
+       second context do the same for silu(z) in the gate. The run fails
+       with "pass 0 beat 14 head 1 row 31: expected b8d0 seen b8cf".
+   * - ``ssm_top`` 30 (all), register recovery
+     - ``ssm_fp_mul_narrow_compact.sv:106``, in the gate's multiply of z
+       by its logistic: the guard bit is stuck at 0, so silu(z) is cut to
+       FP32 instead of rounded to nearest.
+     - Killed by the ``numerics`` run. Rows 32 and 33 of head 0 and row
+       32 of heads 1 and 2 in the second context have an x of 8 or more
+       from the bias alone and a z chosen so that D·x·silu(z) lies within
+       one unit of silu(z) of a BF16 rounding boundary. The run fails with
+       "pass 1 beat 16 head 0 row 32: expected 4092 seen 4091". A
+       one-unit error in silu(z) reaches the BF16 output only that close
+       to a boundary. A search over about a million combinations of head,
+       x and z found these four.
+   * - ``ssm_top`` 97 (control), register recovery
+     - ``ssm_front.sv:606``: the parameter macro's read grant no longer
+       waits for a parameter write of the DMA when no group is in fetch or
+       launch. A read of a step or D word granted in such a cycle would
+       take the port's address, so the write would land in the read's
+       word.
+     - Equivalent in the engine. A packet's reads of its step, for the
+       stream and for each head's decay, and of its D are all granted by
+       the cycle after its convolution ends. D comes last, once the gate
+       has ended the previous pass, and the last x beat of the packet
+       waits for that. The DMA writes the next packet's parameters only
+       after the convolution has ended and the sequencer has written back
+       or kept its history. A
+       monitor on a copy of the RTL, over 62 runs of the top testbench's
+       packet tests with L2 latencies from 2 to 300 cycles and stall seeds
+       1 to 12, found no cycle with a read waiting beside a parameter
+       write, and at least 75 cycles from the last read to the first
+       parameter write.
+   * - ``ssm_top`` 99 (control), register recovery
+     - ``ssm_dma_rd.sv:212``: ``load_with_hist`` loses its reset. It was
+       number 100 of the first top's draw.
      - Equivalent at every port. It is read only while ``load_active``
        is high, through the load pick and ``load_done``, and
        ``load_active`` rises only at a load start, which writes
        ``load_with_hist`` in the same cycle. A core reset still clears
-       ``load_active``. The request slice's skid register takes the pick
-       address in idle cycles too, but a real request replaces it before
-       it can reach the port.
+       ``load_active``. The request slice's skid register takes the
+       stream and offset of the pick in idle cycles too, but a real
+       request replaces them before they can reach the port.

@@ -87,13 +87,29 @@ EDGE_Z = [0x4100, 0xC100, 0x40FF, 0xC0FF, 0x4101, 0xC101, 0x7FC0, 0x7F80,
 
 # (bias, token input) with weights (0, 0, 0, 1), giving silu arguments between -8 and -4 whose
 # BF16 result depends on the last unit of the table interpolation. They were found by a search
-# over such sums for ones where a lost carry inside the interpolation multiply changes the result.
+# over such sums for ones where a lost carry inside the interpolation multiply, or a wrong carry
+# out of the low half of its rows, changes the result.
 SILU_CARRY_CHANNELS = [
     (0xC08B, 0x3BF3), (0xC0A6, 0x3B12), (0xC0A6, 0xBB4A), (0xC0AC, 0x3B4B), (0xC0C3, 0xBB19),
     (0xC0CC, 0xBA77), (0xC0DA, 0x3A83), (0xC0DC, 0xB97B), (0xC0DD, 0xB93C), (0xC0DF, 0xBAB3),
-    (0xC0FB, 0xBA5C), (0xC0FE, 0xBAB5), (0xC0FF, 0xBC06),
+    (0xC0FB, 0xBA5C), (0xC0FE, 0xBAB5), (0xC0FF, 0xBC06), (0xC0F3, 0xB9E6), (0xC0FA, 0xBC17),
+    (0xC0E7, 0xBBA8),
 ]
 SILU_CARRY_ROW = len(CLAMP_CHANNELS)
+
+# (bias, last weight, token input) with the other weights 0. The last convolution add cancels
+# seven leading bits, and its sum (10.90625 and 18.5625) is a BF16 tie that must round to even,
+# so any stray low bit from the normalize shift rounds it up.
+CANCEL_CHANNELS = [(0x4444, 0x3F8F, 0xC42D), (0x44B4, 0x3FAB, 0xC485)]
+CANCEL_ROW = SILU_CARRY_ROW + len(SILU_CARRY_CHANNELS)
+
+# (head, row, x, z) of the gate context, with x from the bias alone. Each gate output depends
+# on the FP32 rounding of silu(z) or on the last unit of its logistic. They were found by a
+# search over x and z against the D of each head.
+GATE_ROUND_ROWS = [
+    (0, 32, 0x4100, 0x3F51), (0, 33, 0x417A, 0xBFE2), (1, 32, 0x4132, 0xBF5A),
+    (2, 32, 0x4156, 0xBF78), (0, 34, 0x41B9, 0xC0F6), (2, 33, 0x417A, 0xBC44),
+]
 
 # Rows of head 3 whose x is near the BF16 maximum. In the first pass the step of head 3 is
 # +0, so step*x must be exactly zero. In the second the decay is infinite, so the state
@@ -136,6 +152,13 @@ def edge_context_general(rng):
         for tap, weight in enumerate([0x0000, 0x0000, 0x0000, 0x3F80]):
             params["weights"][tap][channel] = weight
 
+    # convolution sums that cancel to a tie
+    for row, (bias, last, _) in enumerate(CANCEL_CHANNELS, CANCEL_ROW):
+        channel = model.ROWS + row
+        params["bias"][channel] = bias
+        for tap, weight in enumerate([0x0000, 0x0000, 0x0000, last]):
+            params["weights"][tap][channel] = weight
+
     return context
 
 
@@ -161,6 +184,13 @@ def edge_context_gate(rng):
             for tap in range(4):
                 params["weights"][tap][channel] = 0x0000
 
+    # x of the rows that test the rounding of silu(z)
+    for head, row, value, _ in GATE_ROUND_ROWS:
+        channel = head * model.ROWS + row
+        params["bias"][channel] = value
+        for tap in range(4):
+            params["weights"][tap][channel] = 0x0000
+
     # D with a tie in its low half, the last one overflowing
     params["d"] = [0x3F808000, 0xBF818000, 0x3E4A8000, 0x7E958000]
     return context
@@ -179,6 +209,8 @@ def edge_packet(rng, context, index):
             packet["x"][1][row] = value
         for row, (_, value) in enumerate(SILU_CARRY_CHANNELS, SILU_CARRY_ROW):
             packet["x"][1][row] = value
+        for row, (_, _, value) in enumerate(CANCEL_CHANNELS, CANCEL_ROW):
+            packet["x"][1][row] = value
         for row in HUGE_X_ROWS:
             packet["x"][3][row] = 0x7F7F if row % 2 == 0 else 0xFF7F
         for row, value in enumerate(EDGE_Z):
@@ -189,6 +221,8 @@ def edge_packet(rng, context, index):
     for head in range(model.HEADS):
         for row in range(32):
             packet["z"][head][row] = rng.choice([0x4100, 0x4180, 0x4200, 0xC100, 0xC200])
+    for head, row, _, value in GATE_ROUND_ROWS:
+        packet["z"][head][row] = value
     return packet
 
 
