@@ -60,6 +60,37 @@ if {$level eq "ssm_top"} {
   puts "took [llength $partitions] partition clock pins off the tree"
 }
 
+# Swap the clock gates of the partition's port flip-flops to low Vt. A
+# gated branch is one gate deeper than a free one, and the gated port
+# flip-flops came 35 ps after the free ones (run part-r7). Sign-off holds
+# every register on a port path within 53.3 ps of the mean arrival of all
+# registers, which the gated port flip-flops missed by 2.2 ps once the free
+# ones were delayed (run part-r8). Swapping every gate moved the mean with
+# them and missed by 2.4 ps (run part-r9), so only these gates are swapped.
+if {$level eq "ssm_part"} {
+  source flow/clock_insertion.tcl
+  set port_names [flow_port_registers]
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set feeds_port 0
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $port_names [[$iterm getInst] getName]] >= 0} {
+        set feeds_port 1
+        break
+      }
+    }
+    if {$feeds_port} {
+      replace_cell [get_cells [$inst getName]] ICGx1_ASAP7_75t_L
+      incr gates
+    }
+  }
+  puts "$gates clock gates of port flip-flops swapped to low Vt"
+}
+
 # Build the register tree without obstruction awareness. With it, branch
 # buffers were pushed out beside the macros, far from their leaves, and the
 # interface strip's registers came 60 ps after the mean. Leaf clusters span
@@ -154,9 +185,9 @@ report_corner_slack "tree built"
 # balances the two coarsely: run part-r7's port flip-flops spread over 67 ps
 # at SS (106 gated ones 35 ps after the rest), which alone breaks the skew
 # limit across the partition's pins. Each round gives the early port
-# flip-flops of one leaf net a buffer of their own. A buffer adds about
-# 30 ps, so only flip-flops more than 22 ps ahead of the late group get
-# one (estimate at SS: 52 ps of spread down to 30 on run part-r7's tree).
+# flip-flops of one leaf net a buffer of their own. A buffer adds 30 to
+# 40 ps, so only flip-flops more than 30 ps ahead of the late group get
+# one, and none lands far after it.
 if {$level eq "ssm_part"} {
   source flow/clock_insertion.tcl
   set port_registers [flow_port_registers]
@@ -174,7 +205,7 @@ if {$level eq "ssm_part"} {
       $round [lindex $sorted 0] [lindex $sorted end] $target]
     set early [dict create]
     dict for {name arrival} $arrivals {
-      if {$arrival < $target - 22.0} {
+      if {$arrival < $target - 30.0} {
         set inst [$block findInst $name]
         dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
       }

@@ -298,6 +298,48 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 76,232
+   * - part-r8
+     - ``ssm_part``
+     - as part-r7, early free port flip-flops delayed by leaf buffers, ECO
+       slew goal 5% under the limit
+     - ECO, extracted, sign-off (FAIL, port skew)
+     - +14.0
+     - not recorded
+     - +7.4 at FF
+     - 0
+     - 0
+     - 4,519
+   * - part-r9
+     - ``ssm_part``
+     - as part-r8, every clock gate low Vt, 30 ps threshold
+     - ECO, extracted, sign-off (FAIL, port skew)
+     - +6.8
+     - not recorded
+     - +6.6 at FF
+     - 0
+     - 0
+     - 4,528
+   * - part-r10
+     - ``ssm_part``
+     - as part-r9, only the port flip-flops' clock gates low Vt
+     - ECO, extracted, sign-off (PASS)
+     - +24.6
+     - not recorded
+     - +6.1 at FF
+     - 0
+     - 0
+     - 4,514
+   * - top-r12
+     - ``ssm_top``
+     - register recovery (9,081 flip-flops), lockup latch chain, part-r8
+       views
+     - global route (stopped when the partition changed)
+     - +29.9
+     - not recorded
+     - +5.9 at FF
+     - 0
+     - not run
+     - not recorded
 
 The records below give the cause and the fix of each decision.
 
@@ -328,6 +370,10 @@ The records below give the cause and the fix of each decision.
 - ``sixth_pass.rst``: the rebuild on a new machine, the top's ECO hold
   margin into the partitions, the keep-out beside the partitions' side
   edges (runs top-r10 and top-r11) and the final stage's low-Vt swap.
+- ``seventh_pass.rst``: the top register recovery and its review, the
+  shared scan chain behind a lockup latch, the L2 response enables, the
+  partition's port flip-flop balancing (runs part-r8 to part-r10) and the
+  top on the new RTL (runs top-r12 and top-r13).
 
 RTL freeze
 ----------

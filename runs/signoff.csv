@@ -1,19 +1,19 @@
 name,figure,value
 ssm_part,bench_lanes,1
 ssm_part,bench_mbist_cycles,2627
-ssm_part,bench_pass_cycles,4329
-ssm_part,cell_area_um2,4510.06
+ssm_part,bench_pass_cycles,4333
+ssm_part,cell_area_um2,4514.39
 ssm_part,core_area_um2,14765
 ssm_part,die_area_um2,15347.5
 ssm_part,excepted_endpoints,0
 ssm_part,exceptions,9
-ssm_part,hold_slack_ns,0.004838
+ssm_part,hold_slack_ns,0.006116
 ssm_part,period_ns,1.06666
-ssm_part,power_mw,33.389
-ssm_part,setup_slack_ns,0.018248
+ssm_part,power_mw,33.4166
+ssm_part,setup_slack_ns,0.024556
 ssm_part,synth_cells,26637
 ssm_part,timed_endpoints,35297
-ssm_part,wire_length_um,178089
+ssm_part,wire_length_um,178281
 ssm_top,bench_lanes,1
 ssm_top,bench_mbist_cycles,2627
 ssm_top,bench_pass_cycles,4329

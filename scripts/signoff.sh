@@ -32,10 +32,13 @@ record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-for level in ssm_part ssm_top; do
-  step "$level" signoff run signoff/$level.toml -j "$jobs" "${record[@]}" --out build/signoff/$level
-  grep -E "^SIGNOFF" "build/signoff/logs/$level.log"
-done
+# OWN_ONLY=1 runs only the own checks, on sign-off folders already written
+if [ "${OWN_ONLY:-0}" != 1 ]; then
+  for level in ssm_part ssm_top; do
+    step "$level" signoff run signoff/$level.toml -j "$jobs" "${record[@]}" --out build/signoff/$level
+    grep -E "^SIGNOFF" "build/signoff/logs/$level.log"
+  done
+fi
 
 # targets that the command does not measure
 for level in ssm_part ssm_top; do
