@@ -129,8 +129,11 @@ named as in the testbench (``+test=NAME``).
        need, 1,240 the macros' write-data and read registers, which the
        plan requires, 1,690 the arithmetic pipelines, 640 the register
        sets of step and D, 590 the page-in stages and 500 the band
-       stages. No further cut was found that keeps the plan, the frozen
-       partition and the clock
+       stages. The register recovery after RTL freeze (rows T1 to T9)
+       then took the top to 9,075 scan flip-flops, 8,868 on ``clk``, in
+       eight chains of 1,134 and 1,135 with the ``ring_clk`` flip-flops
+       behind a lockup latch (run top-r13), still over the budget of
+       8,000 (open)
    * - R14
      - The cell ceiling was read as 1.5 times the estimate.
      - minor

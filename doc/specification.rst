@@ -265,10 +265,13 @@ routing, adding delay in front of an early partition's pin or ahead of
 the top's tree when a partition comes late.
 
 Inside the partition, the port flip-flops behind a clock gate come one
-gate later than the free ones. After the tree is built, the free port
-flip-flops that come more than 22 ps ahead of the late group get a leaf
-buffer of their own, so that the skew between any two flip-flops across a
-partition pin stays within the larger of 5% of the period and 30 ps.
+gate later than the free ones. The clock gates of port flip-flops are
+therefore low-Vt cells, and after the tree is built the free port
+flip-flops that come more than 30 ps ahead of the gated ones get a leaf
+buffer of their own. Every port flip-flop then stays within the larger of
+5% of the period and 30 ps of the mean arrival of all the partition's
+registers, and the port flip-flops of a partition within 40 ps of each
+other at SS.
 ``ring_clk`` clocks only the ring node. A register access crosses from
 the ring node to the core domain through a request and acknowledge
 handshake with two-flop synchronizers, with its data held stable.
