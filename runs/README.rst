@@ -340,6 +340,18 @@ Area is the standard-cell area without macros.
      - 0
      - not run
      - not recorded
+   * - top-r13
+     - ``ssm_top``
+     - as top-r12 with part-r9 views; ECO, final and sign-off with part-r10
+       views
+     - detailed route, ECO, extracted, sign-off (FAIL: lvs, rtl, drc, ir,
+       macros)
+     - +3.4 (before the ECO +15.9)
+     - not recorded
+     - +3.2 at FF
+     - 0
+     - 10 at sign-off
+     - 9,161
 
 The records below give the cause and the fix of each decision.
 

@@ -142,3 +142,103 @@ Setup and hold in this table are sign-off's. The ECO now also holds
 extracted slews 5% under the 320 ps limit: it found 11, 5 and 0 pins
 within that margin in runs part-r8 to part-r10 and upsized their drivers,
 and the final stage's low-Vt swap found nothing left in any of the three.
+
+Top on the new RTL (runs top-r12 and top-r13)
+---------------------------------------------
+
+The top was synthesized again (9,081 flip-flops, 7,755 um2), and its
+outline follows: a 163.3 um tile and a die of 763.776 x 140.670 um
+(107,440 um2, against the goal of 108,231). Run top-r12 used the views of
+run part-r8 and reached global route with no overflow (+29.9 ps at SS,
++5.9 ps at FF after repair). It was stopped when the partition changed.
+
+Run top-r13 was built from the floorplan on the views of run part-r9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - other
+   * - clock tree, after repair
+     - +9.7
+     - +8.0
+     -
+   * - global route, after repair
+     - +24.1
+     - +8.8
+     - 0 overflow
+   * - detailed route, extracted
+     - +15.9
+     - -4.0 (-14.0 with the partitions' hold margin)
+     - 0 violations
+   * - ECO
+     - +9.0 after the trunks were realigned
+     - -5.4 before repair
+     - 81 cells added or changed, 51 pins within 5% of the slew limit
+       upsized, 0 violations after the reroute
+   * - final
+     - +3.4
+     - +3.2
+     - no driver left for the low-Vt swap
+
+The L2 read response paths that failed run top-r11 by 2.6 ps are no
+longer among the worst. The ECO's trunk realignment found the partitions'
+port flip-flops 9.4 ps early to 3.5 ps late against the band at SS, and
+left them between 5.4 ps early and 12.4 ps late after seven delay
+buffers. Its buffer steps on the unrouted new nets measured 31 to 45 ps,
+coarser than the tolerance of 6 ps, so the last round stopped with
+partition 3 still late.
+
+To save time, the ECO, the final stage and the sign-off of run top-r13
+read the views of run part-r10, which differ from those it was placed and
+routed against in the five low-Vt clock gates and the partition's
+placement near its pins. That was a mistake. The whole sign-off with
+``--record`` (14 jobs, 36 minutes) passes setup and hold in every mode
+(+3.422 ps and +3.237 ps), clocks, electrical, routing, equivalence and the
+gate-level runs, and fails five checks:
+
+::
+
+   FAIL  lvs          6 of 7 items passed, 606 s
+         fail shorts: 1 shorts: VDD to VSS to the inside of u_part0 to the inside of u_part1
+   FAIL  rtl          4 of 6 items passed, 830 s
+         fail registers: 693 of 9146 registers' next states differ from the RTL: u_band_bc.g_stage[1].g_side[0].u_stage.data_out[0], ...
+         fail macros: 2 of 1668 macro inputs differ from the RTL: u_part3/rst_n, u_part2/rst_n
+   FAIL  drc          3 of 5 items passed, 1093 s
+         fail rule/M6.AUX.3: 8 of 'M6 may not bend' at (257.91, 39.64) in ssm_top, (257.91, 39.68) in ssm_top, (560.31, 55.90) in ssm_top and 5 more; stock blocks have none
+         fail rule/M6.S.1: 2 of 'Min. vertical spacing between M6 : 32nm' at (259.54, 39.25) in ssm_top, (259.54, 39.23) in ssm_top; stock blocks have none
+   FAIL  ir           0 of 2 items passed, 1667 s
+         fail drop/VDD: 2.2561 % (at most 2), 15.8 mV at u_token.u_bc.u_bc_ram.u_macro (389.956, 79.536)
+         fail drop/VSS: 2.2036 % (at most 2), 15.4 mV at u_token.u_bc.u_bc_ram.u_macro (389.956, 79.536)
+   FAIL  macros       22 of 23 items passed, 1668 s
+         fail lef/ssm_part: 9 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on M2 and 4 more
+   SIGNOFF FAIL ssm_top (not signed off): 24 passed; failed: rtl, macros, ir, drc, lvs
+
+The ``macros`` failure is the view mismatch itself. The DRC markers sit
+on M6 at the partitions' south edge, where the top routed against run
+part-r9's obstructions, and the short runs inside two partitions; both
+are taken to follow from the same mismatch, which a top rebuilt on run
+part-r10's views will show. The ``rtl`` failure (band stage registers and
+two partitions' reset inputs) and the IR drop at the B/C macro in the
+narrower tile were not diagnosed.
+
+While the sign-off ran, a ``make pictures`` started the top's flow again
+from the floorplan, because its prerequisites are the final databases and
+the partition's views had changed. It was stopped in detailed routing.
+The sign-off read only the final files, which it left alone, but the
+top's stages 2 to 7 in the build folder are now from that stopped run.
+The pictures in ``runs/`` were then drawn by ``flow/density_picture.py``
+directly.
+
+Left open
+---------
+
+- Top sign-off: a top rebuilt from the floorplan on run part-r10's views,
+  then the rtl check and the IR drop at the B/C macro.
+- The top's scan target (T2): 9,075 scan flip-flops in eight chains of
+  1,134 and 1,135.
+- ``make signoff`` once from a clean build folder with ``RECORD=1``.
+- The hand-off views of the top (``make handoff``) have not been built
+  from a final top.
