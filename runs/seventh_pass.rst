@@ -232,6 +232,56 @@ top's stages 2 to 7 in the build folder are now from that stopped run.
 The pictures in ``runs/`` were then drawn by ``flow/density_picture.py``
 directly.
 
+Own checks (run top-r13)
+------------------------
+
+``OWN_ONLY=1 bash scripts/signoff.sh`` ran the own checks on part-r10's
+and top-r13's final files and sign-off folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization, partition and top
+     - PASS
+   * - scan, partition
+     - PASS, 8 chains of 691 and 692
+   * - scan, top
+     - FAIL, 9,075 scan flip-flops in 8 chains of 1,134 and 1,135 (the
+       lockup latch and the ``ring_clk`` chain pass)
+   * - scan shift simulation, both levels
+     - PASS, the top's 40 chains through the lockup latch
+   * - SLVT share, broadcast stages, unknown outputs after reset
+     - PASS (0% SLVT, 2 cycles)
+   * - IR sum
+     - FAIL, the top's 2.26% against 2%; the sum 2.79% against 3% passes
+   * - flat timing, ``func``
+     - setup +3.4 ps at SS, hold +3.2 ps at FF; hold at SS reads -3.7 ps
+       from ``u_dma_rd``'s credit count into partition 2's
+       ``pg_in_valid_q``, which the project's rule (hold at FF) does not
+       judge and which sign-off's hold at SS through the partition's
+       Liberty passed
+   * - clock report across levels
+     - FAIL at SS: 70.4 ps between single flip-flops against 53.3 ps
+       (90.2 ps in run top-r11), group means 26.7 ps apart; PASS at FF
+       (52.9 ps)
+
+The skew is now set on the top's side: the band's 571 flip-flops spread
+over 51 ps (654.1 to 705.1 ps at SS), and partition 3's port flip-flops
+(655.6 to 692.2 ps) came about 12 ps after the others because the ECO's
+realignment stopped after four rounds.
+
+Continuous integration
+----------------------
+
+``scripts/ci.sh`` now runs the flow step (the partition through scan
+stitching and the top's synthesis) in the background beside the bench
+steps. On a clean clone with an empty HOME, ``.ci/run`` passed all 9
+steps in 14 minutes 39 seconds (commit d9e4d4f). The bench steps are the
+longest: the top's bench, coverage and mutants took 466 s and the
+partition's 207 s, while the flow took 142 s beside them.
+
 Left open
 ---------
 

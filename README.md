@@ -8,37 +8,29 @@ outputs. The engine is built in ASAP7 at 937.5 MHz as four hardened
 partitions (`ssm_part`, one head each, four state macros each) and a top
 (`ssm_top`, five macros), with scan and memory BIST.
 
-![Routed partition, run part-r7](runs/ssm_part_route.png)
+![Routed top without wires or supply straps, run top-r13: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
 
 The design is **not signed off**. The partition passes its whole sign-off
-(`SIGNOFF PASS`, run part-r7, rebuilt from a clean build folder with the
-same figures: setup +18.2 ps at SS, hold +4.8 ps at FF, no DRC, LVS or
-slew miss). The top is routed to GDS with the partition's layout merged in
-(run top-r11), against the partition's routed abstract, with a clock trunk
-to each partition balanced against the partition's port flip-flops, a
-keep-out beside the partitions' side edges that let it route with no
-violation, and an ECO on its extracted layout. Its whole sign-off run is
-recorded (`SIGNOFF FAIL`, 27 passed, DRC and routing among them) and
-fails on setup: -2.6 ps at SS on an L2 read response input
-(7 endpoints), which the ECO's reroute left; a what-if low-Vt swap of the
-6 regular-Vt cells on those paths, which needs no routing, gave +8.2 ps
-and is not yet in the flow. It also misses the size limit (62,664 cells
-against 48,000, in `signoff/pending`). See
-[runs/sixth_pass.rst](runs/sixth_pass.rst) for the checks that pass. Flat
-timing across both levels meets setup and hold in every mode, and the
-skew between single flip-flops on either side of the partitions' pins is
-over its limit (see the table).
+(`SIGNOFF PASS`, 28 passed, run part-r10: setup +24.6 ps at SS, hold
++6.1 ps at FF, port skew 46.3 ps against 53.3 ps). The top's RTL was
+changed after its freeze to bring its flip-flops toward the scan budget
+(9,792 to 9,081, design review T1 to T9) and to take the L2 response tag
+out of the wide registers' enables. The top of run top-r13 is routed to
+GDS with no routing violation and passes setup (+3.4 ps) and hold
+(+3.2 ps) in every mode, clocks, electrical, equivalence and the gate-level
+runs at sign-off. Its whole sign-off fails five checks (`lvs`, `drc`,
+`macros`, `rtl`, `ir`, listed in `signoff/pending`): run top-r13 was
+placed and routed against one version of the partition's views and
+signed off with the next, and the rtl check and the IR drop at the B/C
+macro (2.26% against 2%) were not diagnosed. The top's scan chains still
+exceed 1,000 flip-flops (1,134 and 1,135).
 
-The top is over its size and flip-flop budgets, so its scan chains exceed
-1,000 flip-flops (design review R13).
-
-Both levels' RTL is frozen (see [runs/README.rst](runs/README.rst)), the
-partition's as of run part-r2 and the top's as of run top-r9, with the
-outline in `doc/specification.rst`. The top is frozen over its flip-flop
-budget and size limit, because no further cut was found that keeps the
-plan, the frozen partition and the clock.
-
-![Routed top, run top-r11](runs/ssm_top_route.png)
+Figures in this README come from runs of the RTL and flow of commit
+2859ce1, named in the table. They are not yet from one `make signoff` on a clean build folder:
+the top of run top-r13 was placed and routed against the partition views
+of run part-r9 and finished (ECO, final stage, sign-off) against those of
+run part-r10, which differ in five clock gates of the partition's port
+flip-flops (see [runs/seventh_pass.rst](runs/seventh_pass.rst)).
 
 ## Targets and results
 
@@ -49,26 +41,23 @@ committed RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placement | 937.5 MHz, worst setup slack at least -53 ps (5%) at SS, 5% OCV, 32 ps uncertainty | partition +36.9 ps, top +20.8 ps | part-r3, top-r9 |
-| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +18.2 ps, hold +4.8 ps at FF (sign-off); **top setup -2.6 ps at SS in `func` and `mbist`** on 7 L2 read response endpoints (sign-off, through the partition's Liberty), hold met; flat across both levels setup +20.5 ps at SS and hold +3.5 ps at FF (its port budgets count from both levels' mean clock arrival) | part-r7, top-r11, `scripts/flat_timing.tcl` |
-| pass interval with paging | at most 4,096/LANES + 512 = 4,608 cycles | 4,329 cycles | bench, workload |
+| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.6 ps, hold +6.1 ps; top setup +3.4 ps, hold +3.2 ps (sign-off) | part-r10, top-r13 |
+| pass interval with paging | at most 4,096/LANES + 512 = 4,608 cycles | 4,333 cycles | bench, workload |
 | lanes | 1 to 3, the count nearest 22,000 cells | 1 (31,124 cells at the first synthesis) | [lane count](runs/lane_count.rst) |
 | memory BIST | March C- on 21 macros in under 12,000 cycles, fail bit per macro | 2,627 cycles; a fault in one macro flags that macro only | bench, mbist and mbist_fault |
-| broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run and found on the partition's routed netlist inside the top's routed netlist | bench, `scripts/check_broadcast.py` on part-r7, top-r11 |
-| partition utilization | 52% of the core less the macros | 49.9% routed | part-r7 |
-| channels | at most 12 um | 5.2 um between partitions, 2.0 um between the top's macros | top-r9 |
-| SLVT share | at most 25% of cells | 0% in the partition and the top (routed) | part-r7, top-r11 |
-| partition cells | estimate 22,000 (size check 66,000) | 26,637 synthesized | part-r7 |
-| top cells | estimate 16,000 (size check 48,000) | **67,573 synthesized (62,664 in sign-off's count), over the size check** | top-r9 |
-| partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r7 |
-| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,579 on `clk` in 7 chains of 1,368 and 1,369** (9,583 at the first synthesis), 207 on `ring_clk`, 6 reset synchronizer stages off the chains | top-r9 |
-| scan shift | every chain shifts, and leaving scan changes no register | passes at both levels | `scripts/scan_shift_sim.py` on part-r7, top-r11 |
-| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL; gate-level runs of both levels pass from random and all-ones starts | bench, part-r7, top-r9 |
-| coverage | 90% of lines and branches | partition 98.2% and 96.7%, top 98.9% and 97.7% | part-r7, CI |
-| mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 19 of 20; partition 28 of 30 and 16 of 20; each survivor answered in *Own checks*, section "Surviving mutants" | top-r9, part-r7 |
-| DRC, LVS, equivalence | sign-off | partition DRC, LVS, equivalence, rtl comparison, crossings and routing pass (part-r7); the top's DRC, LVS, equivalence, rtl comparison, crossings and routing check pass (top-r11, no routing violation) | part-r7, top-r11 |
-| static IR drop | 1.0% partition plus 2.0% top | partition 0.39% (VDD and VSS); top 1.72% (VDD) and 1.86% (VSS) | part-r7, top-r9 |
-| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **90.2 ps between single flip-flops at SS** (61.8 at FF), 30.3 ps between the group means | `scripts/clock_report.tcl` on part-r7, top-r11 |
+| broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
+| partition cells | planned 22,000 (size check 33,000) | 25,484 in sign-off's count | part-r10 |
+| top cells | planned 63,000 (size check 94,500) | 60,947 in sign-off's count (65,543 synthesized) | top-r13 |
+| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,440 um2 | part-r10, top-r13 |
+| partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r10 |
+| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,075 scan flip-flops (8,868 on `clk`, 207 on `ring_clk`) in 8 chains of 1,134 and 1,135** | top-r13, `scripts/check_scan.py` |
+| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r10, top-r13 |
+| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass | part-r10, top-r13 |
+| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.8% and 97.5% | part-r10, top-r13 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | top-r13 |
+| DRC, LVS, equivalence | sign-off | partition all pass; top equivalence and routing pass, **top DRC (10 M6 markers at the partitions' south edge), LVS (1 short) and the rtl check fail** | part-r10, top-r13 |
+| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.41% (VSS); **top 2.26% (VDD) and 2.20% (VSS)** | part-r10, top-r13 |
+| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **70.4 ps between single flip-flops at SS** (52.9 ps at FF), 26.7 ps between the group means; the partitions' port flip-flops spread over 37 ps each and the band's flip-flops over 51 ps | `scripts/clock_report.tcl` on part-r10, top-r13 |
 
 ## Using the repository
 
@@ -86,6 +75,9 @@ with NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make flow-place` | synthesis, floorplan, power grid, scan flops and placement of both levels |
 | `make flow-final` | both levels through scan stitching, clock tree, routing and GDS, with the partition's routed views |
 | `make signoff` | `flow-final`, then `signoff run` on both levels and the own checks of `doc/checks.rst` (`scripts/signoff.sh`) |
+| `make inventory` | flip-flops and cells per unit of the top (`doc/top_inventory.rst` is its output at RTL freeze) |
+| `make pictures` | the final placement of both levels without wires or supply straps, after building both levels if needed |
+| `RECORD=1 make signoff`, `OWN_ONLY=1 bash scripts/signoff.sh` | sign-off with `--record`; the own checks alone on sign-off folders already written |
 | `make handoff` | every view of both levels for chip integration in `build/handoff/`, from the final databases, with its check and manifest (see `doc/integration.rst`) |
 
 `make ci` ends with a line `N passed, N failed`, one count for each step.
