@@ -220,9 +220,15 @@ The ``macros`` failure is the view mismatch itself. The DRC markers sit
 on M6 at the partitions' south edge, where the top routed against run
 part-r9's obstructions, and the short runs inside two partitions; both
 are taken to follow from the same mismatch, which a top rebuilt on run
-part-r10's views will show. The ``rtl`` failure (band stage registers and
-two partitions' reset inputs) and the IR drop at the B/C macro in the
-narrower tile were not diagnosed.
+part-r10's views will show. The ``rtl`` failure and the IR drop at the B/C macro in the narrower
+tile were not diagnosed. The rtl check's points list names 156 registers whose
+next states differ (142 band stage registers, and 14 in the sequencer's
+encoded command pipe and the discretization's shortened product stages),
+537 registers it could not match (mostly the macro collars' write-data and
+address registers) and the reset inputs of partitions 2 and 3. Run
+top-r11's check passed; the command pipe, the discretization and the
+parameter macro's write path are among what the register recovery
+changed.
 
 While the sign-off ran, a ``make pictures`` started the top's flow again
 from the floorplan, because its prerequisites are the final databases and
