@@ -297,4 +297,6 @@ Left open
   1,134 and 1,135.
 - ``make signoff`` once from a clean build folder with ``RECORD=1``.
 - The hand-off views of the top (``make handoff``) have not been built
-  from a final top.
+  from a final top. Those of the partition were built from run part-r10
+  (``make -j3 handoff-ssm_part``, 8 minutes): its check found 0 failures,
+  every SDC standing alone and the manifest complete.
