@@ -85,29 +85,51 @@ proc build_trunk {inst root} {
 }
 
 # Put one delay buffer between a trunk's last net and the partition's pin.
-proc add_trunk_delay {inst index} {
+proc add_trunk_delay {inst index {master ""}} {
   global delay_buffer
+  if {$master eq ""} {
+    set master $delay_buffer
+  }
   set block [ord::get_db_block]
   set name [$inst getName]
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   lassign [trunk_centre [[[$net getFirstOutput] getInst] getBBox]] x y
-  set buffer [trunk_buffer_at clk_trunk_${name}_delay_$index $delay_buffer $x $y]
+  set buffer [trunk_buffer_at clk_trunk_${name}_delay_$index $master $x $y]
   set inner [odb::dbNet_create $block clk_trunk_${name}_delay_net_$index]
   $inner setSigType CLOCK
   $pin disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $inner
   $pin connect $inner
+  return $buffer
+}
+
+# Take out a delay buffer that add_trunk_delay or add_root_delay put in:
+# its loads go back to its input net.
+proc remove_trunk_delay {buffer} {
+  set outer [[$buffer findITerm A] getNet]
+  set inner [[$buffer findITerm Y] getNet]
+  foreach iterm [$inner getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $outer
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $inner
 }
 
 # Put one buffer between the register tree's input net and all its loads,
 # at the clock port, and return the new input net.
-proc add_root_delay {net index} {
+proc add_root_delay {net index {master ""}} {
   global delay_buffer
+  if {$master eq ""} {
+    set master $delay_buffer
+  }
   set block [ord::get_db_block]
   lassign [trunk_centre [[$block findBTerm clk] getBBox]] x y
-  set buffer [trunk_buffer_at clk_root_delay_$index $delay_buffer $x [expr {$y + 2.0}]]
+  set buffer [trunk_buffer_at clk_root_delay_$index $master $x [expr {$y + 2.0}]]
   set inner [odb::dbNet_create $block clk_root_delay_net_$index]
   $inner setSigType CLOCK
   foreach iterm [$net getITerms] {
@@ -246,12 +268,33 @@ proc build_partition_trunks {partitions} {
 # extracted routing, in the ECO, since the placement estimate and its
 # extraction offset leave them tens of picoseconds apart (run top-r11:
 # group means 30.3 ps apart at SS). The timing must already hold the
-# routed parasitics. A partition that comes early gets delay buffers in
+# routed parasitics. A partition that comes early gets a delay buffer in
 # front of its pin. One that comes late delays the register tree instead,
 # which moves the band and every other top flip-flop. With apply 0 it only
 # tells whether any partition is out of line.
+#
+# Each step tries every buffer of trunk_delay_masters in place and keeps
+# the one that leaves the offset nearest zero, or none. With one delay
+# buffer (BUFx4, 31 to 45 ps) against a tolerance of 6 ps, run top-r14's
+# realignment overshot each way in turn and ended with partitions 16.4 ps
+# late and 13.6 ps early.
+set trunk_delay_masters {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
+# Return each partition's offset, the mean clock arrival at its port
+# flip-flops less the band's mean, in ps.
+proc trunk_offsets {partitions band port_mean} {
+  set band_mean [lindex [flow_register_arrivals $band] 1]
+  set offsets [dict create]
+  foreach inst $partitions {
+    set name [$inst getName]
+    dict set offsets $name [expr {[flow_clock_arrival $name/clk] + $port_mean - $band_mean}]
+  }
+  return [list $band_mean $offsets]
+}
+
 proc realign_partition_trunks {partitions apply} {
-  global part_dir trunk_tolerance report_dir
+  global part_dir trunk_tolerance report_dir trunk_delay_masters
   set block [ord::get_db_block]
   set file $part_dir/final/ssm_part_SS.clock
   if {![file exists $file]} {
@@ -264,33 +307,69 @@ proc realign_partition_trunks {partitions apply} {
   set port_mean [dict get $view mean]
   set band [flow_band_registers $partitions]
   set added 0
+  set trials 0
   set out [open $report_dir/clock_realign.rpt w]
   puts $out "Partition port flip-flops against the band's mean, late arrival at SS on the extracted routing (ps)"
-  for {set round 0} {$round < 4} {incr round} {
-    set band_mean [lindex [flow_register_arrivals $band] 1]
-    set offsets [dict create]
-    foreach inst $partitions {
-      set name [$inst getName]
-      dict set offsets $name [expr {[flow_clock_arrival $name/clk] + $port_mean - $band_mean}]
-    }
+  for {set round 0} {$round < 6} {incr round} {
+    lassign [trunk_offsets $partitions $band $port_mean] band_mean offsets
     puts $out [format "round %d: band mean %.1f, port offsets %s" $round $band_mean \
       [join [lmap {name offset} $offsets {format "%s %+.1f" $name $offset}] ", "]]
     set latest [tcl::mathfunc::max {*}[dict values $offsets]]
     set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
     if {!$apply} {
       close $out
-      return [expr {$latest > 2 * $trunk_tolerance || $earliest < -$trunk_tolerance}]
+      return [expr {$latest > $trunk_tolerance || $earliest < -$trunk_tolerance}]
     }
     set changed 0
-    if {$latest > 2 * $trunk_tolerance} {
+    if {$latest > $trunk_tolerance} {
+      # Delay the register tree by the buffer that brings the latest
+      # partition nearest the band; the early ones follow in the next round.
       set root [[$block findBTerm clk] getNet]
-      add_root_delay $root eco_$added
-      incr added
-      incr changed
-    } else {
+      set best ""
+      set best_error [expr {abs($latest)}]
+      foreach master $trunk_delay_masters {
+        set buffer [add_root_delay $root eco_trial_$trials $master]
+        incr trials
+        lassign [trunk_offsets $partitions $band $port_mean] trial_mean trial_offsets
+        set error [expr {abs([tcl::mathfunc::max {*}[dict values $trial_offsets]])}]
+        remove_trunk_delay $buffer
+        puts $out [format "  root delay %s: latest %+.1f" $master [tcl::mathfunc::max {*}[dict values $trial_offsets]]]
+        if {$error < $best_error - 1.0} {
+          set best $master
+          set best_error $error
+        }
+      }
+      if {$best ne ""} {
+        add_root_delay $root eco_$added $best
+        puts $out "  root delay buffer $best"
+        incr added
+        incr changed
+      }
+    }
+    if {!$changed} {
       foreach inst $partitions {
-        if {[dict get $offsets [$inst getName]] < -$trunk_tolerance} {
-          add_trunk_delay $inst eco_$added
+        set name [$inst getName]
+        set offset [dict get $offsets $name]
+        if {$offset >= -$trunk_tolerance} {
+          continue
+        }
+        set best ""
+        set best_error [expr {abs($offset)}]
+        foreach master $trunk_delay_masters {
+          set buffer [add_trunk_delay $inst eco_trial_$trials $master]
+          incr trials
+          lassign [trunk_offsets [list $inst] $band $port_mean] trial_mean trial_offsets
+          set error [expr {abs([dict get $trial_offsets $name])}]
+          puts $out [format "  %s delay %s: %+.1f" $name $master [dict get $trial_offsets $name]]
+          remove_trunk_delay $buffer
+          if {$error < $best_error - 1.0} {
+            set best $master
+            set best_error $error
+          }
+        }
+        if {$best ne ""} {
+          add_trunk_delay $inst eco_$added $best
+          puts $out "  $name delay buffer $best"
           incr added
           incr changed
         }
@@ -300,7 +379,10 @@ proc realign_partition_trunks {partitions apply} {
       break
     }
   }
-  puts $out "delay buffers added: $added"
+  lassign [trunk_offsets $partitions $band $port_mean] band_mean offsets
+  puts $out [format "final: band mean %.1f, port offsets %s" $band_mean \
+    [join [lmap {name offset} $offsets {format "%s %+.1f" $name $offset}] ", "]]
+  puts $out "delay buffers added: $added, after $trials trials"
   close $out
   puts [exec cat $report_dir/clock_realign.rpt]
   return $added

@@ -52,6 +52,89 @@ if {$level eq "ssm_top"} {
   set realign [realign_partition_trunks $partition_insts 0]
 }
 
+# Find the clock leaves whose extracted slew at a register's clock pin is
+# over clock_slew_goal at SS. Sign-off holds register clock pins to 60 ps
+# at TT, which the flow does not load; the slow corner reads about 1.22
+# times the typical one (run top-r14: 77.8 ps at SS for 63.6 ps at TT at
+# the worst pin, 57.5 for 47.0 at the next leaf), so the goal of 62 ps at
+# SS leaves about 9 ps at TT for the reroute. The tree builder made
+# ring_clk's leaves of 29 and 30 flip-flops spread over up to 78 um, where
+# its cluster limit of 20 um did not hold.
+source flow/clock_insertion.tcl
+set clock_slew_goal 62.0
+set leaf_span 25.0
+set wide_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![flow_is_register $inst]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+  if {$slew > $clock_slew_goal} {
+    dict set wide_leaves [[$iterm getNet] getName] 1
+    puts [format "clock slew %.1f ps at %s/CLK on %s" $slew [$inst getName] [[$iterm getNet] getName]]
+  }
+}
+puts "[dict size $wide_leaves] clock leaves over the slew goal of $clock_slew_goal ps at SS"
+
+# Split a leaf's register clock pins into groups no wider than leaf_span um
+# in either direction, by halving along the wider side.
+proc split_leaf_groups {iterms span} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {max($dx, $dy) <= $span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set index [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $index]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+  set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+  return [concat [split_leaf_groups $low $span] [split_leaf_groups $high $span]]
+}
+
+# Give each group of a wide leaf a buffer of its own at its centre, all fed
+# from the leaf, so that the leaf's flip-flops stay level with each other.
+proc split_wide_leaves {names span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach name $names {
+    set net [$block findNet $name]
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [flow_is_register [$iterm getInst]]} {
+        lappend iterms $iterm
+      }
+    }
+    foreach group [split_leaf_groups $iterms $span] {
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+      }
+      set count [llength $group]
+      set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+      set cell [expr {$count > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
+      insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins -location $location \
+        -buffer_name clkbuf_split_$added -net_name clknet_split_$added
+      [[[[lindex $group 0] getInst] findITerm CLK] getNet] setSigType CLOCK
+      puts [format "%s: %d flip-flops get %s at (%.1f, %.1f)" $name $count $cell {*}$location]
+      incr added
+    }
+  }
+  return $added
+}
+
 # Hold extracted slews 5% under the cells' limit of 320 ps, so that the
 # reroute after the repairs has room. With the limit itself as the goal,
 # run top-r10's reroute left a net at 320.2 ps.
@@ -71,7 +154,7 @@ puts "to repair: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $sl
 # Copy the routed database as it is, because extraction has dropped the
 # router's patches from this session's copy (run part-r7: 8,012 M2 area
 # markers at sign-off).
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0 && !$realign} {
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0 && !$realign && [dict size $wide_leaves] == 0} {
   file copy -force $out_dir/8_route.odb $out_dir/8_eco.odb
   puts "nothing to repair, ECO of $level done"
   exit
@@ -130,7 +213,11 @@ foreach inst $slow_drivers {
 global_route -start_incremental
 buffer_direct_ports eco
 
-# Realign them ahead of the timing repairs that depend on the clock.
+# Split the wide clock leaves and realign the trunks ahead of the timing
+# repairs that depend on the clock.
+if {[dict size $wide_leaves]} {
+  puts "[split_wide_leaves [dict keys $wide_leaves] $leaf_span] clock buffers split the wide leaves"
+}
 if {$realign} {
   realign_partition_trunks $partition_insts 1
   report_corner_slack "trunks realigned"

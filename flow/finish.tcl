@@ -25,6 +25,20 @@ if {![string match "*from $start.odb:*" $swap_header]} {
 source $swap_file
 puts "swapped [expr {[llength [split [string trim [exec cat $swap_file]] \n]] - 1}] drivers to low Vt"
 
+# Drop the routing keep-outs that flow/top/pdn.tcl puts beside and over
+# the partitions. They steer the routers and are not layout: the final
+# database keeps the partitions' own shapes from their abstract, against
+# which the wires are judged. Left in, a via whose M6 landing stood within
+# a keep-out's first track, 0.18 um outside partition 2's west edge, read
+# as a short at sign-off (run top-r14), though no shape of the partition
+# lies there.
+set keep_outs 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr keep_outs
+}
+puts "removed $keep_outs routing keep-outs"
+
 # Write the database and the DEF ahead of extraction, which drops the
 # router's patches.
 connect_supplies

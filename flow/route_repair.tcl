@@ -18,7 +18,7 @@ set result $::env(REPAIR_OUT)
 read_db $out_dir/$stage.odb
 set block [ord::get_db_block]
 
-# Apply the low-Vt swaps that flow/setup_swap.tcl found on this database,
+# Apply the low-Vt swaps that flow/vt_swap.tcl found on this database,
 # if any: same footprint and pins, so the wires stand.
 if {[info exists ::env(REPAIR_SWAPS)]} {
   read_corner_libs $level {SS FF}
