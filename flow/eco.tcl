@@ -56,12 +56,17 @@ if {$level eq "ssm_top"} {
 # over clock_slew_goal at SS. Sign-off holds register clock pins to 60 ps
 # at TT, which the flow does not load; the slow corner reads about 1.22
 # times the typical one (run top-r14: 77.8 ps at SS for 63.6 ps at TT at
-# the worst pin, 57.5 for 47.0 at the next leaf), so the goal of 62 ps at
-# SS leaves about 9 ps at TT for the reroute. The tree builder made
-# ring_clk's leaves of 29 and 30 flip-flops spread over up to 78 um, where
-# its cluster limit of 20 um did not hold.
+# the worst pin, 57.5 for 47.0 at the next leaf), so the goal of 68 ps at
+# SS stands for about 56 ps at TT. The tree builder made ring_clk's leaves
+# of 29 and 30 flip-flops spread over up to 78 um, where its cluster limit
+# of 20 um did not hold. A split puts a buffer stage in front of the
+# leaf's flip-flops and so delays them against the rest of the tree: with
+# a goal of 62 ps, run part-r12 split two leaves of the partition's port
+# flip-flops at 62.5 and 66.6 ps and its port skew rose to 60.0 ps against
+# 53.3 ps, where run part-r11, unsplit, had passed sign-off's clock checks
+# at 46.3 ps.
 source flow/clock_insertion.tcl
-set clock_slew_goal 62.0
+set clock_slew_goal 68.0
 set leaf_span 25.0
 set wide_leaves [dict create]
 foreach inst [$block getInsts] {
