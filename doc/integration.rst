@@ -4,7 +4,7 @@ Stitchbird-SSM integration guide
 The engine reaches you as one hard macro, ``ssm_top``, built in ASAP7 for
 ``clk`` at 937.5 MHz. It holds four copies of the hardened partition
 ``ssm_part`` (``u_part0`` to ``u_part3``, west to east) and five macros of
-its own, and you place it as a strip of 769.392 x 140.670 um with the
+its own, and you place it as a strip of 764.208 x 140.670 um with the
 matrix engine on its north edge and the L2 slice on its south edge. This
 guide gives what you need to place, supply, time and test it. The ports,
 packets and registers are defined in *Stitchbird-SSM interface*.
@@ -135,22 +135,22 @@ final databases, which needs the sign-off parasitics of both levels.
      - SS
      - FF
    * - ``clk`` insertion, top flip-flops (min, mean, max)
-     - 674.8, 696.5, 725.8 ps
-     - 375.9, 392.2, 419.2 ps
+     - 604.3, 642.3, 707.9 ps
+     - 339.6, 362.9, 409.6 ps
    * - ``clk`` insertion, partition flip-flops (min, mean, max)
-     - 578.0, 638.0, 697.2 ps
-     - 331.9, 379.5, 424.1 ps
+     - 562.0, 611.8, 675.6 ps
+     - 326.8, 369.0, 420.2 ps
    * - ``ring_clk`` insertion (min, mean, max)
-     - 336.6, 341.3, 355.0 ps
-     - 224.0, 228.0, 238.9 ps
+     - 319.5, 327.5, 366.1 ps
+     - 209.4, 214.6, 236.2 ps
    * - skew between single flip-flops across the partition pins
-     - 87.5 ps (limit 53.3 ps, missed)
-     - 60.1 ps (missed)
+     - 92.6 ps (limit 53.3 ps, missed)
+     - 69.8 ps (missed)
    * - skew between the group means
-     - 35.6 ps
-     - 34.3 ps
+     - 12.7 ps
+     - 42.5 ps
 
-The figures are from runs part-r11 and top-r14 in ``func`` (``mbist``
+The figures are from runs part-r12 and top-r16 in ``func`` (``mbist``
 gives the same). The skew across the partition pins misses the
 specification's 53.3 ps; see "Open items".
 
@@ -216,15 +216,15 @@ for each 256x128 macro and 1.5 mW for each other macro.
    * - partition
      - 1.0%
      - 0.39% on VDD and VSS (run part-r7)
-     - 0.54% on VDD, 0.41% on VSS (run part-r11)
+     - 0.54% on VDD, 0.42% on VSS (run part-r12)
    * - top
      - 2.0%
      - 1.72% on VDD, 1.86% on VSS (run top-r9)
-     - 1.55% on VDD, 1.83% on VSS (run top-r14)
+     - 1.55% on VDD, 1.83% on VSS (run top-r16)
    * - sum (``scripts/ir_sum.py``)
      - 3.0%
      - 2.25% (run top-r9)
-     - 2.37% (runs part-r11 and top-r14)
+     - 2.37% (runs part-r12 and top-r16)
 
 Budgets
 -------
@@ -323,7 +323,7 @@ A start written while ``mbist_mode`` is low is ignored, and the next start
 clears ``done`` and every fail bit. The testbench's ``mbist`` run and its
 two ``mbist_fault`` runs (one fault in macro 1 of partition 2, and a fault
 in every macro) passed on the RTL, and on the top's final netlist in the
-sign-off command's gate-level runs of run top-r14 (24 of 24, from random
+sign-off command's gate-level runs of run top-r16 (24 of 24, from random
 and all-ones starts), with the partitions simulated as their RTL.
 
 Fail bits
@@ -336,30 +336,21 @@ Fail bits
 Open items
 ----------
 
-The engine is not signed off. The partition passes its whole sign-off
-(run part-r11); the top fails three checks. These items stand against
-runs part-r11 and top-r14 (``signoff/pending`` and the repository's
-README):
+The engine is not signed off. These items stand against runs part-r12
+and top-r16 (``signoff/pending`` and the repository's README):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - top routing
-     - one M6 short where a repair-buffer net climbs to M7 0.25 um inside
-       partition 2's west edge
-   * - top setup at SS
-     - -1.8 ps on four endpoints from ``l2_rd_rsp_valid`` into the history
-       write-data register
-   * - top clock slew at TT
-     - 63.6 ps against 60 ps at five ``ring_clk`` flip-flops of one leaf
+   * - port skew at each level (sign-off ``clocks``)
+     - partition 60.0 ps and top 65.3 ps at SS against 53.3 ps, at
+       flip-flops on clock leaves that the ECO split for slew; the ECO now
+       splits only leaves over 68 ps at SS, which no run has shown yet
    * - top scan chains
      - 9,089 scan flip-flops against 8,000, chains of 1,136 and 1,137
        against 1,000
    * - clock skew across the partition pins
-     - 87.5 ps between single flip-flops at SS (60.1 ps at FF) against
-       53.3 ps, from trunk delays that the ECO could not set finely enough
-   * - hold across the partition pins in flat timing
-     - -1.0 ps at FF into partition 0, from the same trunk; the top's
-       sign-off through the partition's Liberty passes (+5.5 ps)
+     - 92.6 ps between single flip-flops at SS (69.8 ps at FF) against
+       53.3 ps; the group means are 12.7 ps apart at SS and 42.5 ps at FF

@@ -385,6 +385,31 @@ Area is the standard-cell area without macros.
      - 0
      - 1 router violation
      - not recorded
+   * - part-r12
+     - ``ssm_part``
+     - as part-r11; ECO splits clock leaves over 62 ps at SS (commit
+       bc3042c), clean build folder
+     - ECO, extracted, sign-off (FAIL: clocks, port skew 60.0 ps;
+       recorded)
+     - +24.1
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 4,515
+   * - top-r16
+     - ``ssm_top``
+     - as top-r14; final low-Vt setup swaps, six-buffer trunk
+       realignment, leaf split at 62 ps, keep-outs removed (commit
+       bc3042c); part-r12 views, clean build folder
+     - detailed route, ECO, extracted, sign-off (FAIL: clocks, port skew
+       65.3 ps; levels; recorded)
+     - +11.4 (before the ECO +3.0)
+     - 0
+     - +4.0 at FF
+     - 0
+     - 0
+     - 9,184
 
 The records below give the cause and the fix of each decision.
 
@@ -397,6 +422,10 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``ninth_pass.rst``: the final stage's setup swaps, the finer trunk
+  realignment, the leaf split and the keep-outs removed from the final
+  database; the clean ``make signoff`` (runs part-r12 and top-r16) and
+  the leaf split's port skew.
 - ``eighth_pass.rst``: the rtl check's register names and the IR drop at
   the narrow macros, the clean ``make signoff`` (runs part-r11 and
   top-r14), the trunk realignment that did not converge and the route
@@ -448,7 +477,7 @@ Sign-off figures
 ----------------
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs
-with ``--record`` (run part-r7 and run top-r11), which the ``record``
+with ``--record`` (runs part-r12 and top-r16), which the ``record``
 check compares later runs with.
 
 CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) ran its

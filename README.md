@@ -11,28 +11,27 @@ partitions (`ssm_part`, one head each, four state macros each) and a top
 ![Routed top without wires or supply straps, run top-r14: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
 
 The design is **not signed off**, and release 1.0 has not been made.
-One `RECORD=1 make signoff` on a clean clone of commit 829f7d8 with an
-empty build folder (3 hours 57 minutes; runs part-r11 and top-r14, in
-[runs/eighth_pass.rst](runs/eighth_pass.rst)) gave:
+One `RECORD=1 make signoff` on a clean clone of commit 06458e8 with an
+empty build folder (3 hours 56 minutes; runs part-r12 and top-r16, in
+[runs/ninth_pass.rst](runs/ninth_pass.rst)) gave:
 
-- `ssm_part`: **SIGNOFF PASS** (27 passed): setup +24.6 ps at SS, hold
-  +6.1 ps at FF, port skew 46.3 ps against 53.3 ps, IR 0.54%.
-- `ssm_top`: **SIGNOFF FAIL** on three checks (25 passed): `routing` (one
-  M6 short where a net climbs to M7 at partition 2's west edge), `slack`
-  (setup -1.8 ps at SS on four endpoints from `l2_rd_rsp_valid`) and
-  `clocks` (`ring_clk` slew 63.6 ps at TT against 60 ps at five
-  flip-flops). The rtl, LVS, DRC, IR and macro checks that failed run
-  top-r13 now pass.
+- `ssm_part`: **SIGNOFF FAIL** on `clocks` alone (26 passed): port skew
+  60.0 ps against 53.3 ps, after the ECO split the two clock leaves of 59
+  port flip-flops; setup +24.1 ps at SS, hold +5.2 ps at FF, IR 0.54%.
+- `ssm_top`: **SIGNOFF FAIL** on `clocks` (port skew 65.3 ps at one band
+  flip-flop on a split leaf) and `levels` (the partition's verdict), 26
+  passed: routing, setup (+11.4 ps at SS), hold (+4.0 ps at FF), clock
+  slew, DRC, LVS and IR pass.
 - Own checks: the top's scan (9,089 flip-flops against 8,000, chains of
-  1,136 and 1,137), the clock skew across the partition pins (87.5 ps at
-  SS against 53.3 ps) and a flat-timing hold miss of -1.0 ps at FF into
-  partition 0 fail; the rest pass.
+  1,136 and 1,137) and the clock skew across the partition pins (92.6 ps
+  between single flip-flops at SS against 53.3 ps; group means 12.7 ps
+  apart) fail; the rest pass, flat timing among them.
 
-Every open item is listed with its figure and cause in `signoff/pending`.
-Figures in this README come from the runs named in the table, made from
-commit 829f7d8; later commits change documents, records and the two
-repair scripts `flow/setup_swap.tcl` and `flow/route_repair.tcl`, which
-`make` does not run.
+Commit 289f53e splits only leaves over 68 ps at SS, which leaves those
+port and band leaves unsplit (run part-r11 passed the partition's port
+skew at 46.3 ps with them); no run has shown it yet. Every open item is
+listed with its figure and cause in `signoff/pending`. Figures in this
+README come from the runs named in the table.
 
 ## Targets and results
 
@@ -43,23 +42,24 @@ committed RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.6 ps, hold +6.1 ps; **top setup -1.8 ps** (4 endpoints), hold +5.5 ps (sign-off) | part-r11, top-r14 |
+| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.1 ps, hold +5.2 ps; top setup +11.4 ps, hold +4.0 ps (sign-off); flat timing across both levels: hold +8.4 ps into the partitions | part-r12, top-r16 |
 | pass interval with paging | at most 4,096/LANES + 512 = 4,608 cycles | 4,333 cycles | bench, workload |
 | lanes | 1 to 3, the count nearest 22,000 cells | 1 (31,124 cells at the first synthesis) | [lane count](runs/lane_count.rst) |
 | memory BIST | March C- on 21 macros in under 12,000 cycles, fail bit per macro | 2,627 cycles; a fault in one macro flags that macro only | bench, mbist and mbist_fault |
 | broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
-| partition cells | planned 22,000 (size check 33,000) | 25,484 in sign-off's count | part-r11 |
-| top cells | planned 63,000 (size check 94,500) | 60,987 in sign-off's count (65,604 synthesized) | top-r14 |
-| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,501 um2 | part-r11, top-r14 |
-| partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r11 |
-| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,089 scan flip-flops (8,882 on `clk`, 207 on `ring_clk`) in 8 chains of 1,136 and 1,137** | top-r14, `scripts/check_scan.py` |
-| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r11, top-r14 |
-| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each) | part-r11, top-r14 |
-| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.8% and 97.5% | part-r11, top-r14 |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r11, top-r14 |
-| DRC, LVS, equivalence, rtl | sign-off | all pass at both levels; **top routing check: 1 M6 short** (router violation) | part-r11, top-r14 |
-| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.41% (VSS); top 1.55% (VDD) and 1.83% (VSS); sum 2.37% | part-r11, top-r14 |
-| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **87.5 ps between single flip-flops at SS** (60.1 ps at FF), 35.6 ps between the group means; the ECO's trunk realignment did not converge | `scripts/clock_report.tcl` on part-r11, top-r14 |
+| partition cells | planned 22,000 (size check 33,000) | 25,484 in sign-off's count | part-r12 |
+| top cells | planned 63,000 (size check 94,500) | 60,987 in sign-off's count (65,604 synthesized) | top-r16 |
+| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,501 um2 | part-r12, top-r16 |
+| partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r12 |
+| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,089 scan flip-flops (8,882 on `clk`, 207 on `ring_clk`) in 8 chains of 1,136 and 1,137** | top-r16, `scripts/check_scan.py` |
+| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r12, top-r16 |
+| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each) | part-r12, top-r16 |
+| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.8% and 97.5% | part-r12, top-r16 |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r12, top-r16 |
+| DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r12, top-r16 |
+| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.42% (VSS); top 1.55% (VDD) and 1.83% (VSS); sum 2.37% | part-r12, top-r16 |
+| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | **partition 60.0 ps, top 65.3 ps at SS**, each at flip-flops on a clock leaf that the ECO split (sign-off `clocks`) | part-r12, top-r16 |
+| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **92.6 ps between single flip-flops at SS** (69.8 ps at FF), 12.7 ps between the group means | `scripts/clock_report.tcl` on part-r12, top-r16 |
 
 ## Using the repository
 
@@ -80,7 +80,7 @@ with NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make inventory` | flip-flops and cells per unit of the top (`doc/top_inventory.rst` is its output at RTL freeze) |
 | `make pictures` | the final placement of both levels without wires or supply straps, after building both levels if needed |
 | `RECORD=1 make signoff`, `OWN_ONLY=1 bash scripts/signoff.sh` | sign-off with `--record`; the own checks alone on sign-off folders already written |
-| `flow/setup_swap.tcl`, `flow/route_repair.tcl` | repair stages for a routed database, run by hand with `openroad` (`LEVEL`, `FLOW_START`; `REPAIR_STAGE`, `REPAIR_REPORT`, `REPAIR_OUT`, optional `REPAIR_SWAPS` and `REPAIR_RESIZE`): low-Vt swaps for setup, and a reroute of the nets that the router left in violation; not yet part of `make`, and the reroute did not clear run top-r14's short (`runs/eighth_pass.rst`) |
+| `flow/route_repair.tcl` | a repair stage for a routed database, run by hand with `openroad` (`LEVEL`, `FLOW_START`; `REPAIR_STAGE`, `REPAIR_REPORT`, `REPAIR_OUT`, optional `REPAIR_SWAPS` and `REPAIR_RESIZE`): applies a swap list, resizes named cells and reroutes the nets that the router left in violation; not part of `make`, and it did not clear run top-r14's short (`runs/eighth_pass.rst`) |
 | `make handoff` | every view of both levels for chip integration in `build/handoff/`, from the final databases, with its check and manifest (see `doc/integration.rst`) |
 
 `make ci` ends with a line `N passed, N failed`, one count for each step.
