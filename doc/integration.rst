@@ -347,7 +347,9 @@ and top-r16 (``signoff/pending`` and the repository's README):
    * - port skew at each level (sign-off ``clocks``)
      - partition 60.0 ps and top 65.3 ps at SS against 53.3 ps, at
        flip-flops on clock leaves that the ECO split for slew; the ECO now
-       splits only leaves over 68 ps at SS, which no run has shown yet
+       splits only leaves over 68 ps at SS, with which the partition
+       passes (run part-r13, 46.3 ps) and the top has not yet reached
+       sign-off
    * - top scan chains
      - 9,089 scan flip-flops against 8,000, chains of 1,136 and 1,137
        against 1,000

@@ -410,6 +410,28 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 9,184
+   * - part-r13
+     - ``ssm_part``
+     - as part-r12, leaf split goal 68 ps (commit 289f53e), clean build
+       folder; equal to part-r11
+     - ECO, extracted, sign-off (PASS, 28 passed, not recorded)
+     - +24.6
+     - 0
+     - +6.1 at FF
+     - 0
+     - 0
+     - 4,514
+   * - top-r17
+     - ``ssm_top``
+     - as top-r16, leaf split goal 68 ps; part-r13 views, clean build
+       folder
+     - ECO (stopped in its reroute)
+     - +2.8 at detailed route
+     - not recorded
+     - +2.7 at FF at detailed route
+     - 0
+     - not run
+     - not recorded
 
 The records below give the cause and the fix of each decision.
 
@@ -425,7 +447,8 @@ The records below give the cause and the fix of each decision.
 - ``ninth_pass.rst``: the final stage's setup swaps, the finer trunk
   realignment, the leaf split and the keep-outs removed from the final
   database; the clean ``make signoff`` (runs part-r12 and top-r16) and
-  the leaf split's port skew.
+  the leaf split's port skew, and the rebuild with the 68 ps goal (run
+  part-r13 passes; run top-r17 unfinished).
 - ``eighth_pass.rst``: the rtl check's register names and the IR drop at
   the narrow macros, the clean ``make signoff`` (runs part-r11 and
   top-r14), the trunk realignment that did not converge and the route
@@ -494,4 +517,7 @@ Pictures
 ``ssm_part_route.png`` is the routed partition of run part-r7 and
 ``ssm_top_route.png`` the routed top of run top-r11, both rendered from
 their final DEF by ``flow/picture.py``. ``ssm_top_place.png`` is the
-placed top of run top-l3.
+placed top of run top-l3. ``ssm_top_final.png`` is the routed top of run
+top-r16 and ``ssm_part_final.png`` the routed partition of run part-r13, both without wires
+or supply straps, with the cell density in blue (``make pictures``,
+``flow/density_picture.py``).

@@ -156,11 +156,41 @@ is set by the spreads on both sides: the band's flip-flops arrive from
 partitions' port flip-flops from 615.3 to 675.6 ps, so the latest band
 flip-flop and the earliest port flip-flop are 92.6 ps apart.
 
-Left open after runs part-r12 and top-r16
------------------------------------------
+Rebuild with the 68 ps goal (runs part-r13 and top-r17, unfinished)
+--------------------------------------------------------------------
 
-- Port skew at both levels, from the leaf split (mended in commit
-  289f53e, not yet shown by a run).
+``FLOW_THREADS=12 JOBS=14 RECORD=1 make signoff`` started at 16:51 on a
+clean clone of commit 289f53e with an empty build folder. What it had
+shown when this record was written:
+
+- The partition's ECO found no leaf over 68 ps and split none. Its port
+  flip-flops' clock arrivals at SS (least 294.9, mean 324.7, greatest
+  334.6 ps) equal run part-r11's, as do its views' clock tables.
+  A separate ``signoff run signoff/ssm_part.toml -j 4`` on this final
+  database (its own ``--out``, no ``--record``) gave ``SIGNOFF PASS
+  ssm_part: 28 passed``: port skew 46.3 ps against 53.3 ps, setup
+  +24.6 ps at SS, hold +6.1 ps at FF, IR 0.54%, clock slew at most
+  46.4 ps at TT, the same figures as run part-r11.
+- The top (run top-r17): placement +12.7 ps at SS; clock tree +2.3 ps,
+  hold +7.6 ps at FF; global route +26.3 ps, hold +9.2 ps, after repair;
+  detailed route +2.8 ps, hold +2.7 ps on the extraction. Its ECO split
+  only the ``ring_clk`` leaf (5 buffers) and left the band's leaves as
+  they were; the trunk realignment took the partitions' port flip-flops
+  from -43.5 to -12.2 ps of the band's mean to within -5.3 and +3.6 ps in
+  one round.
+
+The run was stopped at 19:40 in the top's ECO reroute, to end the
+session inside its time; run top-r17 has no final database and no
+sign-off figures, and nothing of it is in ``runs/signoff.csv``.
+
+Left open
+---------
+
+- The top's port skew (65.3 ps in run top-r16), from the leaf split:
+  mended in commit 289f53e, which the partition's sign-off of run
+  part-r13 shows, but no top run has reached sign-off with it.
 - The top's scan target (T2): 9,089 scan flip-flops in chains of 1,136
   and 1,137.
 - The cross-level clock skew between single flip-flops (92.6 ps at SS).
+- Release 1.0 is not made: the top has no whole sign-off on the current
+  flow, and the sign-off record is runs part-r12 and top-r16, which fail.

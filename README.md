@@ -8,7 +8,7 @@ outputs. The engine is built in ASAP7 at 937.5 MHz as four hardened
 partitions (`ssm_part`, one head each, four state macros each) and a top
 (`ssm_top`, five macros), with scan and memory BIST.
 
-![Routed top without wires or supply straps, run top-r14: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
+![Routed top without wires or supply straps, run top-r16: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
 
 The design is **not signed off**, and release 1.0 has not been made.
 One `RECORD=1 make signoff` on a clean clone of commit 06458e8 with an
@@ -28,8 +28,12 @@ empty build folder (3 hours 56 minutes; runs part-r12 and top-r16, in
   apart) fail; the rest pass, flat timing among them.
 
 Commit 289f53e splits only leaves over 68 ps at SS, which leaves those
-port and band leaves unsplit (run part-r11 passed the partition's port
-skew at 46.3 ps with them); no run has shown it yet. Every open item is
+port and band leaves unsplit. On a clean build of that commit, the
+partition (run part-r13) gives **SIGNOFF PASS** (28 passed; port skew
+46.3 ps, setup +24.6 ps, hold +6.1 ps); the top's run (top-r17) had
+reached its ECO, with only the `ring_clk` leaf split and the trunks
+within -5.3 and +3.6 ps of the band, when it was stopped to end the
+session, so the top has no sign-off on the current flow. Every open item is
 listed with its figure and cause in `signoff/pending`. Figures in this
 README come from the runs named in the table.
 
@@ -58,7 +62,7 @@ committed RTL.
 | mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r12, top-r16 |
 | DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r12, top-r16 |
 | static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.42% (VSS); top 1.55% (VDD) and 1.83% (VSS); sum 2.37% | part-r12, top-r16 |
-| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | **partition 60.0 ps, top 65.3 ps at SS**, each at flip-flops on a clock leaf that the ECO split (sign-off `clocks`) | part-r12, top-r16 |
+| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | **partition 60.0 ps, top 65.3 ps at SS**, each at flip-flops on a clock leaf that the ECO split (sign-off `clocks`); partition 46.3 ps with the 68 ps goal | part-r12, top-r16; part-r13 |
 | clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **92.6 ps between single flip-flops at SS** (69.8 ps at FF), 12.7 ps between the group means | `scripts/clock_report.tcl` on part-r12, top-r16 |
 
 ## Using the repository
