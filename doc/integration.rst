@@ -18,11 +18,14 @@ restarts the flow, so run ``make flow-final`` first. ``make
 handoff-ssm_part`` and ``make handoff-ssm_top`` build one level. The run
 ends with ``scripts/check_handoff.py`` and writes ``build/handoff/MANIFEST``,
 which gives the checksum of every file and of the final files that it was
-made from. Built from runs part-r11 and top-r14 (``make -j4 handoff``, 8
-minutes 40 seconds), every view of both levels was written and the check
-found 0 failures, among them the top's GDS holding the partition's layout
-shape for shape in its four places. The top's views come from a layout
-that is not signed off (see "Open items").
+made from. Built from runs part-r14 and top-r18 of release 1.0 (``make -j4
+handoff`` on commit 96c3a8e, 10 minutes 27 seconds beside a sign-off
+run), every view of both levels was written and the check found 0
+failures, among them the top's GDS holding the partition's layout shape
+for shape in its four places. The manifest notes one uncommitted change
+in that checkout, the sign-off figures that ``--record`` had written to
+``runs/signoff.csv``. Both levels pass the sign-off command; the open
+targets are listed under "Open items".
 
 .. list-table::
    :header-rows: 1
@@ -135,24 +138,25 @@ final databases, which needs the sign-off parasitics of both levels.
      - SS
      - FF
    * - ``clk`` insertion, top flip-flops (min, mean, max)
-     - 604.3, 642.3, 707.9 ps
-     - 339.6, 362.9, 409.6 ps
+     - 601.7, 625.7, 656.8 ps
+     - 338.7, 355.2, 383.2 ps
    * - ``clk`` insertion, partition flip-flops (min, mean, max)
-     - 562.0, 611.8, 675.6 ps
-     - 326.8, 369.0, 420.2 ps
+     - 550.8, 600.0, 651.0 ps
+     - 316.1, 360.7, 403.6 ps
    * - ``ring_clk`` insertion (min, mean, max)
-     - 319.5, 327.5, 366.1 ps
-     - 209.4, 214.6, 236.2 ps
+     - 336.8, 344.8, 381.8 ps
+     - 224.2, 229.9, 250.6 ps
    * - skew between single flip-flops across the partition pins
-     - 92.6 ps (limit 53.3 ps, missed)
-     - 69.8 ps (missed)
+     - 47.7 ps (limit 53.3 ps, met)
+     - 63.7 ps (missed)
    * - skew between the group means
-     - 12.7 ps
-     - 42.5 ps
+     - 17.4 ps
+     - 41.7 ps
 
-The figures are from runs part-r12 and top-r16 in ``func`` (``mbist``
-gives the same). The skew across the partition pins misses the
-specification's 53.3 ps; see "Open items".
+The figures are from runs part-r14 and top-r18 in ``func`` (``mbist``
+gives the same). The skew across the partition pins meets the
+specification's 53.3 ps at SS and misses it at FF, where the partitions'
+port flip-flops are clocked later than the top's band; see "Open items".
 
 Resets and mode pins
 --------------------
@@ -216,15 +220,15 @@ for each 256x128 macro and 1.5 mW for each other macro.
    * - partition
      - 1.0%
      - 0.39% on VDD and VSS (run part-r7)
-     - 0.54% on VDD, 0.42% on VSS (run part-r12)
+     - 0.54% on VDD, 0.42% on VSS (run part-r14)
    * - top
      - 2.0%
      - 1.72% on VDD, 1.86% on VSS (run top-r9)
-     - 1.55% on VDD, 1.83% on VSS (run top-r16)
+     - 1.55% on VDD, 1.83% on VSS (run top-r18)
    * - sum (``scripts/ir_sum.py``)
      - 3.0%
      - 2.25% (run top-r9)
-     - 2.37% (runs part-r12 and top-r16)
+     - 2.37% (runs part-r14 and top-r18)
 
 Budgets
 -------
@@ -323,7 +327,7 @@ A start written while ``mbist_mode`` is low is ignored, and the next start
 clears ``done`` and every fail bit. The testbench's ``mbist`` run and its
 two ``mbist_fault`` runs (one fault in macro 1 of partition 2, and a fault
 in every macro) passed on the RTL, and on the top's final netlist in the
-sign-off command's gate-level runs of run top-r16 (24 of 24, from random
+sign-off command's gate-level runs of run top-r18 (24 of 24, from random
 and all-ones starts), with the partitions simulated as their RTL.
 
 Fail bits
@@ -336,23 +340,24 @@ Fail bits
 Open items
 ----------
 
-The engine is not signed off. These items stand against runs part-r12
-and top-r16 (``signoff/pending`` and the repository's README):
+Both levels pass the sign-off command (runs part-r14 and top-r18), but
+the engine is not signed off against two targets of the specification
+that the command does not measure, which the project's own checks report
+(``signoff/pending`` and the repository's README):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - port skew at each level (sign-off ``clocks``)
-     - partition 60.0 ps and top 65.3 ps at SS against 53.3 ps, at
-       flip-flops on clock leaves that the ECO split for slew; the ECO now
-       splits only leaves over 68 ps at SS, with which the partition
-       passes (run part-r13, 46.3 ps) and the top has not yet reached
-       sign-off
    * - top scan chains
      - 9,089 scan flip-flops against 8,000, chains of 1,136 and 1,137
-       against 1,000
+       against 1,000; the longest chain sets a pattern load at 1,137
+       shift cycles rather than 1,000
    * - clock skew across the partition pins
-     - 92.6 ps between single flip-flops at SS (69.8 ps at FF) against
-       53.3 ps; the group means are 12.7 ps apart at SS and 42.5 ps at FF
+     - 63.7 ps between single flip-flops at FF against 53.3 ps (47.7 ps
+       at SS, within the limit); the group means are 17.4 ps apart at SS
+       and 41.7 ps at FF. Setup and hold across the partition pins pass
+       in the flat timing at SS and FF in every mode (hold +7.6 ps at FF
+       into the partitions), so the miss takes margin that the budgets
+       assumed, not function at those corners

@@ -432,6 +432,28 @@ Area is the standard-cell area without macros.
      - 0
      - not run
      - not recorded
+   * - part-r14
+     - ``ssm_part``
+     - as part-r13 (commit 8fde2c6), clean build folder; equal to
+       part-r11
+     - ECO, extracted, sign-off (PASS, 27 passed; recorded)
+     - +24.6
+     - 0
+     - +6.1 at FF
+     - 0
+     - 0
+     - 4,514
+   * - top-r18
+     - ``ssm_top``
+     - as top-r17 (commit 8fde2c6); part-r14 views, clean build folder
+     - detailed route, ECO, extracted, sign-off (FAIL on the stale pending
+       row alone; then PASS on commit 96c3a8e, recorded)
+     - +6.6 (before the ECO +2.8)
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0
+     - 9,175
 
 The records below give the cause and the fix of each decision.
 
@@ -444,6 +466,9 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``tenth_pass.rst``: the clean ``make signoff`` on the 68 ps leaf-split
+  goal (runs part-r14 and top-r18), both levels passing the sign-off
+  command, the cross-level skew at FF, and release 1.0.
 - ``ninth_pass.rst``: the final stage's setup swaps, the finer trunk
   realignment, the leaf split and the keep-outs removed from the final
   database; the clean ``make signoff`` (runs part-r12 and top-r16) and
@@ -500,16 +525,17 @@ Sign-off figures
 ----------------
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs
-with ``--record`` (runs part-r12 and top-r16), which the ``record``
+with ``--record`` (runs part-r14 and top-r18), which the ``record``
 check compares later runs with.
 
 CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) ran its
-nine steps with 9 passed and 0 failed in 18 minutes 43 seconds on commit
-12f7ba6, whose code and tests are those of run top-r9: the case check
-6 s, the model tests 6 s, the partition's testbench, coverage and mutants
-220 s, the top's 529 s, the flow through scan stitching of the partition
-with its checks 148 s, the partition's shift simulation 36 s, the
-unknown-output check 21 s, and the early runs 59 s and 97 s.
+nine steps with 9 passed and 0 failed in 18 minutes 40 seconds on commit
+8fde2c6, at nice 10 beside the flow of runs part-r14 and top-r18 on 12
+threads: the case check 9 s, the model tests 8 s, the partition's
+testbench, coverage and mutants 261 s, the top's 609 s, the flow through
+scan stitching of the partition with its checks 191 s (in the background,
+beside the testbenches), the partition's shift simulation 43 s, the
+unknown-output check 18 s, and the early runs 70 s and 102 s.
 
 Pictures
 --------
@@ -518,6 +544,6 @@ Pictures
 ``ssm_top_route.png`` the routed top of run top-r11, both rendered from
 their final DEF by ``flow/picture.py``. ``ssm_top_place.png`` is the
 placed top of run top-l3. ``ssm_top_final.png`` is the routed top of run
-top-r16 and ``ssm_part_final.png`` the routed partition of run part-r13, both without wires
+top-r18 and ``ssm_part_final.png`` the routed partition of run part-r14, both without wires
 or supply straps, with the cell density in blue (``make pictures``,
 ``flow/density_picture.py``).

@@ -8,34 +8,41 @@ outputs. The engine is built in ASAP7 at 937.5 MHz as four hardened
 partitions (`ssm_part`, one head each, four state macros each) and a top
 (`ssm_top`, five macros), with scan and memory BIST.
 
-![Routed top without wires or supply straps, run top-r16: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
+![Routed top without wires or supply straps, run top-r18: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
 
-The design is **not signed off**, and release 1.0 has not been made.
-One `RECORD=1 make signoff` on a clean clone of commit 06458e8 with an
-empty build folder (3 hours 56 minutes; runs part-r12 and top-r16, in
-[runs/ninth_pass.rst](runs/ninth_pass.rst)) gave:
+## Release 1.0
 
-- `ssm_part`: **SIGNOFF FAIL** on `clocks` alone (26 passed): port skew
-  60.0 ps against 53.3 ps, after the ECO split the two clock leaves of 59
-  port flip-flops; setup +24.1 ps at SS, hold +5.2 ps at FF, IR 0.54%.
-- `ssm_top`: **SIGNOFF FAIL** on `clocks` (port skew 65.3 ps at one band
-  flip-flop on a split leaf) and `levels` (the partition's verdict), 26
-  passed: routing, setup (+11.4 ps at SS), hold (+4.0 ps at FF), clock
-  slew, DRC, LVS and IR pass.
-- Own checks: the top's scan (9,089 flip-flops against 8,000, chains of
-  1,136 and 1,137) and the clock skew across the partition pins (92.6 ps
-  between single flip-flops at SS against 53.3 ps; group means 12.7 ps
-  apart) fail; the rest pass, flat timing among them.
+Release 1.0 is commit 96c3a8e, tagged `v1.0`. Both levels give
+**SIGNOFF PASS** with the sign-off command on one clean build, but the
+design is **not signed off** against two targets of the specification
+that the command does not measure and the project's own checks fail:
+the top's scan chains (9,089 scan flip-flops in chains of 1,136 and
+1,137, against 8,000 in chains of at most 1,000) and the clock skew
+across the partition pins at FF (63.7 ps between single flip-flops
+against 53.3 ps; 47.7 ps at SS, within it). Both are listed in
+`signoff/pending`, after three attempts each. `signoff run --release`
+passes on the partition (28 passed); on the top it had not ended when
+this README was written (see [runs/tenth_pass.rst](runs/tenth_pass.rst)).
 
-Commit 289f53e splits only leaves over 68 ps at SS, which leaves those
-port and band leaves unsplit. On a clean build of that commit, the
-partition (run part-r13) gives **SIGNOFF PASS** (28 passed; port skew
-46.3 ps, setup +24.6 ps, hold +6.1 ps); the top's run (top-r17) had
-reached its ECO, with only the `ring_clk` leaf split and the trunks
-within -5.3 and +3.6 ps of the band, when it was stopped to end the
-session, so the top has no sign-off on the current flow. Every open item is
-listed with its figure and cause in `signoff/pending`. Figures in this
-README come from the runs named in the table.
+The release comes from one `RECORD=1 make signoff` on a clean clone of
+commit 8fde2c6 with an empty build folder (4 hours 2 minutes; runs
+part-r14 and top-r18):
+
+- `ssm_part`: **SIGNOFF PASS**, 27 passed: setup +24.6 ps at SS, hold
+  +6.1 ps at FF, port skew 46.3 ps, IR drop 0.54%.
+- `ssm_top`: in that run **SIGNOFF FAIL** on one item, the pending row
+  for the top's port skew, which no longer failed (port skew 36.2 ps
+  against 53.3 ps). Commit 5ee9579 took the row out, and commits
+  b834f84 and 96c3a8e updated the two own-check rows; no design, flow or
+  configuration file changed. The top's sign-off, run again on that
+  build on commit 96c3a8e, gave **SIGNOFF PASS** (28 passed): setup +6.6 ps at SS,
+  hold +5.4 ps at FF, IR drop 1.55% (VDD) and 1.83% (VSS).
+- Own checks: 17 of 20 steps pass, among them flat timing across both levels (hold
+  +7.6 ps into the partitions at FF) and the IR sum (2.37% against 3%);
+  the top's scan and the cross-level clock report at FF (`func` and
+  `mbist`) fail.
+
+Figures in this README come from the runs named in the table.
 
 ## Targets and results
 
@@ -46,24 +53,24 @@ committed RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.1 ps, hold +5.2 ps; top setup +11.4 ps, hold +4.0 ps (sign-off); flat timing across both levels: hold +8.4 ps into the partitions | part-r12, top-r16 |
+| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.6 ps, hold +6.1 ps; top setup +6.6 ps, hold +5.4 ps (sign-off); flat timing across both levels: hold +7.6 ps into the partitions | part-r14, top-r18 |
 | pass interval with paging | at most 4,096/LANES + 512 = 4,608 cycles | 4,333 cycles | bench, workload |
 | lanes | 1 to 3, the count nearest 22,000 cells | 1 (31,124 cells at the first synthesis) | [lane count](runs/lane_count.rst) |
 | memory BIST | March C- on 21 macros in under 12,000 cycles, fail bit per macro | 2,627 cycles; a fault in one macro flags that macro only | bench, mbist and mbist_fault |
 | broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
-| partition cells | planned 22,000 (size check 33,000) | 25,484 in sign-off's count | part-r12 |
-| top cells | planned 63,000 (size check 94,500) | 60,987 in sign-off's count (65,604 synthesized) | top-r16 |
-| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,501 um2 | part-r12, top-r16 |
-| partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r12 |
-| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,089 scan flip-flops (8,882 on `clk`, 207 on `ring_clk`) in 8 chains of 1,136 and 1,137** | top-r16, `scripts/check_scan.py` |
-| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r12, top-r16 |
-| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each) | part-r12, top-r16 |
-| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.8% and 97.5% | part-r12, top-r16 |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r12, top-r16 |
-| DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r12, top-r16 |
-| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.42% (VSS); top 1.55% (VDD) and 1.83% (VSS); sum 2.37% | part-r12, top-r16 |
-| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | **partition 60.0 ps, top 65.3 ps at SS**, each at flip-flops on a clock leaf that the ECO split (sign-off `clocks`); partition 46.3 ps with the 68 ps goal | part-r12, top-r16; part-r13 |
-| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **92.6 ps between single flip-flops at SS** (69.8 ps at FF), 12.7 ps between the group means | `scripts/clock_report.tcl` on part-r12, top-r16 |
+| partition cells | planned 22,000 (size check 33,000) | 25,484 in sign-off's count | part-r14 |
+| top cells | planned 63,000 (size check 94,500) | 60,987 in sign-off's count (65,604 synthesized) | top-r18 |
+| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,501 um2 | part-r14, top-r18 |
+| partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r14 |
+| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,089 scan flip-flops (8,882 on `clk`, 207 on `ring_clk`) in 8 chains of 1,136 and 1,137** | top-r18, `scripts/check_scan.py` |
+| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r14, top-r18 |
+| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each) | part-r14, top-r18 |
+| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.8% and 97.5% | part-r14, top-r18 |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r14, top-r18 |
+| DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r14, top-r18 |
+| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.42% (VSS); top 1.55% (VDD) and 1.83% (VSS); sum 2.37% | part-r14, top-r18 |
+| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | partition 46.3 ps, top 36.2 ps at SS (sign-off `clocks`) | part-r14, top-r18 |
+| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **63.7 ps between single flip-flops at FF** (47.7 ps at SS), 41.7 ps between the group means at FF (17.4 ps at SS) | `scripts/clock_report.tcl` on part-r14, top-r18 |
 
 ## Using the repository
 
