@@ -157,10 +157,9 @@ between them change only ``signoff/pending``.
        ``runs/signoff.csv``
    * - ``ssm_top``
      - SIGNOFF FAIL in ``make signoff`` on the stale pending row alone;
-       SIGNOFF PASS, 28 passed, on 96c3a8e; ``signoff run --release``
-       was started on the same build at 00:54 and had not ended when
-       this record was written, so no release verdict of the top is
-       claimed here
+       SIGNOFF PASS, 28 passed, on 96c3a8e; ``signoff run --release`` on
+       the same build (00:54 to 01:35): SIGNOFF PASS, 29 passed, with the
+       ``record`` check comparing 19 of 19 figures
    * - own checks
      - 17 of 20 steps pass; the top's scan and the cross-level clock
        report at FF in ``func`` and ``mbist`` fail (see above)
@@ -168,8 +167,12 @@ between them change only ``signoff/pending``.
      - ``make -j4 handoff`` on 96c3a8e from this build, 10 minutes 27
        seconds, ``scripts/check_handoff.py`` 0 failures
    * - continuous integration
-     - ``.ci/run`` on a clean clone of 8fde2c6 with an empty HOME: 9 of 9
-       passed in 18 minutes 40 seconds
+     - ``.ci/run`` on a clean clone with an empty HOME: 9 of 9 passed on
+       8fde2c6 in 18 minutes 40 seconds (at nice 10 beside the flow on 12
+       threads), and 9 of 9 on ce077dd, this record's first commit, in
+       24 minutes 34 seconds (at nice 10 beside the top's ``--release``
+       run on 14 threads; the top's testbench step took 1,005 s there
+       against 609 s)
 
 The design is not signed off against the specification's scan target
 and its cross-level clock skew at FF, which the sign-off command does not

@@ -21,8 +21,8 @@ the top's scan chains (9,089 scan flip-flops in chains of 1,136 and
 across the partition pins at FF (63.7 ps between single flip-flops
 against 53.3 ps; 47.7 ps at SS, within it). Both are listed in
 `signoff/pending`, after three attempts each. `signoff run --release`
-passes on the partition (28 passed); on the top it had not ended when
-this README was written (see [runs/tenth_pass.rst](runs/tenth_pass.rst)).
+on the same build passes on both levels (28 and 29 passed; see
+[runs/tenth_pass.rst](runs/tenth_pass.rst)).
 
 The release comes from one `RECORD=1 make signoff` on a clean clone of
 commit 8fde2c6 with an empty build folder (4 hours 2 minutes; runs
