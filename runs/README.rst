@@ -537,8 +537,9 @@ scan stitching of the partition with its checks 191 s (in the background,
 beside the testbenches), the partition's shift simulation 43 s, the
 unknown-output check 18 s, and the early runs 70 s and 102 s. On commit
 ce077dd it passed 9 of 9 in 24 minutes 34 seconds at nice 10 beside a
-sign-off run on 14 threads, where the top's step took 1,005 s; the aim
-of 20 minutes holds only with the machine's cores free for CI.
+sign-off run on 14 threads, where the top's step took 1,005 s; the time
+grows with the load that runs beside CI, and the 20-minute aim held
+beside the 12-thread flow but not beside the 14-thread sign-off.
 
 Pictures
 --------
