@@ -55,10 +55,13 @@ def main():
     folder = Path(args.dir)
 
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout.strip()
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+    # name the changed files, since a recorded sign-off run rewrites
+    # runs/signoff.csv in the checkout that the views come from
+    changed = sorted(line[3:] for line in status.splitlines() if line.strip())
     lines = ["Stitchbird-SSM hand-off manifest",
              f"Written by scripts/handoff_manifest.py on {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC",
-             f"from commit {commit or 'unknown'}" + (" with uncommitted changes" if changed else ""),
+             f"from commit {commit or 'unknown'}" + (f" with uncommitted changes to {', '.join(changed)}" if changed else ""),
              f"levels: {', '.join(args.levels)}; fields of the file list are separated by tabs", ""]
 
     # the final files that every view was made from
