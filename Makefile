@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 4
 LEVELS := ssm_part ssm_top
 
-.PHONY: all ci cases check-cases test-model test-unit bench mutants early signoff clean
+.PHONY: all ci cases check-cases test-model test-unit bench mutants early signoff clock-trunks clean
 
 all: flow-place
 
@@ -49,6 +49,14 @@ ci:
 # both levels to GDS, then the sign-off command and the own checks
 signoff: flow-final
 	JOBS=$(JOBS) bash scripts/signoff.sh
+
+# cell and wire delay along the top's clock trunks, one session a corner,
+# after the top's sign-off has extracted its wires
+clock-trunks:
+	for corner in SS FF; do \
+	  CORNER=$$corner sta -no_init -no_splash -threads 1 -exit scripts/clock_trunk_report.tcl > /dev/null || exit 1; \
+	  cat build/reports/clock_trunks_$$corner.rpt | head -9; \
+	done
 
 clean:
 	rm -rf build/*
