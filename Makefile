@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 4
 LEVELS := ssm_part ssm_top
 
-.PHONY: all ci cases check-cases test-model test-unit bench mutants early signoff clock-trunks clean
+.PHONY: all ci cases check-cases test-model test-unit bench mutants early signoff clock-trunks clock-offsets clean
 
 all: flow-place
 
@@ -56,6 +56,21 @@ clock-trunks:
 	for corner in SS FF; do \
 	  CORNER=$$corner sta -no_init -no_splash -threads 1 -exit scripts/clock_trunk_report.tcl > /dev/null || exit 1; \
 	  cat build/reports/clock_trunks_$$corner.rpt | head -9; \
+	done
+
+# the partitions' port flip-flops against the band at SS and FF, on a top
+# database: by default the final one with sign-off's extracted wires; with
+# OFFSETS_SPEF_DIR empty, on the global route's estimate (for a trial at
+# 7_groute.odb, say)
+OFFSETS_ODB ?= build/flow/ssm_top/9_final.odb
+OFFSETS_SPEF_DIR ?= build/signoff/ssm_top/parasitics
+clock-offsets:
+	mkdir -p build/reports
+	for corner in SS FF; do \
+	  log=build/reports/clock_offsets_$$corner.log; \
+	  CORNER=$$corner LEVEL=ssm_top ODB=$(OFFSETS_ODB) SPEF=$(if $(OFFSETS_SPEF_DIR),$(OFFSETS_SPEF_DIR)/$$corner.spef) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/clock_offsets.tcl > $$log 2>&1 || { grep FAIL $$log; exit 1; }; \
+	  cat build/reports/clock_offsets_$$corner.rpt; \
 	done
 
 clean:
