@@ -157,6 +157,8 @@ The figures are from runs part-r14 and top-r18 in ``func`` (``mbist``
 gives the same). The skew across the partition pins meets the
 specification's 53.3 ps at SS and misses it at FF, where the partitions'
 port flip-flops are clocked later than the top's band; see "Open items".
+Runs part-r15 and top-r19, a clean rebuild of the same commit's flow,
+give the same figures.
 
 Resets and mode pins
 --------------------
@@ -360,4 +362,8 @@ that the command does not measure, which the project's own checks report
        and 41.7 ps at FF. Setup and hold across the partition pins pass
        in the flat timing at SS and FF in every mode (hold +7.6 ps at FF
        into the partitions), so the miss takes margin that the budgets
-       assumed, not function at those corners
+       assumed, not function at those corners. The cause is the clock
+       structure: the band's register tree hangs behind regular-Vt delay
+       buffers that keep 50% of their SS delay at FF, the partitions'
+       trunks of low-Vt buffers and wire 63 to 65%, and the top aligns
+       the two at SS

@@ -454,6 +454,62 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 9,175
+   * - part-r15
+     - ``ssm_part``
+     - as part-r14 (commit 29b40fb, the flow of 8fde2c6), clean build
+       folder, new build machine; equal to part-r14
+     - ECO, extracted, sign-off (PASS, 27 passed; recorded)
+     - +24.6
+     - 0
+     - +6.1 at FF
+     - 0
+     - 0
+     - 4,514
+   * - top-r19
+     - ``ssm_top``
+     - as top-r18 (commit 29b40fb); part-r15 views, clean build folder;
+       equal to top-r18
+     - detailed route, ECO, extracted, sign-off (PASS, 28 passed;
+       recorded)
+     - +6.6 (before the ECO +2.8)
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0
+     - 9,175
+   * - top-t1
+     - ``ssm_top``
+     - top-r19's placement, trunk buffers every 35 um
+       (``trials/trunk_step_35.patch``)
+     - global route
+     - +14.4
+     - not recorded
+     - +8.6 at FF
+     - 0
+     - not run
+     - not recorded
+   * - top-t2
+     - ``ssm_top``
+     - top-r19's placement, trunks of equal length
+       (``trials/equal_trunks.patch``)
+     - global route
+     - +23.3
+     - not recorded
+     - +5.9 at FF
+     - 0
+     - not run
+     - not recorded
+   * - top-t3
+     - ``ssm_top``
+     - top-r19's placement, trunks of equal length and the register tree
+       fed through a trunk (``trials/band_trunk.patch``)
+     - global route, detailed route (0 violations), ECO
+     - +26.5 at global route
+     - not recorded
+     - +9.2 at FF at global route
+     - 0
+     - not run
+     - not recorded
 
 The records below give the cause and the fix of each decision.
 
@@ -466,6 +522,11 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``eleventh_pass.rst``: the clean ``make signoff`` on a new build
+  machine (runs part-r15 and top-r19), both levels passing the sign-off
+  command in one run, and where the cross-level skew at FF comes from.
+- ``trunk_trial.rst``: trial clock structures for the top (runs top-t1 to
+  top-t3), none in the flow.
 - ``tenth_pass.rst``: the clean ``make signoff`` on the 68 ps leaf-split
   goal (runs part-r14 and top-r18), both levels passing the sign-off
   command, the cross-level skew at FF, and release 1.0.
@@ -525,8 +586,9 @@ Sign-off figures
 ----------------
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs
-with ``--record`` (runs part-r14 and top-r18), which the ``record``
-check compares later runs with.
+with ``--record`` (runs part-r15 and top-r19, whose figures equal those
+of runs part-r14 and top-r18), which the ``record`` check compares later
+runs with.
 
 CI (``.ci/run`` on a clean clone with an empty HOME, 4 jobs) ran its
 nine steps with 9 passed and 0 failed in 18 minutes 40 seconds on commit
@@ -548,6 +610,7 @@ Pictures
 ``ssm_top_route.png`` the routed top of run top-r11, both rendered from
 their final DEF by ``flow/picture.py``. ``ssm_top_place.png`` is the
 placed top of run top-l3. ``ssm_top_final.png`` is the routed top of run
-top-r18 and ``ssm_part_final.png`` the routed partition of run part-r14, both without wires
+top-r18 and ``ssm_part_final.png`` the routed partition of run part-r14
+(runs top-r19 and part-r15 give the same files, byte for byte), both without wires
 or supply straps, with the cell density in blue (``make pictures``,
 ``flow/density_picture.py``).
