@@ -503,10 +503,11 @@ Area is the standard-cell area without macros.
      - ``ssm_top``
      - top-r19's placement, trunks of equal length and the register tree
        fed through a trunk (``trials/band_trunk.patch``)
-     - global route, detailed route (0 violations), ECO
-     - +26.5 at global route
+     - global route, detailed route (0 violations), ECO, final (no
+       sign-off); cross-level skew 47.5 ps at SS and 51.5 ps at FF
+     - -21.5 on the final extraction (+26.5 at global route)
      - not recorded
-     - +9.2 at FF at global route
+     - +4.7 at FF on the final extraction
      - 0
      - not run
      - not recorded
@@ -601,7 +602,10 @@ unknown-output check 18 s, and the early runs 70 s and 102 s. On commit
 ce077dd it passed 9 of 9 in 24 minutes 34 seconds at nice 10 beside a
 sign-off run on 14 threads, where the top's step took 1,005 s; the time
 grows with the load that runs beside CI, and the 20-minute aim held
-beside the 12-thread flow but not beside the 14-thread sign-off.
+beside the 12-thread flow but not beside the 14-thread sign-off. On the new build machine of the eleventh pass it passed 9 of 9 on
+commit 930ff3d in 12 minutes 56 seconds (the top's testbench 430 s) and
+on commit 3857766 in 14 minutes 23 seconds (451 s), both at nice 10
+beside a trial ECO on 10 threads.
 
 Pictures
 --------

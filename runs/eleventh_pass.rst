@@ -164,14 +164,22 @@ wire along the trunks (``make clock-trunks``: 64.5 ps on ``u_part0``'s
 against 26.7 ps on ``u_part2``'s) adds to it, since wire delay is the same
 at both corners.
 
+The reports are kept in ``reports/``: ``top-r19_clock_skew_func_SS.rpt``
+and ``_FF.rpt`` (the own checks' clock report) and
+``top-r19_clock_offsets_SS.rpt`` and ``_FF.rpt``; the trial's clock
+reports are ``top-t3_clock_skew_func_SS.rpt`` and ``_FF.rpt``.
+
 The next step is a clock structure whose two sides scale alike: trunks of
 equal length, and the band's register tree fed through a trunk of the
 same buffers rather than through delay buffers. ``trunk_trial.rst``
-records a trial of it up to global route and beyond; it is not in the
-flow.
+records a trial of it (run top-t3), which met 53.3 ps at both corners
+(47.5 ps at SS, 51.5 ps at FF) but missed setup by 21.5 ps at SS on the
+L2 read response inputs; it is not in the flow and had no sign-off.
 
 Continuous integration
 ----------------------
 
-See ``README.rst`` in this folder for the run of ``.ci/run`` on the
-commit that records this pass.
+``.ci/run`` on a clean clone with an empty HOME passed 9 of 9 on commit
+930ff3d in 12 minutes 56 seconds and on commit 3857766 in 14 minutes 23
+seconds, both at nice 10 beside run top-t3's ECO on 10 threads (the
+top's testbench step 430 s on 930ff3d).

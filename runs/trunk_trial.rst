@@ -149,13 +149,60 @@ apart by 22.5 ps from SS to FF, now the other way: the partition's own
 tree keeps 61% of its delay at FF (324.7 and 197.1 ps in its views),
 the top's register tree behind its tap 64% (346.9 and 220.5 ps).
 
+Run top-t3's ECO and final database
+-----------------------------------
+
+The trial's first ECO stopped in the trunk realignment (``eco.tcl`` line
+229, an odb net given where an instance was expected). With the
+partitions late at SS, the realignment tries delay buffers at the root,
+and it removed each trial by the net that ``add_root_delay`` returns as
+if that were the buffer. The committed flow has the same fault in that
+branch; runs top-r14 to top-r19 never took it, since their partitions
+came early at SS. ``trials/band_trunk.patch`` mends it for the trial (the
+trial buffer is the new net's driver); the flow is not changed.
+
+The ECO then ran again from the routed database (10 threads, 06:52 to
+07:33): one root delay buffer (``BUFx4_ASAP7_75t_R``) and two trunk
+delay buffers (``BUFx4_ASAP7_75t_L`` on ``u_part0`` and ``u_part1``) put
+the offsets at SS within -1.7 to +4.0 ps, and the reroute ended with no
+violations. The final stage's low-Vt swaps (``flow/vt_swap.tcl``) and
+``flow/finish.tcl`` followed. ``scripts/clock_report.tcl`` in ``func``,
+with the trial's final netlist and the flow's final extraction
+(``9_final.spef``; on run top-r19 that file gives the same 47.7 and
+63.7 ps as sign-off's extraction) and run part-r15's partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r19, SS / FF
+     - top-t3, SS / FF
+   * - skew between single flip-flops across the partition pins
+       (limit 53.3 ps)
+     - 47.7 / 63.7 ps
+     - 47.5 / 51.5 ps
+   * - group means
+     - 17.4 / 41.7 ps
+     - 10.7 / 9.1 ps
+   * - top flip-flops, mean insertion
+     - 625.7 / 355.2 ps
+     - 691.1 / 438.9 ps
+   * - setup at SS, hold at FF (flow's final extraction)
+     - +6.6 / +5.4 ps
+     - -21.5 / +4.7 ps
+
+The trial meets the cross-level skew at both corners, but it is not a
+result: its top misses setup by 21.5 ps at SS after 47 low-Vt swaps
+(-41.4 ps before them), on the L2 read response inputs into
+``u_dma_rd`` stage 0 (``l2_rd_rsp_valid`` to ``held[108]``), the
+endpoints that run top-r11 missed. The top's clock comes 65 ps later at
+SS than in run top-r19, and why those input paths lose by it was not
+traced. No sign-off ran on the trial.
+
 What is open
 ------------
 
-The trial's ECO realigns at SS only, as the flow's does, so it would
-leave the ports about 22 ps early at FF. Whether aligning the band
-between the two corners then meets 53.3 ps between single flip-flops at
-both was not run: the trial's final database and its clock report are
-not part of this record, and none of the three patches is in the flow.
-The structure of top-t3, with a realignment that weighs SS and FF, is the
-next step for the cross-level skew (``signoff/pending``).
+The structure of top-t3 is the next step for the cross-level skew
+(``signoff/pending``): it needs the L2 response inputs' setup back, the
+realignment fault mended in the flow, and then a clean ``make signoff``.
+None of the three patches is in the flow.

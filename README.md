@@ -63,8 +63,10 @@ clock structure: the band's register tree hangs behind eight regular-Vt
 delay buffers that keep 50% of their SS delay at FF, while the
 partitions' trunks keep 63 to 65% (`make clock-offsets`). A trial of
 trunks of equal length with the band fed through a trunk of the same
-buffers, not in the flow, is recorded in
-[runs/trunk_trial.rst](runs/trunk_trial.rst).
+buffers (run top-t3, not in the flow,
+[runs/trunk_trial.rst](runs/trunk_trial.rst)) met the cross-level skew
+at both corners (47.5 ps at SS, 51.5 ps at FF) but missed setup by
+21.5 ps at SS on the L2 read response inputs, and had no sign-off.
 
 Figures in this README come from the runs named in the table.
 
