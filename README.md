@@ -66,7 +66,11 @@ trunks of equal length with the band fed through a trunk of the same
 buffers (run top-t3, not in the flow,
 [runs/trunk_trial.rst](runs/trunk_trial.rst)) met the cross-level skew
 at both corners (47.5 ps at SS, 51.5 ps at FF) but missed setup by
-21.5 ps at SS on the L2 read response inputs, and had no sign-off.
+21.5 ps at SS on the L2 read response inputs, and had no sign-off. The
+trial also found a fault in the flow's ECO: when a partition comes late
+at SS, the trunk realignment's root-delay trial stops the stage (an odb
+net handled as the trial buffer). No run of the flow has reached that
+branch so far; the flow is unchanged and the trial's patch mends it.
 
 Figures in this README come from the runs named in the table.
 
