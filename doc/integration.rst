@@ -175,7 +175,9 @@ leaves the other running.
 timing holds them constant in each mode and bounds them only at the state
 ports' budget, so they must change only while both resets are asserted:
 
-1. Assert ``rst_n`` and ``ring_rst_n`` with both clocks running.
+1. Assert ``rst_n`` and ``ring_rst_n`` with both clocks running. Assert
+   both resets together only while ``STATUS.busy`` is low and
+   ``STATUS.l2_idle`` high, or with the L2 slice in reset too.
 2. Set ``test_mode``, ``scan_en`` and ``mbist_mode`` for the mode.
 3. Release both resets.
 
@@ -286,7 +288,9 @@ To enter scan, raise ``test_mode`` and ``scan_en`` while both resets are
 asserted. The resets may be released while you shift, because the scan
 enable overrides them. To leave, assert both resets again before you lower
 ``test_mode`` and ``scan_en``, so that no shifted state acts as a register
-access or an L2 request.
+access or an L2 request. Assert both resets together only while
+``STATUS.busy`` is low and ``STATUS.l2_idle`` high, or with the L2 slice
+in reset too.
 
 The top's ``ring_clk`` flip-flops end its last chain (``scan_in[39]`` to
 ``scan_out[39]``) behind a lockup latch (``scan_lockup``, a DLLx1 on
@@ -323,7 +327,9 @@ the ring:
    2,627 ``clk`` cycles in the testbench.
 4. Read the fail bits 20:0, one a macro. Every macro passed when all of
    them are zero.
-5. Leave by asserting both resets and lowering ``mbist_mode``.
+5. Leave by asserting both resets and lowering ``mbist_mode``. Assert
+   both resets together only while ``STATUS.busy`` is low and
+   ``STATUS.l2_idle`` high, or with the L2 slice in reset too.
 
 A start written while ``mbist_mode`` is low is ignored, and the next start
 clears ``done`` and every fail bit. The testbench's ``mbist`` run and its

@@ -215,7 +215,7 @@ The engine pages state, convolution history and parameters over two
 response carries the tag of its request.
 
 The tag is ``{generation[3:0], stream[3:0]}``. The generation starts at 0
-when both resets are asserted together and steps by one at the end of
+when both resets are low at the same ``clk`` edge and steps by one at the end of
 every reset of the core alone. The engine discards a response whose
 generation is not the current one, and counts it in ``L2_STALE``. The
 stream field says what the request was for: 0 state, 1 history, 2
@@ -235,6 +235,8 @@ Context images
 ^^^^^^^^^^^^^^
 
 Context ``c`` lives at ``CTX_BASE + c * CTX_STRIDE``. Offsets are in bytes.
+Addresses are computed modulo 2^32. Images of contexts in use must not
+overlap (``CTX_STRIDE`` at least 0x12000, or 0 for one shared image).
 A 256-bit beat at byte address ``a`` holds bytes ``a`` to ``a+31``, and
 bit ``k`` of the beat is bit ``k mod 8`` of byte ``a + k/8``.
 
@@ -262,7 +264,9 @@ the columns 0 to 63 together. Word ``j`` of page order therefore is
 column ``(j / LANES) mod 64`` of quad ``(j / (64 LANES)) LANES + j mod
 LANES``, for quads below 16. At ``LANES = 2`` beat ``b`` of a head holds
 quads ``2k`` (low half) and ``2k+1`` (high half) at column ``n``, with
-``k = b / 64`` and ``n = b mod 64``.
+``k = b / 64`` and ``n = b mod 64``. A last round with fewer quads than
+lanes takes the remaining quads in lane order, so a head's page order has
+exactly 1,024 words.
 
 History beat ``24t + m`` holds tap ``t`` of channels ``16m`` to ``16m+15``
 as BF16 (element ``i`` in bits ``16i+15:16i``). Tap 0 is the input three
@@ -305,7 +309,14 @@ holds what was there before, until a flush writes it back.
        page-in
    * - ``CMD.flush``
      - writes the resident state and history to L2 and waits for the
-       write responses; ``STATUS.dirty`` falls when it has finished
+       write responses; ``STATUS.dirty`` falls when it has finished. A
+       flush that comes after a resident packet's first beat has been
+       taken writes the state and history after that pass. With nothing
+       dirty it writes nothing.
+
+The memories hold an image address: a held context is flushed to the
+address it was loaded from, and a resident pass whose image address is
+the held one runs in place.
 
 Only ``CTRL`` is read when a packet's first beat is taken, so a
 ``CTRL`` write during a pass applies from the next packet on.
@@ -314,8 +325,9 @@ Ring
 ----
 
 The ring carries 32-bit flits. Every packet has two flits, and
-``ring_*_first`` is high on the first. A ring node passes every packet on
-unless its hop count is zero.
+``ring_*_first`` is high on the first. Idle cycles may come between the
+two flits of a packet. A ring node passes every packet on unless its hop
+count is zero.
 
 .. list-table::
    :header-rows: 1
@@ -360,13 +372,17 @@ The node sends its response between two packets that it passes on. It
 keeps up to two flits of through traffic while it does, and passes them
 on afterwards, so through traffic is delayed and never lost. The buffered
 flits drain only through idle ring cycles, so a master must leave at
-least two idle cycles on the ring for every response it expects.
+least two idle cycles on the ring for every response it expects. They may
+come at any time after the access, before or after its response. A passed
+packet is delayed by at most 40 ``ring_clk`` cycles.
 
-While the core is in reset, the node answers every access at once with
-an error response whose data is zero, and no register changes.
+While the core is in reset, the node answers every access with an error
+response whose data is zero, and no register changes. The response's
+first flit leaves at the latest 10 ``ring_clk`` cycles after the access's
+last flit.
 
-The node enters ring reset at the first ``ring_clk`` edge after
-``ring_rst_n`` falls, and takes flits again from the third edge after it
+The ring outputs go low at the first ``ring_clk`` edge after
+``ring_rst_n`` falls. The node takes flits again from the third edge after it
 rises. A flit sampled earlier is ignored. A node leaving
 ring reset then drops flits until the next flit with ``ring_in_first``
 high.
@@ -423,17 +439,20 @@ writes.
      - ``PASSES``
      - R
      - 0
-     - passes completed since reset
+     - passes completed since reset; counts a pass when its last output
+       beat is taken
    * - 0x007
      - ``ERROR``
      - R
      - 0
-     - bit 0 ``framing``; sticky, cleared by ``CMD.clear_errors``
+     - bit 0 ``framing``, set at the first beat whose ``tok_in_last`` is
+       wrong; sticky, cleared by ``CMD.clear_errors``
    * - 0x008
      - ``L2_STALE``
      - R
      - 0
-     - responses discarded as an older generation, saturating
+     - responses discarded as an older generation, saturating; cleared
+       by every reset of the core
    * - 0x009
      - ``L2_OUTSTANDING``
      - R
@@ -457,7 +476,8 @@ writes.
 
 ``STATUS.busy`` is high from the first beat of a packet, a flush or a load
 until its last output beat has been taken and its last write has been
-answered. ``STATUS.l2_idle`` is high when no L2 request is outstanding.
+answered. ``STATUS.dirty`` rises when a resident pass starts.
+``STATUS.l2_idle`` is high when no L2 request is outstanding.
 
 Register writes take effect on the cycle after they cross into the core
 domain. A write to ``CTX_BASE`` or ``CTX_STRIDE`` while ``STATUS.busy`` is
@@ -474,7 +494,8 @@ Memory BIST
 ``mbist_mode`` selects the BIST paths into every macro. While it is high
 the engine takes no token packet, issues no L2 request, and
 ``MBIST_CTRL.start`` starts a March C- run over all 21 macros at once. A
-start written while ``mbist_mode`` is low is ignored. A run ends with
+start written while ``mbist_mode`` is low is ignored, and so is a start
+written during a run. A run ends with
 ``MBIST_STATUS.done`` high and one sticky fail bit for each macro. The
 next start clears done and every fail bit. March C- is ⇕(w0) ⇑(r0,w1)
 ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0) over 256 addresses with all-zero and
@@ -504,6 +525,11 @@ and its first output beat is beat 0 of a new result packet.
 While the ring is in reset, ``ring_out_valid`` is low and ring inputs are
 ignored. The core keeps running. A register access that had crossed into
 the core before the ring reset completes, and its response is lost.
+
+Assert both resets together only while ``STATUS.busy`` is low and
+``STATUS.l2_idle`` high, or with the L2 slice in reset too, because a
+reset of both domains clears the L2 outstanding counts and the generation.
+Send no register access before ``clk`` has had an edge with ``rst_n`` low.
 
 ``test_mode`` and ``mbist_mode`` change only while both ``rst_n`` and
 ``ring_rst_n`` are asserted.

@@ -97,10 +97,10 @@ Throughput
 ----------
 
 Per pass the L2 read port carries 2,048 beats of state, 72 of history and
-121 of parameters, 2,241 in all, and the write port 2,120. At two lanes
-the read port, not the lanes, would bound a sustained paged pass at about
-2,241 cycles. At ``LANES = 1`` the lanes bound it at 4,096 cycles, and the
-L2 ports run about half full. The DMA sends at most one parameter or history beat in two
+121 of parameters, 2,241 in all, and the write port 2,120. At two and
+three lanes the write port, not the lanes, bounds a sustained paged pass
+at 3,180 cycles (see below). At ``LANES = 1`` the lanes bound it at 4,096
+cycles, and the L2 ports run about half full. The DMA sends at most one parameter or history beat in two
 between state beats, because a 128-bit macro takes half a beat a cycle
 and the in-order read responses must not stall behind it.
 
@@ -136,9 +136,28 @@ needs. Requests waiting behind either port count against the limit of 64
 outstanding on that port.
 
 The specification's throughput figure is the sustained interval between
-pass completions with all paging, which the workload run of the testbench
-prints as ``FIGURE pass_cycles N``, with ``FIGURE lanes N``. Its limit is
-``4096 / LANES + 512`` cycles, 4,608 at one lane.
+pass completions, which the workload run of the testbench prints as
+``FIGURE pass_cycles N`` for paged passes, with ``FIGURE lanes N``. Its
+limit is the longer of the state update (``4096 / LANES`` cycles, rounded
+down) and the time the ports need, plus 512 cycles of fill and context.
+A paged pass needs 3,180 cycles of the write port, a resident pass no port
+time that matters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - paged pass
+     - resident pass
+   * - 1
+     - 4,608 cycles
+     - 4,608 cycles
+   * - 2
+     - 3,692 cycles
+     - 2,560 cycles
+   * - 3
+     - 3,692 cycles
+     - 1,877 cycles
 
 Memories
 --------
@@ -289,7 +308,7 @@ half-reset address.
 A reset of one domain alone leaves the other running. Ring flits keep
 passing while the core is in reset, and a register access then gets an
 error response. The L2 outstanding counters and the tag generation are
-reset only when both resets are asserted together, so that after a core
+reset only when both resets are low at the same ``clk`` edge, so that after a core
 reset the DMA can wait for every older response and discard it.
 
 Test
@@ -498,7 +517,8 @@ Budgets
        ``ring_clk``)
    * - pass interval
      - at most 4,608 cycles
-     - ``4096 / LANES + 512`` at ``LANES = 1``, sustained with paging
+     - at ``LANES = 1``, sustained, paged or resident; the limits at two
+       and three lanes are in section "Throughput"
    * - memory BIST
      - under 12,000 cycles
      - 10 operations on each of 256 addresses, plus the pipeline
