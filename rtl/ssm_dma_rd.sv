@@ -146,7 +146,9 @@ module ssm_dma_rd #(
   // leaving or its beat written, and sets no valid, so it is dropped.
   assign l2_rd_rsp_ready = port_active && rsp_ready_q;
   assign port_rsp_accept = l2_rd_rsp_valid && l2_rd_rsp_ready;
-  assign port_rsp_fresh = l2_rd_rsp_tag[7:4] == generation;
+  // Every response taken while requests are held after a core reset is an
+  // older one, whatever its generation, because the generation wraps.
+  assign port_rsp_fresh = (l2_rd_rsp_tag[7:4] == generation) && !hold;
   assign rsp_fresh = port_rsp_accept && port_rsp_fresh;
   assign rsp_hist = l2_rd_rsp_tag[3:0] == STREAM_HIST;
 
@@ -503,7 +505,7 @@ module ssm_dma_rd #(
 
   // predict the data register of the next response
   // Leave these out while the read side holds, because every response then
-  // belongs to an older generation.
+  // answers a request from before the core reset.
   always_ff @(posedge clk) begin
     if (rst || hold) begin
       take_state_q <= 2'd0;

@@ -122,19 +122,19 @@ module ssm_dma_wr #(
   assign l2_wr_req_data = wr_data;
   assign l2_wr_req_tag = {generation, wr_hist ? STREAM_HIST : STREAM_STATE};
   assign wr_accept = l2_wr_req_valid & l2_wr_req_ready;
-  // Hold the response ready low until the core logic has left reset, so that
-  // L2_STALE counts a stale response taken in the first cycle.
-  assign l2_wr_rsp_ready = port_active && !rst;
+  assign l2_wr_rsp_ready = port_active;
   assign rsp_accept = l2_wr_rsp_valid & l2_wr_rsp_ready;
 
   // register the response's generation check
+  // Every response taken while requests are held after a core reset is an
+  // older one, whatever its generation, because the generation wraps.
   always_ff @(posedge clk) begin
     if (l2_init) begin
       rsp_fresh <= 1'b0;
       rsp_stale <= 1'b0;
     end else begin
-      rsp_fresh <= rsp_accept && (l2_wr_rsp_tag[7:4] == generation);
-      rsp_stale <= rsp_accept && (l2_wr_rsp_tag[7:4] != generation);
+      rsp_fresh <= rsp_accept && (l2_wr_rsp_tag[7:4] == generation) && !hold;
+      rsp_stale <= rsp_accept && ((l2_wr_rsp_tag[7:4] != generation) || hold);
     end
   end
 

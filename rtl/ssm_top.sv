@@ -299,7 +299,7 @@ module ssm_top
     .bist_fail          (token_bist_fail)
   );
 
-  // handshake outputs fall with the port reset, on a clock edge
+  // close the token handshakes with the L2 ports
   assign tok_in_ready = token_in_ready && port_active;
   assign tok_out_valid = token_out_valid && port_active;
 

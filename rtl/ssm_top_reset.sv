@@ -14,6 +14,7 @@ module ssm_top_reset (
 
   logic core_sync_n;
   logic ring_sync_n;
+  logic port_open;
   logic core_rst_q;
 
   // synchronize both resets to clk
@@ -31,11 +32,20 @@ module ssm_top_reset (
     .rst_n_out (ring_sync_n)
   );
 
-  // The synchronizer output gates the handshake outputs at the ports, so they
-  // fall on the second clk edge after rst_n falls. The core logic follows one
-  // cycle later.
-  assign port_active = core_sync_n;
-  assign port_rst = ~core_sync_n;
+  // Close the ports from a flip-flop at the first clk edge after rst_n falls,
+  // so that the handshake outputs change only on clk edges and a transfer at
+  // that edge counts on both sides. core_rst rises at the same edge, so the
+  // logic behind the ports is reset at the next one, with the ports closed.
+  // core_rst falls at the edge that opens them again.
+  always_ff @(posedge clk) begin
+    port_open <= core_sync_n;
+  end
+
+  // Close them at once while both resets are asserted, because the flip-flop
+  // has no value before the first clk edge at power-up. The L2 ports are idle
+  // when both resets fall.
+  assign port_active = port_open && (core_sync_n || ring_sync_n);
+  assign port_rst = !port_active;
 
   always_ff @(posedge clk) begin
     core_rst <= ~core_sync_n;

@@ -125,7 +125,7 @@ output_ns = [0.0, 2.25]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "each reset is asserted asynchronously and released through its two-stage synchronizer in every domain that it resets"
+reason = "each reset clears its two-stage synchronizers at once and is released through them on their own clock (rst_n in clk, ring_rst_n in clk and ring_clk); while a reset is asserted, flip-flops sample the synchronizer outputs only at the next edge of the same clock (for rst_n the port-enable, core reset and L2 initialization flip-flops, for ring_rst_n the L2 initialization flip-flop and the ring node's synchronous reset), so a fall late in a cycle closes the ports and resets the logic one edge later at most; without a flip-flop, the two clk synchronizer outputs reach the token and L2 handshake outputs and tok_reset only through the gate that closes the ports while both resets are asserted, when the ports are idle"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -34,7 +34,8 @@ module ssm_l2_model #(
   input  logic [3:0]   generation,
   input  logic [31:0]  context_base,
   input  logic [31:0]  context_stride,
-  input  logic         checking
+  input  logic         checking,
+  input  logic         holding
 );
 
   timeunit 1ns;
@@ -42,6 +43,13 @@ module ssm_l2_model #(
 
   localparam logic [255:0] UNLISTED = {8{32'hA5C3_0F96}};
   localparam int MAX_OUTSTANDING = 64;
+
+  // Sample the engine's handshake outputs through an input path of 400 ps,
+  // inside the 530 ps that the L2 slice has outside the engine.
+  wire #0.4 rd_req_valid_in = l2_rd_req_valid;
+  wire #0.4 rd_rsp_ready_in = l2_rd_rsp_ready;
+  wire #0.4 wr_req_valid_in = l2_wr_req_valid;
+  wire #0.4 wr_rsp_ready_in = l2_wr_rsp_ready;
 
   typedef struct {
     int           index;
@@ -228,7 +236,7 @@ module ssm_l2_model #(
     entry_t entry;
     cycle <= cycle + 1;
 
-    if (l2_rd_req_valid && l2_rd_req_ready) begin
+    if (rd_req_valid_in && l2_rd_req_ready) begin
       request_index(l2_rd_req_addr, l2_rd_req_tag, 1'b0, "read", entry.index);
       foreach (write_queue[i]) begin
         if (write_queue[i].index == entry.index) begin
@@ -246,7 +254,7 @@ module ssm_l2_model #(
       reads_taken++;
     end
 
-    if (l2_wr_req_valid && l2_wr_req_ready) begin
+    if (wr_req_valid_in && l2_wr_req_ready) begin
       request_index(l2_wr_req_addr, l2_wr_req_tag, 1'b1, "write", entry.index);
       if (write_queue.size() >= MAX_OUTSTANDING) begin
         fail("more than 64 writes outstanding");
@@ -260,14 +268,14 @@ module ssm_l2_model #(
     end
 
     // A write lands when its response is taken, so a read that overtakes it sees the old data.
-    if (l2_rd_rsp_valid && l2_rd_rsp_ready) begin
+    if (l2_rd_rsp_valid && rd_rsp_ready_in) begin
       if (read_queue[0].tag[7:4] != generation) begin
         count_stale(1'b0);
       end
       void'(read_queue.pop_front());
       read_shown = 1'b0;
     end
-    if (l2_wr_rsp_valid && l2_wr_rsp_ready) begin
+    if (l2_wr_rsp_valid && wr_rsp_ready_in) begin
       memory[write_queue[0].index] = write_queue[0].data;
       if (write_queue[0].tag[7:4] != generation) begin
         count_stale(1'b1);
@@ -297,7 +305,7 @@ module ssm_l2_model #(
     l2_wr_req_ready <= checking && !write_stall();
 
     if (!read_shown) begin
-      if (read_queue.size() != 0 && read_queue[0].due <= cycle && !stall()) begin
+      if (read_queue.size() != 0 && read_queue[0].due <= cycle && !holding && !stall()) begin
         l2_rd_rsp_valid <= 1'b1;
         l2_rd_rsp_data <= read_queue[0].data;
         l2_rd_rsp_tag <= read_queue[0].tag;
@@ -308,7 +316,7 @@ module ssm_l2_model #(
     end
 
     if (!write_shown) begin
-      if (write_queue.size() != 0 && write_queue[0].due <= cycle && !write_stall()) begin
+      if (write_queue.size() != 0 && write_queue[0].due <= cycle && !holding && !write_stall()) begin
         l2_wr_rsp_valid <= 1'b1;
         l2_wr_rsp_tag <= write_queue[0].tag;
         write_shown = 1'b1;

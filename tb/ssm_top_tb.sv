@@ -94,6 +94,7 @@ module ssm_top_tb;
   int     stall_percent = 0;
   int     write_stall_percent = 0;
   int     fault_bit = 9;
+  int     edge_kind = -1;
   logic [20:0] fault_mask = '0;
   longint timeout_cycles = 150000;
 
@@ -111,6 +112,7 @@ module ssm_top_tb;
   logic [31:0] context_base = 32'h0;
   logic [31:0] context_stride = 32'h0002_0000;
   logic        l2_checking = 1'b0;
+  logic        l2_holding = 1'b0;
   logic        ring_checking = 1'b0;
   logic [31:0] ctrl_now = 32'h1;
   int unsigned random_state = 32'h1;
@@ -186,7 +188,8 @@ module ssm_top_tb;
     .generation      (l2_generation),
     .context_base    (context_base),
     .context_stride  (context_stride),
-    .checking        (l2_checking)
+    .checking        (l2_checking),
+    .holding         (l2_holding)
   );
 
   ssm_ring_master u_ring (
@@ -911,6 +914,192 @@ module ssm_top_tb;
     wait_status(STATUS_BUSY | STATUS_L2_IDLE, STATUS_L2_IDLE, "idle after packet 0");
   endtask
 
+  // start the case's packets from packet 0 on its initial L2 image
+  task automatic restart_case();
+    u_l2.load(case_folder);
+    in_abandon = 1'b1;
+    in_restart_packet = 0;
+    out_restart = 1'b1;
+    out_restart_packet = 0;
+    out_limit = packets;
+    @(posedge clk);
+    in_limit = packets;
+  endtask
+
+  // drop both token streams at a core reset
+  task automatic abandon_streams();
+    in_abandon = 1'b1;
+    in_restart_packet = 0;
+    in_limit = 0;
+    out_restart = 1'b1;
+    out_restart_packet = 0;
+  endtask
+
+  // L2 transfer that completes alone on its port at the coming clk edge
+  // A request and a response missed at the same edge would cancel in the count.
+  function automatic logic transfer_coming(input int kind);
+    logic read_request;
+    logic read_response;
+    logic write_request;
+    logic write_response;
+    read_request = l2_rd_req_valid && l2_rd_req_ready;
+    read_response = l2_rd_rsp_valid && l2_rd_rsp_ready;
+    write_request = l2_wr_req_valid && l2_wr_req_ready;
+    write_response = l2_wr_rsp_valid && l2_wr_rsp_ready;
+    case (kind)
+      0: return read_response && !read_request;
+      1: return write_response && !write_request;
+      2: return read_request && !read_response;
+      default: return write_request && !write_response;
+    endcase
+  endfunction
+
+  // rst_n falling 300 ps before a clk edge at which an L2 transfer completes
+  task automatic edge_reset(input int kind);
+    string       what;
+    logic [31:0] value;
+    int          stale_before;
+    longint      started;
+    what = kind == 0 ? "read response" : kind == 1 ? "write response" : kind == 2 ? "read request" : "write request";
+    restart_case();
+
+    // find the transfer after the falling clk edge, when both sides have set up
+    started = cycle;
+    forever begin
+      @(negedge clk);
+      #0.1;
+      if (transfer_coming(kind)) begin
+        break;
+      end
+      if (cycle - started > 20000) begin
+        fail($sformatf("no %s transfer found", what));
+      end
+    end
+    #(period_ns / 2.0 - 0.4);
+    stale_before = u_l2.stale_responses;
+
+    // hold rst_n low 25 ns across the transfer edge
+    rst_n = 1'b0;
+    note($sformatf("rst_n fell 300 ps before an edge with a %s transfer, %0d reads and %0d writes outstanding", what,
+                   u_l2.reads_pending, u_l2.writes_pending));
+    fork
+      begin
+        #25.0;
+        rst_n = 1'b1;
+        l2_generation = l2_generation + 4'd1;
+      end
+      begin
+        wait_cycles(3);
+        abandon_streams();
+      end
+    join
+
+    // let L2 answer every older request
+    while (u_l2.reads_pending != 0 || u_l2.writes_pending != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    note($sformatf("L2 answered every request, %0d of them from before the reset", u_l2.stale_responses - stale_before));
+
+    // check that the engine counts the same transfers
+    reg_read(REG_L2_OUTSTANDING, value);
+    if (value != 32'h0) begin
+      fail($sformatf("after a reset at a %s: L2_OUTSTANDING reads %08x with every request answered", what, value));
+    end
+    reg_read(REG_STATUS, value);
+    if ((value & STATUS_L2_IDLE) == 0) begin
+      fail($sformatf("after a reset at a %s: STATUS reads %08x with every request answered", what, value));
+    end
+    reg_expect(REG_L2_STALE, 32'hFFFF_FFFF, u_l2.stale_responses - stale_before, "responses from before the reset");
+    note($sformatf("after a reset at a %s: L2_OUTSTANDING 0, STATUS %08x", what, value));
+  endtask
+
+  // core resets at the edge of an L2 transfer, each kind, then the whole case
+  task automatic core_reset_edge_test();
+    load_case(case_name == "" ? "small" : case_name);
+    if (context_base != 0 || context_stride != 32'h0002_0000 || ctrl_for(0) != 32'h1) begin
+      fail("core_reset_edge needs paged packets with the reset values of CTRL, CTX_BASE and CTX_STRIDE");
+    end
+    l2_latency = 2;
+    l2_jitter = 18;
+    note("L2 answers after 2 to 20 cycles");
+    power_up(1'b0);
+    for (int kind = 0; kind < 4; kind++) begin
+      if (edge_kind < 0 || edge_kind == kind) begin
+        edge_reset(kind);
+      end
+    end
+    restart_case();
+    wait_results(packets);
+    finish_case(packets);
+  endtask
+
+  // responses held over 16 core resets, until the generation comes round again
+  task automatic stale_resets_test();
+    int     taken;
+    longint started;
+    longint held;
+    load_case(case_name == "" ? "small" : case_name);
+    if (context_base != 0 || context_stride != 32'h0002_0000 || ctrl_for(0) != 32'h1) begin
+      fail("stale_resets needs paged packets with the reset values of CTRL, CTX_BASE and CTX_STRIDE");
+    end
+    power_up(1'b0);
+
+    // take the first 64 reads and hold their responses
+    l2_holding = 1'b1;
+    restart_case();
+    started = cycle;
+    while (u_l2.reads_pending < 64) begin
+      if (cycle - started > 20000) begin
+        fail($sformatf("only %0d reads outstanding", u_l2.reads_pending));
+      end
+      @(posedge clk);
+    end
+    held = cycle;
+    wait_cycles(100);
+    taken = u_l2.reads_taken;
+    note($sformatf("%0d reads outstanding, responses held", u_l2.reads_pending));
+
+    // pulse rst_n 16 times, 20 cycles apart
+    for (int pulse = 0; pulse < 16; pulse++) begin
+      #0.2;
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      l2_generation = l2_generation + 4'd1;
+      if (pulse == 0) begin
+        abandon_streams();
+      end
+      wait_cycles(20);
+    end
+    note($sformatf("16 core resets, generation %0d again", l2_generation));
+    reg_expect(REG_L2_OUTSTANDING, 32'hFFFF_FFFF, 32'h40, "reads held over 16 core resets");
+    reg_expect(REG_STATUS, STATUS_L2_IDLE, 32'h0, "STATUS.l2_idle with reads held");
+
+    // hold on until about 30,000 cycles after the first read, inside the progress watchdog
+    wait_cycles(28000);
+    note($sformatf("responses returned %0d cycles after the 64th read was taken", cycle - held));
+
+    // return the responses in order
+    l2_holding = 1'b0;
+    while (u_l2.reads_pending != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    if (u_l2.reads_taken != taken) begin
+      fail($sformatf("%0d reads issued before every older one was answered", u_l2.reads_taken - taken));
+    end
+    reg_expect(REG_L2_STALE, 32'hFFFF_FFFF, 32'd64, "responses held over 16 core resets");
+    reg_expect(REG_L2_OUTSTANDING, 32'hFFFF_FFFF, 32'h0, "outstanding after the held responses");
+    reg_expect(REG_STATUS, STATUS_L2_IDLE, STATUS_L2_IDLE, "STATUS.l2_idle after the held responses");
+    note("64 responses held over 16 core resets discarded and counted in L2_STALE");
+
+    // run the case after them
+    restart_case();
+    wait_results(packets);
+    finish_case(packets);
+  endtask
+
   // ring reset alone in mid-packet
   task automatic ring_reset_pulse(input logic [31:0] flit, input logic send_flit);
     @(negedge ring_clk);
@@ -1263,6 +1452,7 @@ module ssm_top_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("edge_kind=%d", edge_kind));
     void'($value$plusargs("fault_mask=%h", fault_mask));
     random_state = 32'h2545_F491 ^ seed;
     if (random_state == 0) begin
@@ -1292,7 +1482,13 @@ module ssm_top_tb;
       "stalls": run_case(case_name == "" ? "repeat" : case_name);
       "numerics": run_case(case_name == "" ? "numerics" : case_name);
       "outhold": outhold_test();
-      "core_reset": core_reset_test();
+      "core_reset": begin
+        core_reset_test();
+        core_reset_edge_test();
+        stale_resets_test();
+      end
+      "core_reset_edge": core_reset_edge_test();
+      "stale_resets": stale_resets_test();
       "ring_reset": ring_reset_test();
       "regs": regs_test();
       "mbist": mbist_test(1'b0);
