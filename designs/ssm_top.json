@@ -124,7 +124,12 @@
    "tests/cases/small/tok_out.hex",
    "tests/cases/small/l2_init.hex",
    "tests/cases/small/l2_final.hex",
-   "tests/cases/small/meta.hex"
+   "tests/cases/small/meta.hex",
+   "tests/cases/flush_load/tok_in.hex",
+   "tests/cases/flush_load/tok_out.hex",
+   "tests/cases/flush_load/l2_init.hex",
+   "tests/cases/flush_load/l2_final.hex",
+   "tests/cases/flush_load/meta.hex"
   ],
   "seconds": 40,
   "plusargs": [
@@ -139,7 +144,8 @@
    "+test=mbist_fault +ram_fault=u_part2,u_mem1.u_macro +fault_bit=9",
    "+test=resident",
    "+test=mode_switch",
-   "+test=mbist_fault +ram_fault=u_macro +fault_mask=1fffff"
+   "+test=mbist_fault +ram_fault=u_macro +fault_mask=1fffff",
+   "+test=flush_load"
   ],
   "timescale": "1ns/1ps"
  },

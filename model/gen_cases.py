@@ -335,6 +335,13 @@ def main():
         schedule = [(RESIDENT, random_packet(rng, 5)) for _ in range(3)]
         build_case(arguments.out, "resident", images, schedule, flush=True)
 
+    # resident contexts far apart, each flushed by the next load or the final flush
+    if wanted("flush_load"):
+        rng = generator("flush_load")
+        images = {context: random_context(rng) for context in [11, 12, 31]}
+        schedule = [(RESIDENT, random_packet(rng, context)) for context in [11, 12, 31]]
+        build_case(arguments.out, "flush_load", images, schedule, flush=True)
+
     # resident, then paged
     if wanted("mode_switch"):
         rng = generator("mode_switch")

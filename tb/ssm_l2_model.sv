@@ -1,7 +1,7 @@
 // L2 slice model
 
 module ssm_l2_model #(
-  parameter int BEATS = 65536
+  parameter int BEATS = 131072
 ) (
   input  logic         clk,
 
@@ -162,6 +162,21 @@ module ssm_l2_model #(
     $display("l2 final: %0d beats checked, %0d mismatches", checked, mismatches);
     if (checked == 0) begin
       return -1;
+    end
+    return mismatches;
+  endfunction
+
+  // compare a range of beats with the expected final image
+  function automatic int check_beats(input int first, input int count);
+    int mismatches;
+    mismatches = 0;
+    for (int i = first; i < first + count; i++) begin
+      if (expected[i] != UNLISTED && memory[i] != expected[i]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          $display("l2 mismatch at byte address 0x%08x: expected %064x seen %064x", i * 32, expected[i], memory[i]);
+        end
+      end
     end
     return mismatches;
   endfunction

@@ -437,6 +437,34 @@ module ssm_top_tb;
     wr_req_held = {l2_wr_req_addr, l2_wr_req_tag, l2_wr_req_data};
   end
 
+  // L2 writes by context and region
+  localparam int WATCHED_CONTEXTS = 32;
+  int state_writes [0:WATCHED_CONTEXTS-1];
+  int history_writes [0:WATCHED_CONTEXTS-1];
+
+  task automatic clear_write_counts();
+    for (int c = 0; c < WATCHED_CONTEXTS; c++) begin
+      state_writes[c] = 0;
+      history_writes[c] = 0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    logic [31:0] offset;
+    int          context_number;
+    if (l2_wr_req_valid && l2_wr_req_ready && context_stride != 0 && l2_wr_req_addr >= context_base) begin
+      context_number = int'((l2_wr_req_addr - context_base) / context_stride);
+      offset = (l2_wr_req_addr - context_base) % context_stride;
+      if (context_number < WATCHED_CONTEXTS) begin
+        if (offset < 32'h10000) begin
+          state_writes[context_number]++;
+        end else begin
+          history_writes[context_number]++;
+        end
+      end
+    end
+  end
+
   // register access
   task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
     u_ring.read(address, value);
@@ -1256,6 +1284,133 @@ module ssm_top_tb;
     reg_expect(REG_MBIST_STATUS, 32'hFFFF_FFFF, 32'h0, "MBIST_STATUS after reset");
   endtask
 
+  // CMD.flush around the load of a resident context
+  localparam int FLUSH_WAIT = 12000;
+  localparam int STATE_IMAGE_BEATS = 4 * 512;
+  localparam int HISTORY_IMAGE_BEATS = 72;
+
+  // pulse both resets on the case's initial L2 image and clear the write counts
+  task automatic flush_load_restart();
+    u_l2.load(case_folder);
+    change_mode(1'b0);
+    clear_write_counts();
+    reg_write(REG_CTRL, 32'h3);
+    ctrl_now = 32'h3;
+  endtask
+
+  // offer one packet of the case alone
+  task automatic flush_load_send(input int packet);
+    in_abandon = 1'b1;
+    in_restart_packet = packet;
+    out_restart = 1'b1;
+    out_restart_packet = packet;
+    out_limit = packet + 1;
+    @(posedge clk);
+    in_limit = packet + 1;
+  endtask
+
+  // poll STATUS for a bounded number of cycles
+  task automatic flush_load_wait_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    longint      started;
+    started = cycle;
+    reg_read(REG_STATUS, value);
+    while ((value & mask) != expected) begin
+      if (cycle - started > FLUSH_WAIT) begin
+        fail($sformatf("%s: STATUS stays %08x for %0d cycles", what, value, FLUSH_WAIT));
+      end
+      reg_read(REG_STATUS, value);
+    end
+  endtask
+
+  // hold the write counts of one context to the expected numbers
+  task automatic flush_load_expect_writes(input int context_number, input int state_expected, input int history_expected,
+                                          input string what);
+    note($sformatf("%s: context %0d has %0d state and %0d history writes", what, context_number,
+                   state_writes[context_number], history_writes[context_number]));
+    if (state_writes[context_number] != state_expected || history_writes[context_number] != history_expected) begin
+      fail($sformatf("%s: context %0d has %0d state and %0d history writes, expected %0d and %0d", what, context_number,
+                     state_writes[context_number], history_writes[context_number], state_expected, history_expected));
+    end
+  endtask
+
+  // compare the state and history of one context with the reference model's final image
+  task automatic flush_load_check_image(input int context_number, input string what);
+    int first;
+    int mismatches;
+    first = int'((context_base + context_number * context_stride) / 32);
+    mismatches = u_l2.check_beats(first, STATE_IMAGE_BEATS) + u_l2.check_beats(first + 32'h10000 / 32, HISTORY_IMAGE_BEATS);
+    if (mismatches != 0) begin
+      fail($sformatf("%s: %0d beats of context %0d differ from the reference model", what, mismatches, context_number));
+    end
+    note($sformatf("%s: state and history of context %0d match the reference model", what, context_number));
+  endtask
+
+  task automatic flush_load_test();
+    int          delays_after_response [3];
+    int          delays_after_beat [4];
+    longint      first_taken;
+    int          taken_before;
+    load_case(case_name == "" ? "flush_load" : case_name);
+    if (packets != 3 || meta[5] != 3) begin
+      fail("flush_load needs resident packets for contexts 11, 12 and 31");
+    end
+    power_up(1'b0);
+    configure();
+    delays_after_response = '{0, 300, 1000};
+    delays_after_beat = '{0, 1500, 3000, 6000};
+
+    // context 12 loaded after a flush of context 11
+    foreach (delays_after_response[i]) begin
+      flush_load_restart();
+      note($sformatf("context 11, CMD.flush, context 12 %0d cycles after the write response", delays_after_response[i]));
+      flush_load_send(0);
+      wait_results(1);
+      reg_write(REG_CMD, 32'h1);
+      wait_cycles(delays_after_response[i]);
+      in_limit = 2;
+      out_limit = 2;
+      wait_results(2);
+      flush_load_wait_status(STATUS_BUSY | STATUS_L2_IDLE, STATUS_L2_IDLE, "idle after context 12");
+      wait_cycles(2000);
+      reg_expect(REG_STATUS, 32'hFFFF_FF0F, 32'h0C06, "context 12 held and dirty");
+      flush_load_expect_writes(11, STATE_IMAGE_BEATS, HISTORY_IMAGE_BEATS, "flush of 11 and pass of 12");
+      flush_load_expect_writes(12, 0, 0, "flush of 11 and pass of 12");
+      flush_load_check_image(11, "flush of 11");
+
+      // flush context 12
+      reg_write(REG_CMD, 32'h1);
+      flush_load_wait_status(STATUS_BUSY | STATUS_DIRTY | STATUS_L2_IDLE, STATUS_L2_IDLE, "flush of 12");
+      flush_load_expect_writes(12, STATE_IMAGE_BEATS, HISTORY_IMAGE_BEATS, "flush of 12");
+      flush_load_expect_writes(11, STATE_IMAGE_BEATS, HISTORY_IMAGE_BEATS, "flush of 12");
+      flush_load_check_image(12, "flush of 12");
+      reg_expect(REG_PASSES, 32'hFFFF_FFFF, 32'd2, "passes of 11 and 12");
+    end
+
+    // CMD.flush during the load or the pass of context 31, the first after power-up
+    foreach (delays_after_beat[i]) begin
+      flush_load_restart();
+      note($sformatf("context 31 first, CMD.flush %0d cycles after its first beat", delays_after_beat[i]));
+      taken_before = in_taken;
+      flush_load_send(2);
+      while (in_taken == taken_before) begin
+        @(posedge clk);
+      end
+      first_taken = cycle;
+      wait_cycles(delays_after_beat[i]);
+      reg_write(REG_CMD, 32'h1);
+      note($sformatf("CMD.flush answered %0d cycles after the first beat, %0d result beats taken", cycle - first_taken, out_beat));
+      wait_results(3);
+      flush_load_wait_status(STATUS_BUSY | STATUS_DIRTY | STATUS_L2_IDLE, STATUS_L2_IDLE, "flush of 31");
+      wait_cycles(2000);
+      reg_expect(REG_STATUS, 32'h0000_0007, STATUS_L2_IDLE, "idle after the flush of 31");
+      flush_load_expect_writes(31, STATE_IMAGE_BEATS, HISTORY_IMAGE_BEATS, "flush of 31");
+      flush_load_check_image(31, "flush of 31");
+      reg_expect(REG_PASSES, 32'hFFFF_FFFF, 32'd1, "pass of 31");
+    end
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "errors at the end");
+  endtask
+
   // run selection
   initial begin
     // read the run settings
@@ -1270,6 +1425,9 @@ module ssm_top_tb;
     end
 
     // stall every handshake in the stalls run
+    if (test_name == "flush_load") begin
+      timeout_cycles = 400000;
+    end
     if (test_name == "stalls") begin
       stall_percent = 30;
       l2_latency = 12;
@@ -1300,6 +1458,7 @@ module ssm_top_tb;
       "resident": run_case(case_name == "" ? "resident" : case_name);
       "mode_switch": run_case(case_name == "" ? "mode_switch" : case_name);
       "repeat": run_case(case_name == "" ? "repeat" : case_name);
+      "flush_load": flush_load_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
