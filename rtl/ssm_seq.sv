@@ -102,6 +102,7 @@ module ssm_seq
   logic        next_valid_q;
   logic        header_rise;
   logic        header_waiting;
+  logic        first_beat;
   logic        head_resident;
   logic [31:0] head_base;
   logic [31:0] head_stride;
@@ -152,6 +153,11 @@ module ssm_seq
   logic        hist_started;
   logic        done_sent;
   logic        flush_request;
+  logic [1:0]  packets_open;
+  logic [1:0]  packets_open_next;
+  logic [1:0]  flush_owed;
+  logic        flush_due;
+  logic        flush_take;
   logic [7:0]  open_passes;
 
   // decisions
@@ -197,7 +203,8 @@ module ssm_seq
     .head_resident (head_resident),
     .head_base     (head_base),
     .head_stride   (head_stride),
-    .waiting       (header_waiting)
+    .waiting       (header_waiting),
+    .first_beat    (first_beat)
   );
 
   ssm_seq_addr u_addr (
@@ -293,7 +300,7 @@ module ssm_seq
   assign pagein = run_paged && header_seen && !packet_resident && (packet_ctx != run_ctx);
 
   assign go_flush = (state == S_IDLE) && !stream_full && mem_dirty
-                  && ((packet_pending && !packet_direct) || (flush_request && !packet_pending));
+                  && ((packet_pending && !packet_direct) || flush_due);
 
   assign go_fill = (state == S_IDLE) && !mem_dirty && !pagein_armed && packet_pending && !packet_direct;
 
@@ -612,7 +619,7 @@ module ssm_seq
         H_HOLD: begin
           if (packet_pending && !packet_loaded) begin
             hist_state <= (hist_keep || !hist_dirty_data) ? H_CLEAR : H_OUT;
-          end else if (flush_request && hist_dirty_data) begin
+          end else if (flush_take && hist_dirty_data) begin
             hist_state <= H_FLUSH;
           end
         end
@@ -666,14 +673,40 @@ module ssm_seq
 
   assign drain_check_addr = {(state == S_FLUSH_DRAIN) ? mem_base : hist_base, 5'd0};
 
+  // count packets whose first beat is taken and whose pass has not started
+  assign packets_open_next = packets_open + (first_beat ? 2'd1 : 2'd0) - (go_pass_start ? 2'd1 : 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packets_open <= 2'd0;
+    end else begin
+      packets_open <= packets_open_next;
+      assert (!(first_beat && !go_pass_start && packets_open == 2'd3));
+    end
+  end
+
   // flush on command
+  // The flush waits for the passes of the packets taken before the command and
+  // then writes state and history as one image. A resident pass of the same
+  // context that follows directly runs first, because its first step*x slots
+  // are given during the pass before.
+  assign flush_due = flush_request && (flush_owed == 2'd0) && (state == S_IDLE) && !(packet_pending && packet_direct);
+  assign flush_take = flush_due && go_flush;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_request <= 1'b0;
+      flush_owed <= 2'd0;
     end else if (cmd_flush) begin
       flush_request <= 1'b1;
-    end else if (!mem_dirty && !hist_dirty_data && state == S_IDLE) begin
-      flush_request <= 1'b0;
+      flush_owed <= packets_open_next;
+    end else begin
+      if (flush_due && (go_flush || !mem_dirty)) begin
+        flush_request <= 1'b0;
+      end
+      if (go_pass_start && flush_owed != 2'd0) begin
+        flush_owed <= flush_owed - 2'd1;
+      end
     end
   end
 

@@ -13,7 +13,8 @@ module ssm_seq_header
   output logic        head_resident,
   output logic [31:0] head_base,
   output logic [31:0] head_stride,
-  output logic        waiting
+  output logic        waiting,
+  output logic        first_beat
 );
 
   logic [6:0]  beat;
@@ -35,6 +36,7 @@ module ssm_seq_header
   end
 
   assign push = beat_taken && (beat == 7'd0);
+  assign first_beat = push;
 
   // keep the settings in force at beat 0 until the header is shown
   always_ff @(posedge clk) begin
