@@ -142,10 +142,9 @@
    "+test=regs",
    "+test=mbist",
    "+test=mbist_fault +ram_fault=u_part2,u_mem1.u_macro +fault_bit=9",
-   "+test=resident",
+   "+test=resident +timeout=300000",
    "+test=mode_switch",
-   "+test=mbist_fault +ram_fault=u_macro +fault_mask=1fffff",
-   "+test=flush_load"
+   "+test=mbist_fault +ram_fault=u_macro +fault_mask=1fffff"
   ],
   "timescale": "1ns/1ps"
  },

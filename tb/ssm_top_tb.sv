@@ -1651,7 +1651,10 @@ module ssm_top_tb;
       "regs": regs_test();
       "mbist": mbist_test(1'b0);
       "mbist_fault": mbist_test(1'b1);
-      "resident": run_case(case_name == "" ? "resident" : case_name);
+      "resident": begin
+        run_case(case_name == "" ? "resident" : case_name);
+        flush_load_test();
+      end
       "mode_switch": run_case(case_name == "" ? "mode_switch" : case_name);
       "repeat": run_case(case_name == "" ? "repeat" : case_name);
       "flush_load": flush_load_test();
