@@ -13,7 +13,9 @@ All ports except the ring are synchronous to ``clk``. Ring ports are
 synchronous to ``ring_clk``. Every output comes from a flip-flop. The six
 handshake outputs of the token and L2 ports are the AND of their own
 flip-flop and the core's port-enable flip-flop, and ``tok_reset`` is the
-inverse of that enable, so they too change only on ``clk`` edges.
+inverse of that enable, so they too change only on ``clk`` edges. The one
+exception is a fall of ``rst_n`` while ``ring_rst_n`` is asserted, which
+closes the enable at once (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +219,11 @@ response carries the tag of its request.
 The tag is ``{generation[3:0], stream[3:0]}``. The generation starts at 0
 when both resets are low at the same ``clk`` edge and steps by one at the end of
 every reset of the core alone. The engine discards a response whose
-generation is not the current one, and counts it in ``L2_STALE``. The
+generation is not the current one. After a reset of the core alone it
+also discards every response that it takes before every older request
+has been answered, whatever its generation, because the generation
+repeats after 16 such resets. It counts each discarded response in
+``L2_STALE``. The
 stream field says what the request was for: 0 state, 1 history, 2
 parameters.
 
@@ -312,7 +318,9 @@ holds what was there before, until a flush writes it back.
        write responses; ``STATUS.dirty`` falls when it has finished. A
        flush that comes after a resident packet's first beat has been
        taken writes the state and history after that pass. With nothing
-       dirty it writes nothing.
+       dirty it writes nothing. If a resident packet for the held
+       context follows that pass directly, the flush writes the state and
+       history after the later pass.
 
 The memories hold an image address: a held context is flushed to the
 address it was loaded from, and a resident pass whose image address is
@@ -451,7 +459,7 @@ writes.
      - ``L2_STALE``
      - R
      - 0
-     - responses discarded as an older generation, saturating; cleared
+     - responses discarded as answers to older requests, saturating; cleared
        by every reset of the core
    * - 0x009
      - ``L2_OUTSTANDING``
@@ -504,19 +512,21 @@ all-one words. A 64-word macro acts only at addresses below 64.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are each asserted for at least 20 ns. Each
-acts asynchronously when it falls and is released through a two-stage
-synchronizer on its own clock. A reset of one domain alone leaves the
-other running.
+``rst_n`` and ``ring_rst_n`` are each asserted for at least 20 ns and
+released through a two-stage synchronizer on their own clock. A reset of
+one domain alone leaves the other running.
 
 While the core is in reset, ``tok_in_ready``, ``tok_out_valid``,
 ``l2_rd_req_valid``, ``l2_wr_req_valid``, ``l2_rd_rsp_ready`` and
 ``l2_wr_rsp_ready`` are low and ``tok_reset`` is high. These outputs
-follow ``rst_n`` as soon as it falls, without waiting for a clock edge, so
-no transfer takes place at a ``clk`` edge at which ``rst_n`` is low. A
-transfer completed at an earlier edge counts. The core logic enters reset
-at the first ``clk`` edge after ``rst_n`` falls and leaves it on the third
-``clk`` edge after ``rst_n`` rises at the latest.
+change at the first ``clk`` edge after ``rst_n`` falls. A transfer at that
+edge completes on both sides and counts, and no transfer takes place from
+the next edge until the core logic has left reset. The core logic enters
+reset at that same edge. It leaves reset, and the outputs are released,
+on the third ``clk`` edge after ``rst_n`` rises at the latest. If
+``rst_n`` falls while ``ring_rst_n`` is asserted, these outputs follow
+``rst_n`` at once, without waiting for a clock edge, and the L2 ports
+must then be idle.
 
 ``tok_reset`` tells the matrix engine to abandon any packet open in either
 direction. After a core reset the engine expects a new packet from beat 0,

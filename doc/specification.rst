@@ -299,17 +299,27 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. The synchronizer's two flip-flops are the
 only ones with an asynchronous clear, and they stay off the scan chains,
 because ASAP7's scan flip-flops have no asynchronous reset. Every other
-flip-flop has a synchronous reset. The synchronizer's output gates the
-valid and ready outputs at the ports, so no port takes part in a transfer
-at an edge where its reset is low, including the first one. The core
-logic follows at the next ``clk`` edge, so no L2 request leaves with a
-half-reset address.
+flip-flop that needs a reset has a synchronous one. A port-enable
+flip-flop takes the core synchronizer's output at every ``clk`` edge and
+gates the valid and ready outputs of the token and L2 ports. These
+outputs therefore change only on ``clk`` edges and close at the first edge
+after ``rst_n`` falls. A transfer at that edge completes on both sides,
+and the engine counts it, because it counts transfers from the same gated
+signals that its neighbors see. The core reset rises at that edge too, so
+the logic behind the ports is reset at the next edge, when the ports are
+already closed, and no L2 request leaves with a half-reset address. The
+ports open again at the edge at which the core reset falls. Only a fall
+of ``rst_n`` while ``ring_rst_n`` is asserted closes the ports at once,
+because the flip-flop holds no value before the first ``clk`` edge at
+power-up, and the L2 ports are idle then.
 
 A reset of one domain alone leaves the other running. Ring flits keep
 passing while the core is in reset, and a register access then gets an
 error response. The L2 outstanding counters and the tag generation are
 reset only when both resets are low at the same ``clk`` edge, so that after a core
-reset the DMA can wait for every older response and discard it.
+reset the DMA can wait for every older response and discard it. While it
+waits, the DMA discards every response that it takes, whatever its
+generation, because the 4-bit generation repeats after 16 core resets.
 
 Test
 ----
