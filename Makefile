@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 4
 LEVELS := ssm_part ssm_top
 
-.PHONY: all ci cases check-cases test-model test-unit bench mutants early signoff clock-trunks clock-offsets clean
+.PHONY: all ci cases check-cases test-model test-unit test-lanes bench mutants early signoff clock-trunks clock-offsets clean
 
 all: flow-place
 
@@ -27,6 +27,10 @@ test-model:
 # unit testbenches of each area
 test-unit:
 	for runner in tests/unit/*/run.sh; do bash $$runner || exit 1; done
+
+# sign-off bench at two and three lanes
+test-lanes:
+	bash tests/lanes/run.sh
 
 # top-level testbench through the sign-off command, one output folder a level
 bench:

@@ -21,6 +21,7 @@ class Engine:
         self.state = None
         self.history = None
         self.passes = 0
+        self.beats_written = 0
 
     # registers
 
@@ -46,6 +47,7 @@ class Engine:
         first = self.first_beat(context, offset)
         for index, beat in enumerate(beats):
             self.l2[first + index] = beat
+        self.beats_written += len(beats)
 
     def read_context(self, context):
         state = []

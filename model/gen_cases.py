@@ -262,10 +262,11 @@ def context_regions(engine, context, with_params):
     return regions
 
 
-def build_case(folder, name, images, schedule, ctx_base=0, ctx_stride=0x20000, flush=False):
+def build_case(folder, name, images, schedule, ctx_base=0, ctx_stride=0x20000, flush=False, lanes=model.LANES,
+               flush_after=0, count_writes=False):
     """Run a schedule of (CTRL, packet) through the engine model and write the case files."""
     print(f"{name}: {len(schedule)} packets, contexts {sorted(images)}")
-    engine = engine_model.Engine({})
+    engine = engine_model.Engine({}, lanes)
     engine.write_ctx_base(ctx_base)
     engine.write_ctx_stride(ctx_stride)
 
@@ -273,11 +274,15 @@ def build_case(folder, name, images, schedule, ctx_base=0, ctx_stride=0x20000, f
     for context, image in images.items():
         encode_context_images(engine, context, image)
     l2_init = dict(engine.l2)
+    engine.beats_written = 0
 
     # run every packet
     tok_in = []
     tok_out = []
     for number, (ctrl, packet) in enumerate(schedule):
+        if flush_after and number == flush_after:
+            print(f"  CMD.flush after packet {number}", flush=True)
+            engine.flush()
         mode = "resident" if ctrl & engine_model.CTRL_RESIDENT else "paged"
         print(f"  packet {number + 1}/{len(schedule)}: context {packet['context']}, {mode}", flush=True)
         engine.write_ctrl(ctrl)
@@ -296,7 +301,8 @@ def build_case(folder, name, images, schedule, ctx_base=0, ctx_stride=0x20000, f
     final_indices = [index for context in images for index in context_regions(engine, context, False)]
     write_l2(os.path.join(path, "l2_init.hex"), l2_init, init_indices)
     write_l2(os.path.join(path, "l2_final.hex"), engine.l2, final_indices)
-    meta = [len(schedule), schedule[0][0], ctx_base, ctx_stride, int(flush), len(images), 0, 0]
+    writes = engine.beats_written if count_writes else 0
+    meta = [len(schedule), schedule[0][0], ctx_base, ctx_stride, int(flush), len(images), flush_after, writes]
     meta += [ctrl for ctrl, _ in schedule]
     write_beats(os.path.join(path, "meta.hex"), meta, 8)
 

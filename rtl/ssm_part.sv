@@ -39,6 +39,14 @@ module ssm_part
   localparam int OUTPUT_TAP = 5 + RAM_RD_LAT + FP_MUL_LAT + FP_ADD_LAT;
   localparam int TAPS = OUTPUT_TAP + LANES;
 
+  // A write-back word waits while a step reads its macro. Steps come at least
+  // four cycles apart and read one macro in LANES of them, and the word of
+  // column n leaves the lanes just before the reads of column n + 4. When a
+  // step comes two to four cycles late, the words of the columns still in the
+  // lanes meet those reads early, and at three lanes the queue then holds up
+  // to six words. At one and two lanes it holds at most one and two.
+  localparam int WRITEBACK_DEPTH = LANES == 3 ? 6 : 4;
+
   typedef struct packed {
     logic [LANES-1:0] valid;
     logic             first;
@@ -449,7 +457,7 @@ module ssm_part
 
   ssm_part_fifo #(
     .WIDTH(138),
-    .DEPTH(4)
+    .DEPTH(WRITEBACK_DEPTH)
   ) u_writeback (
     .clk(clk),
     .rst(rst),

@@ -60,6 +60,8 @@ module ssm_seq
 );
 
   localparam int SLOTS = LANES * 4;
+  localparam int LAST_QUADS = QUADS - (ROUNDS - 1) * LANES;
+  localparam int LAST_SLOTS = LAST_QUADS * 4;
   localparam int STEPS = ROUNDS * COLUMNS;
   localparam int STAGES = LOOKUP_LAT + 1;
   localparam int HEADER_WAIT = 64;
@@ -140,6 +142,8 @@ module ssm_seq
   logic [2:0]  gate_credits;
   logic [6:0]  occupancy [4];
   logic        room;
+  logic [3:0]  round_slots;
+  logic [6:0]  step_flits;
   logic        first_of_round;
   logic        last_of_round;
 
@@ -249,11 +253,18 @@ module ssm_seq
   // page in the next context behind the running paged pass
   assign start_incoming = pagein_armed && packet_pending && !incoming_valid;
 
+  // Count the slots and flits of a round from the quads it holds, because the
+  // last round of a lane count that does not divide 16 holds fewer quads.
+  // rounds_started names the round whose slots are being given, and the
+  // upper bits of steps_issued the round of the next step.
+  assign round_slots = (rounds_started == 5'(ROUNDS - 1)) ? 4'(LAST_SLOTS) : 4'(SLOTS);
+  assign step_flits = (steps_issued[11:6] == 6'(ROUNDS - 1)) ? 7'(2 * LAST_QUADS) : 7'(2 * LANES);
+
   // step pacing
   always_comb begin
     room = 1'b1;
     for (int p = 0; p < 4; p++) begin
-      if (occupancy[p] + 7'(2 * LANES) > 7'(PGOUT_DEPTH)) begin
+      if (occupancy[p] + step_flits > 7'(PGOUT_DEPTH)) begin
         room = 1'b0;
       end
     end
@@ -264,7 +275,7 @@ module ssm_seq
 
   assign go_step = (state == S_RUN) && (steps_issued != 12'(STEPS)) && (step_gap == 2'd0)
                  && (room || !(run_paged || run_flush))
-                 && (!run_compute || !first_of_round || (slots_given == 4'(SLOTS)))
+                 && (!run_compute || !first_of_round || (slots_given == round_slots))
                  && (!run_compute || !last_of_round || (gate_credits != 3'd0));
 
   // STEPX for the next round, or for round 0 of a pass that follows directly
@@ -273,7 +284,7 @@ module ssm_seq
                       || ((state == S_RUN || state == S_DRAIN) && run_compute && (rounds_started == 5'(ROUNDS))
                           && packet_pending && packet_direct);
 
-  assign go_stepx = !go_step && stepx_valid && !stepx_in_pipe && (slots_given != 4'(SLOTS)) && stepx_window;
+  assign go_stepx = !go_step && stepx_valid && !stepx_in_pipe && (slots_given != round_slots) && stepx_window;
 
   // start the pass in the token path, then wait up to 64 cycles for the next header
   assign go_pass_start = (state == S_PASS_WAIT) && !go_stepx && pass_ready && (slots_given == 4'(SLOTS))
@@ -484,7 +495,7 @@ module ssm_seq
       if (rst) begin
         occupancy[p] <= 7'd0;
       end else begin
-        occupancy[p] <= occupancy[p] + ((go_step && (run_paged || run_flush)) ? 7'(2 * LANES) : 7'd0) - (pgout_seen[p] ? 7'd1 : 7'd0);
+        occupancy[p] <= occupancy[p] + ((go_step && (run_paged || run_flush)) ? step_flits : 7'd0) - (pgout_seen[p] ? 7'd1 : 7'd0);
       end
     end
   end

@@ -589,6 +589,14 @@ module ssm_top_tb;
   // send packets in order, writing CTRL before a packet that needs another value
   task automatic send_packets(input int first, input int last);
     for (int packet = first; packet < last; packet++) begin
+      // flush in mid-run where the case asks for it
+      if (meta[6] != 32'd0 && meta[6] != 32'hFFFF_FFFF && packet == int'(meta[6])) begin
+        wait_results(packet);
+        reg_write(REG_CMD, 32'h1);
+        note($sformatf("CMD.flush written after packet %0d", packet - 1));
+        wait_status(STATUS_DIRTY | STATUS_BUSY, 32'h0, "flush in mid-run");
+        note("flush finished");
+      end
       if (ctrl_for(packet) != ctrl_now) begin
         wait_sent(packet);
         reg_write(REG_CTRL, ctrl_for(packet));
@@ -628,10 +636,13 @@ module ssm_top_tb;
       return;
     end
 
-    // compare the context images
+    // compare the context images and the number of writes
     mismatches = u_l2.check_final();
     if (mismatches != 0) begin
       fail($sformatf("final L2 contents: %0d beats differ", mismatches));
+    end
+    if (meta[7] != 32'd0 && meta[7] != 32'hFFFF_FFFF && u_l2.writes_taken != int'(meta[7])) begin
+      fail($sformatf("%0d L2 writes in the run, %0d expected", u_l2.writes_taken, meta[7]));
     end
     note($sformatf("%0d L2 reads and %0d writes in the run", u_l2.reads_taken, u_l2.writes_taken));
   endtask
