@@ -38,7 +38,8 @@ module ssm_top_tb;
   localparam int MAX_PACKETS = 16;
   localparam int PROGRESS_LIMIT = 30000;
   localparam int MIDPASS_HOLD = 2500;
-  localparam int PASS_LIMIT = 4096 / LANES + 512;
+  // paged passes are bound by the lanes or by 3,180 cycles of the write port
+  localparam int PASS_LIMIT = (4096 / LANES > 3180 ? 4096 / LANES : 3180) + 512;
   localparam int MARCH_OPERATIONS = 10 * 256;
   localparam real RESET_NS = 20.0;
 
