@@ -146,9 +146,7 @@ module ssm_dma_rd #(
   // leaving or its beat written, and sets no valid, so it is dropped.
   assign l2_rd_rsp_ready = port_active && rsp_ready_q;
   assign port_rsp_accept = l2_rd_rsp_valid && l2_rd_rsp_ready;
-  // Every response taken while requests are held after a core reset is an
-  // older one, whatever its generation, because the generation wraps.
-  assign port_rsp_fresh = (l2_rd_rsp_tag[7:4] == generation) && !hold;
+  assign port_rsp_fresh = l2_rd_rsp_tag[7:4] == generation;
   assign rsp_fresh = port_rsp_accept && port_rsp_fresh;
   assign rsp_hist = l2_rd_rsp_tag[3:0] == STREAM_HIST;
 
@@ -156,7 +154,7 @@ module ssm_dma_rd #(
     if (l2_init) begin
       stale <= 1'b0;
     end else begin
-      stale <= port_rsp_accept && !port_rsp_fresh;
+      stale <= port_rsp_accept && (!port_rsp_fresh || hold);
     end
   end
 
@@ -178,6 +176,11 @@ module ssm_dma_rd #(
   end
 
   // hold requests after a core reset until the older ones are answered
+  // Every response taken while requests are held answers an older request,
+  // whatever its generation, because the generation wraps after 16 core
+  // resets. The response control below therefore stays cleared while hold
+  // is set, so that the tag compare, which comes late in the cycle, needs no
+  // hold term.
   always_ff @(posedge clk) begin
     if (rst || mbist_mode) begin
       hold <= 1'b1;
@@ -320,7 +323,7 @@ module ssm_dma_rd #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || hold) begin
       kind_write <= 7'd0;
       kind_read <= 7'd0;
     end else begin
@@ -349,7 +352,7 @@ module ssm_dma_rd #(
   assign state_part_next = state_part + ((rsp_fresh && !rsp_load) ? 2'd1 : 2'd0);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || hold) begin
       state_part <= 2'd0;
     end else begin
       state_part <= state_part_next;
@@ -374,7 +377,7 @@ module ssm_dma_rd #(
       .DEPTH (PGIN_DEPTH)
     ) u_stage (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (rst || hold),
       .load        (stage_load[pair] || stage_load[pair+2]),
       .capture     (stage_capture[pair]),
       .beat        (l2_rd_rsp_data),
@@ -396,7 +399,7 @@ module ssm_dma_rd #(
   // for the adder. The count then trails by a cycle, which never delays
   // state_done: the last beat's four flits and their credits take longer.
   always_ff @(posedge clk) begin
-    if (rst || state_start) begin
+    if (rst || hold || state_start) begin
       state_beat <= 1'b0;
     end else begin
       state_beat <= rsp_fresh && !rsp_load;
@@ -433,7 +436,7 @@ module ssm_dma_rd #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || hold) begin
       load_valid <= 1'b0;
     end else begin
       load_valid <= load_valid_next;
@@ -453,7 +456,7 @@ module ssm_dma_rd #(
   assign load_data = l2_rd_rsp_data;
 
   always_ff @(posedge clk) begin
-    if (rst || load_start) begin
+    if (rst || hold || load_start) begin
       hist_received <= 7'd0;
       param_received <= 7'd0;
       hist_written <= 7'd0;
@@ -523,7 +526,7 @@ module ssm_dma_rd #(
 
   // check the predicted destination against the tag
   always_ff @(posedge clk) begin
-    if (!rst && rsp_fresh) begin
+    if (!rst && !hold && rsp_fresh) begin
       assert (rsp_load == (l2_rd_rsp_tag[3:0] != STREAM_STATE));
       assert (rsp_load ? take_load_q : take_state_q[state_part[0]]);
       assert (!rsp_load || rsp_hist == (load_with_hist && hist_received != 7'(HISTORY_BEATS)));
