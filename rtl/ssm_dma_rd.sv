@@ -109,8 +109,6 @@ module ssm_dma_rd #(
   logic         load_valid_next;
   logic         load_param;
   logic         load_taken;
-  logic [6:0]   hist_received;
-  logic [6:0]   param_received;
   logic [6:0]   hist_written;
   logic [6:0]   param_written;
 
@@ -443,10 +441,13 @@ module ssm_dma_rd #(
     end
   end
 
+  // A load beat is taken only after the one before it has been written, so
+  // the write counts give its index. A count of received beats would put an
+  // adder behind the tag compare, which comes late from the port.
   always_ff @(posedge clk) begin
     if (rsp_fresh && rsp_load) begin
       load_param <= !rsp_hist;
-      load_wr_index <= rsp_hist ? hist_received : param_received;
+      load_wr_index <= rsp_hist ? hist_written : param_written;
     end
   end
 
@@ -457,17 +458,9 @@ module ssm_dma_rd #(
 
   always_ff @(posedge clk) begin
     if (rst || hold || load_start) begin
-      hist_received <= 7'd0;
-      param_received <= 7'd0;
       hist_written <= 7'd0;
       param_written <= 7'd0;
     end else begin
-      if (rsp_fresh && rsp_load && rsp_hist) begin
-        hist_received <= hist_received + 7'd1;
-      end
-      if (rsp_fresh && rsp_load && !rsp_hist) begin
-        param_received <= param_received + 7'd1;
-      end
       if (hist_wr_valid && hist_wr_ready) begin
         hist_written <= hist_written + 7'd1;
       end
@@ -529,7 +522,8 @@ module ssm_dma_rd #(
     if (!rst && !hold && rsp_fresh) begin
       assert (rsp_load == (l2_rd_rsp_tag[3:0] != STREAM_STATE));
       assert (rsp_load ? take_load_q : take_state_q[state_part[0]]);
-      assert (!rsp_load || rsp_hist == (load_with_hist && hist_received != 7'(HISTORY_BEATS)));
+      assert (!rsp_load || rsp_hist == (load_with_hist && hist_written != 7'(HISTORY_BEATS)));
+      assert (!rsp_load || !load_valid);
     end
     if (!rst) begin
       assert (!(take_load_q && take_state_q != 2'd0));
