@@ -40,6 +40,8 @@ module ssm_top_tb;
   localparam int MIDPASS_HOLD = 2500;
   // paged passes are bound by the lanes or by 3,180 cycles of the write port
   localparam int PASS_LIMIT = (4096 / LANES > 3180 ? 4096 / LANES : 3180) + 512;
+  // resident passes by the lanes alone
+  localparam int RESIDENT_LIMIT = 4096 / LANES + 512;
   localparam int MARCH_OPERATIONS = 10 * 256;
   localparam real RESET_NS = 20.0;
 
@@ -696,6 +698,9 @@ module ssm_top_tb;
     int          first;
     longint      span;
     longint      interval;
+    logic [31:0] ctrl;
+    int          limit;
+    string       mode;
     load_case(case_name == "" ? "workload" : case_name);
     power_up(1'b0);
 
@@ -725,11 +730,20 @@ module ssm_top_tb;
     $display("FIGURE lanes %0d", id[15:0]);
     $display("FIGURE pass_cycles %0d", interval);
 
-    // hold the interval to the throughput limit
-    if (interval > PASS_LIMIT) begin
-      fail($sformatf("pass interval %0d cycles, limit %0d", interval, PASS_LIMIT));
+    // hold the interval to the limit of paged passes, or of resident ones if all measured passes are
+    limit = RESIDENT_LIMIT;
+    mode = "resident";
+    for (int packet = first; packet < packets; packet++) begin
+      ctrl = ctrl_for(packet);
+      if (!ctrl[1]) begin
+        limit = PASS_LIMIT;
+        mode = "paged";
+      end
     end
-    note($sformatf("pass interval %0d cycles within the limit of %0d", interval, PASS_LIMIT));
+    if (interval > limit) begin
+      fail($sformatf("%s pass interval %0d cycles, limit %0d", mode, interval, limit));
+    end
+    note($sformatf("%s pass interval %0d cycles within the limit of %0d", mode, interval, limit));
   endtask
 
   // results held back across a whole input packet and into the next pass
