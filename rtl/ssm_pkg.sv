@@ -32,8 +32,10 @@ package ssm_pkg;
 
   // partition links in 64-bit flits
   localparam int PGIN_DEPTH = 8;
-  localparam int PGOUT_DEPTH = 16;
-  localparam int TOP_PGOUT_FLITS = 6;
+  // Two and three lanes page out faster than the window and the link credits
+  // of one lane return.
+  localparam int PGOUT_DEPTH = (LANES == 1) ? 16 : 32;
+  localparam int TOP_PGOUT_FLITS = (LANES == 1) ? 6 : 8;
 
   // rounds of results the gate can hold
   localparam int GATE_ROUNDS = 1;
