@@ -64,7 +64,10 @@ module ssm_seq
   localparam int LAST_SLOTS = LAST_QUADS * 4;
   localparam int STEPS = ROUNDS * COLUMNS;
   localparam int STAGES = LOOKUP_LAT + 1;
-  localparam int HEADER_WAIT = 64;
+  // The next header follows the convolution of the quads of the last round
+  // before, at 64 cycles a quad, so wait longer where that round holds more.
+  localparam int HEADER_WAIT = (LANES == 1) ? 64 : 64 * LAST_QUADS + 64;
+  localparam int HOLD_BITS = $clog2(HEADER_WAIT + 1);
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -132,7 +135,7 @@ module ssm_seq
   logic        run_paged;
   logic        run_flush;
   logic [15:0] run_ctx;
-  logic [6:0]  hold_time;
+  logic [HOLD_BITS-1:0] hold_time;
   logic        header_seen;
   logic [11:0] steps_issued;
   logic [4:0]  rounds_started;
@@ -299,15 +302,15 @@ module ssm_seq
 
   always_ff @(posedge clk) begin
     if (rst || state != S_PASS_HOLD) begin
-      hold_time <= 7'd0;
-    end else if (hold_time != 7'(HEADER_WAIT)) begin
-      hold_time <= hold_time + 7'd1;
+      hold_time <= '0;
+    end else if (hold_time != HOLD_BITS'(HEADER_WAIT)) begin
+      hold_time <= hold_time + HOLD_BITS'(1);
     end
   end
 
   // the old header falls in the cycle after pass_start
-  assign header_seen = next_valid && next_valid_q && (hold_time > 7'd2);
-  assign go_pass = (state == S_PASS_HOLD) && (!run_paged || header_seen || hold_time == 7'(HEADER_WAIT));
+  assign header_seen = next_valid && next_valid_q && (hold_time > HOLD_BITS'(2));
+  assign go_pass = (state == S_PASS_HOLD) && (!run_paged || header_seen || hold_time == HOLD_BITS'(HEADER_WAIT));
   assign pagein = run_paged && header_seen && !packet_resident && (packet_ctx != run_ctx);
 
   assign go_flush = (state == S_IDLE) && !stream_full && mem_dirty
