@@ -51,7 +51,7 @@ for lanes in ${LANES_LIST:-2 3}; do
   # The bench reads cases under tests/cases, so the case names climb out of it.
   cases=$(realpath -s --relative-to="$root/tests/cases" "$work/cases")
   run "$work/paged.log" "$work/obj/ssm_top_tb" +test=repeat +case="$cases/paged" +l2_latency=1 +timeout=200000
-  run "$work/resident.log" "$work/obj/ssm_top_tb" +test=resident +case="$cases/resident" +l2_latency=4 +timeout=200000
+  run "$work/resident.log" "$work/obj/ssm_top_tb" +test=repeat +case="$cases/resident" +l2_latency=4 +timeout=200000
 
   # sustained pass intervals against this lane count's limits, at the bench's L2 latency of 30
   run "$work/workload.log" "$work/obj/ssm_top_tb" +test=workload +case="$cases/paged" +l2_latency=30 +timeout=200000
