@@ -83,7 +83,9 @@ A pass runs in rounds. In round ``k`` lane ``l`` works on quad
 ``k * LANES + l``, and all lanes of all partitions step through columns 0
 to 63 together on the same ``B[n]`` and ``C[n]``. At ``LANES = 1`` a pass
 has 16 rounds of 256 cycles, 4,096 cycles in all. After each round the
-partition sends the finished ``y`` of its ``4 * LANES`` rows to the gate.
+partition sends the finished ``y`` of the four rows of each quad that
+the round holds to the gate. At ``LANES = 3`` the last round holds quad 15
+alone, on lane 0.
 
 The state is not written back in a paged pass. The lane reads ``h`` from
 the macro and streams ``h'`` to the page-out link. The page-in of the next
@@ -97,10 +99,16 @@ Throughput
 ----------
 
 Per pass the L2 read port carries 2,048 beats of state, 72 of history and
-121 of parameters, 2,241 in all, and the write port 2,120. At two and
-three lanes the write port, not the lanes, bounds a sustained paged pass
-at 3,180 cycles (see below). At ``LANES = 1`` the lanes bound it at 4,096
-cycles, and the L2 ports run about half full. The DMA sends at most one parameter or history beat in two
+121 of parameters, 2,241 in all, and the write port 2,120. At ``LANES =
+1`` the lanes bound a sustained paged pass at 4,096 cycles, and the L2
+ports run about half full. At two and three lanes the write port needs
+3,180 cycles a paged pass, and the limit below allows for that. The
+page-in of the present design does not reach it: its two staging
+registers deliver half a state beat a cycle, so a paged pass takes at
+least 4,096 cycles at any lane count. A resident pass at two and three
+lanes is bound by the front end at about 2,390 cycles, because the
+parameter load starts only after the convolution of the packet before.
+Both misses are listed with the results. The DMA sends at most one parameter or history beat in two
 between state beats, because a 128-bit macro takes half a beat a cycle
 and the in-order read responses must not stall behind it.
 
