@@ -419,7 +419,7 @@ ever issues such a command, you must answer them again with a test.
        write, and at least 75 cycles from the last read to the first
        parameter write.
    * - ``ssm_top`` 99 (control), register recovery
-     - ``ssm_dma_rd.sv:212``: ``load_with_hist`` loses its reset. It was
+     - ``ssm_dma_rd.sv:215``: ``load_with_hist`` loses its reset. It was
        number 100 of the first top's draw.
      - Equivalent at every port. It is read only while ``load_active``
        is high, through the load pick and ``load_done``, and
