@@ -292,14 +292,19 @@ the cut was built.
        without its page-in, so the interval jumps from about 4,330 to
        6,400 cycles.
      - minor
-     - Open. The two-entry x/z staging uses 10 of the 24 cycles of
-       margin that were measured.
+     - Open at ``LANES = 1``. The two-entry x/z staging uses 10 of the
+       24 cycles of margin that were measured. At two and three lanes
+       the wait is 192 and 128 cycles, as long as the convolution of the
+       last round's quads takes.
      - ``workload`` (``FIGURE pass_cycles``)
    * - T9
      - After a reset of both domains with reads outstanding, each old
        response still decrements the read count, which wraps, so reads
        stay blocked.
      - minor
-     - Open. The bench's L2 model stops a run that issues reads while
-       older responses are pending, so no bench run reaches the case.
+     - Open in the design. The interface now requires both resets
+       together only while ``STATUS.busy`` is low and ``STATUS.l2_idle``
+       high, or with the L2 slice in reset too, which excludes the case.
+       The bench's L2 model stops a run that issues reads while older
+       responses are pending, so no bench run reaches it.
      - none
