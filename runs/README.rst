@@ -511,6 +511,51 @@ Area is the standard-cell area without macros.
      - 0
      - not run
      - not recorded
+   * - part-r16
+     - ``ssm_part``
+     - mended RTL (commit f957094; the partition's netlist equals
+       part-r15's), clean build folder
+     - ECO, extracted, sign-off (PASS, 27 passed; recorded, figures
+       unchanged)
+     - +24.6
+     - 0
+     - +6.1 at FF
+     - 0
+     - 0
+     - 4,514
+   * - top-r20
+     - ``ssm_top``
+     - mended RTL with the hold flag in the read response's tag compare
+       (commit 362aa35); part-r16 views
+     - global route (stopped)
+     - -58.7
+     - not recorded
+     - +10.3 at SS, +9.9 at FF
+     - 0
+     - not run
+     - not recorded
+   * - top-r21
+     - ``ssm_top``
+     - hold flag as a reset of the response control (commit ff75bad)
+     - clock tree (stopped)
+     - -40.4
+     - not recorded
+     - +11.7 at SS, +8.2 at FF
+     - not run
+     - not run
+     - not recorded
+   * - top-r22
+     - ``ssm_top``
+     - load beats indexed by the write counts (commit f957094); part-r16
+       views, clean build folder
+     - detailed route, ECO, extracted, sign-off (PASS, 28 passed;
+       recorded)
+     - +12.8 (before the ECO +17.2 on the flow's extraction)
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 9,083
 
 The records below give the cause and the fix of each decision.
 
@@ -523,6 +568,10 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``twelfth_pass.rst``: the four RTL faults and their tests, the read
+  response's tag compare (runs top-r20 and top-r21), the layout of the
+  mended RTL (runs part-r16 and top-r22), and the pass intervals at two
+  and three lanes.
 - ``eleventh_pass.rst``: the clean ``make signoff`` on a new build
   machine (runs part-r15 and top-r19), both levels passing the sign-off
   command in one run, and where the cross-level skew at FF comes from.
