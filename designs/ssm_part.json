@@ -71,6 +71,7 @@
    "rtl/ssm_dma_rd.sv",
    "rtl/ssm_dma_wr.sv",
    "rtl/ssm_dma_pgin.sv",
+   "rtl/ssm_dma_pgin_part.sv",
    "rtl/ssm_dma_pgout.sv",
    "rtl/ssm_seq_header.sv",
    "rtl/ssm_seq_addr.sv",

@@ -401,7 +401,7 @@ ever issues such a command, you must answer them again with a test.
        to a boundary. A search over about a million combinations of head,
        x and z found these four.
    * - ``ssm_top`` 97 (control), register recovery
-     - ``ssm_front.sv:606``: the parameter macro's read grant no longer
+     - ``ssm_front.sv:638``: the parameter macro's read grant no longer
        waits for a parameter write of the DMA when no group is in fetch or
        launch. A read of a step or D word granted in such a cycle would
        take the port's address, so the write would land in the read's
@@ -419,7 +419,7 @@ ever issues such a command, you must answer them again with a test.
        write, and at least 75 cycles from the last read to the first
        parameter write.
    * - ``ssm_top`` 99 (control), register recovery
-     - ``ssm_dma_rd.sv:215``: ``load_with_hist`` loses its reset. It was
+     - ``ssm_dma_rd.sv:242``: ``load_with_hist`` loses its reset. It was
        number 100 of the first top's draw.
      - Equivalent at every port. It is read only while ``load_active``
        is high, through the load pick and ``load_done``, and

@@ -58,6 +58,33 @@ module ssm_dma_rd #(
   localparam logic [3:0] STREAM_HIST = 4'd1;
   localparam logic [3:0] STREAM_PARAM = 4'd2;
 
+  // page-in stages: two at one lane, one per partition at two and three lanes
+  localparam int STAGES = (LANES == 1) ? 2 : 4;
+
+  // Image beat of the n-th parameter beat loaded. At one lane the load follows
+  // the image. At two and three lanes the front end starts a convolution
+  // before the load has ended, so the load brings A and D (beat 120) first,
+  // then the B and C weights and biases in eight pairs of groups, the five
+  // beats 24t + 16 + j of the blocks t = 0 to 4 for groups 32 + 2j and 33 + 2j,
+  // then the x weights and biases in four quarters. Quarter j holds the
+  // groups 8h + 2j and 8h + 2j + 1 of every head h, which the x beats of quads
+  // 4j to 4j+3 use, that is beat 24t + 4h + j of each block t.
+  function automatic logic [6:0] param_beat(input logic [6:0] n);
+    int k;
+    if (LANES == 1) begin
+      return n;
+    end
+    if (n == 7'd0) begin
+      return 7'd120;
+    end
+    if (n <= 7'd40) begin
+      k = int'(n) - 1;
+      return 7'(24 * (k % 5) + 16 + k / 5);
+    end
+    k = int'(n) - 41;
+    return 7'(24 * ((k % 20) / 4) + 4 * (k % 4) + k / 20);
+  endfunction
+
   // request side state
   logic [31:5] state_base;
   logic [31:5] load_base;
@@ -101,10 +128,10 @@ module ssm_dma_rd #(
   logic [1:0]   state_part;
   logic [1:0]   state_part_next;
   logic [3:0]   stage_load;
-  logic [1:0]   stage_take_next;
+  logic [STAGES-1:0] stage_take_next;
   logic [11:0]  state_received;
   logic         state_beat;
-  logic [1:0]   stage_idle;
+  logic [STAGES-1:0] stage_idle;
   logic         load_valid;
   logic         load_valid_next;
   logic         load_param;
@@ -126,9 +153,9 @@ module ssm_dma_rd #(
   logic         ready_step;
   logic         free_held;
   logic         free_step;
-  logic [1:0]   take_state_q;
+  logic [STAGES-1:0] take_state_q;
   logic         take_load_q;
-  logic [1:0]   stage_capture;
+  logic [STAGES-1:0] stage_capture;
 
   assign l2_rd_req_valid = req_valid & port_active;
   assign l2_rd_req_addr = {rd_addr, 5'd0};
@@ -266,7 +293,7 @@ module ssm_dma_rd #(
       pick_offset = 12'h800 + {5'd0, hist_issued};
       pick_stream = 2'(STREAM_HIST);
     end else begin
-      pick_offset = 12'h880 + {5'd0, param_issued};
+      pick_offset = 12'h880 + {5'd0, param_beat(param_issued)};
       pick_stream = 2'(STREAM_PARAM);
     end
   end
@@ -364,13 +391,20 @@ module ssm_dma_rd #(
     end
   end
 
-  assign stage_capture[0] = l2_rd_rsp_valid && port_active && take_state_q[0];
-  assign stage_capture[1] = l2_rd_rsp_valid && port_active && take_state_q[1];
+  if (STAGES == 2) begin : g_capture_pairs
+    assign stage_capture[0] = l2_rd_rsp_valid && port_active && take_state_q[0];
+    assign stage_capture[1] = l2_rd_rsp_valid && port_active && take_state_q[1];
+  end else begin : g_capture_parts
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign stage_capture[part] = l2_rd_rsp_valid && port_active && take_state_q[part];
+    end
+  end
 
   // Stage state beats in two registers, one for partitions 0 and 2 and one for
   // 1 and 3, taking turns. At one lane the partitions take half a beat a cycle
-  // in all, which is what two registers of four flits deliver.
-  for (genvar pair = 0; pair < 2; pair++) begin : g_stage
+  // in all, which is what two registers of four flits deliver. The loop is
+  // empty at two and three lanes.
+  for (genvar pair = 0; pair < 4 - STAGES; pair++) begin : g_stage
     ssm_dma_pgin #(
       .DEPTH (PGIN_DEPTH)
     ) u_stage (
@@ -389,7 +423,29 @@ module ssm_dma_rd #(
     assign pg_data[pair+2] = pg_data[pair];
   end
 
-  // Finish the page-in when all its beats are in and both stages are idle.
+  // At two and three lanes a paged pass needs more than half a beat a cycle,
+  // so each partition has a register of its own, and the four deliver a beat
+  // a cycle, the read port's rate.
+  if (STAGES == 4) begin : g_parts
+    for (genvar part = 0; part < 4; part++) begin : g_stage
+      ssm_dma_pgin_part #(
+        .DEPTH (PGIN_DEPTH)
+      ) u_stage (
+        .clk         (clk),
+        .rst         (rst || hold),
+        .load        (stage_load[part]),
+        .capture     (stage_capture[part]),
+        .beat        (l2_rd_rsp_data),
+        .take_next   (stage_take_next[part]),
+        .flit_valid  (pg_valid[part]),
+        .flit_data   (pg_data[part]),
+        .credit      (pg_credit[part]),
+        .idle        (stage_idle[part])
+      );
+    end
+  end
+
+  // Finish the page-in when all its beats are in and every stage is idle.
   // Every partition then has its 2,048 flits and has returned every credit,
   // because a page-in starts with the stages idle and sends each partition
   // exactly 512 beats.
@@ -412,11 +468,11 @@ module ssm_dma_rd #(
     end
   end
 
-  assign state_done = state_active && !state_wait && (state_received == 12'd2048) && (stage_idle == 2'b11);
+  assign state_done = state_active && !state_wait && (state_received == 12'd2048) && (&stage_idle);
 
   always_ff @(posedge clk) begin
     if (!rst && state_start) begin
-      assert (stage_idle == 2'b11);
+      assert (&stage_idle);
       assert (!state_active || state_done);
     end
   end
@@ -447,7 +503,7 @@ module ssm_dma_rd #(
   always_ff @(posedge clk) begin
     if (rsp_fresh && rsp_load) begin
       load_param <= !rsp_hist;
-      load_wr_index <= rsp_hist ? hist_written : param_written;
+      load_wr_index <= rsp_hist ? hist_written : param_beat(param_written);
     end
   end
 
@@ -480,12 +536,22 @@ module ssm_dma_rd #(
   // one is written, because the token path writes it from the register that
   // the next beat is loaded into.
   // Form it both ways too. A fresh load beat fills the load register, and a
-  // fresh state beat moves the turn to the other stage. Neither way asks a
+  // fresh state beat moves the turn to the next stage. Neither way asks a
   // stage that is loaded in this cycle, so take_next ignores its own load.
   assign load_waits = load_valid && !load_taken;
-  assign free_held = next_is_load_held ? !load_waits : stage_take_next[state_part[0]];
-  assign free_step = next_is_load_step ? !rsp_load && !load_waits
-                                       : stage_take_next[state_part[0] ^ !rsp_load];
+
+  if (STAGES == 2) begin : g_free_pairs
+    assign free_held = next_is_load_held ? !load_waits : stage_take_next[state_part[0]];
+    assign free_step = next_is_load_step ? !rsp_load && !load_waits
+                                         : stage_take_next[state_part[0] ^ !rsp_load];
+  end else begin : g_free_parts
+    logic [1:0] turn_step;
+
+    assign turn_step = state_part + {1'b0, !rsp_load};
+    assign free_held = next_is_load_held ? !load_waits : stage_take_next[state_part];
+    assign free_step = next_is_load_step ? !rsp_load && !load_waits
+                                         : stage_take_next[turn_step];
+  end
   assign ready_held = hold || free_held;
   assign ready_step = hold || free_step;
 
@@ -502,18 +568,37 @@ module ssm_dma_rd #(
   // predict the data register of the next response
   // Leave these out while the read side holds, because every response then
   // answers a request from before the core reset.
-  always_ff @(posedge clk) begin
-    if (rst || hold) begin
-      take_state_q <= 2'd0;
-      take_load_q <= 1'b0;
-    end else if (rsp_fresh) begin
-      take_load_q <= next_is_load_step && free_step;
-      take_state_q[0] <= !next_is_load_step && free_step && (state_part[0] != rsp_load);
-      take_state_q[1] <= !next_is_load_step && free_step && (state_part[0] == rsp_load);
-    end else begin
-      take_load_q <= next_is_load_held && free_held;
-      take_state_q[0] <= !next_is_load_held && free_held && !state_part[0];
-      take_state_q[1] <= !next_is_load_held && free_held && state_part[0];
+  if (STAGES == 2) begin : g_take_pairs
+    always_ff @(posedge clk) begin
+      if (rst || hold) begin
+        take_state_q <= 2'd0;
+        take_load_q <= 1'b0;
+      end else if (rsp_fresh) begin
+        take_load_q <= next_is_load_step && free_step;
+        take_state_q[0] <= !next_is_load_step && free_step && (state_part[0] != rsp_load);
+        take_state_q[1] <= !next_is_load_step && free_step && (state_part[0] == rsp_load);
+      end else begin
+        take_load_q <= next_is_load_held && free_held;
+        take_state_q[0] <= !next_is_load_held && free_held && !state_part[0];
+        take_state_q[1] <= !next_is_load_held && free_held && state_part[0];
+      end
+    end
+  end else begin : g_take_parts
+    always_ff @(posedge clk) begin
+      if (rst || hold) begin
+        take_state_q <= '0;
+        take_load_q <= 1'b0;
+      end else if (rsp_fresh) begin
+        take_load_q <= next_is_load_step && free_step;
+        for (int part = 0; part < 4; part++) begin
+          take_state_q[part] <= !next_is_load_step && free_step && (g_free_parts.turn_step == 2'(part));
+        end
+      end else begin
+        take_load_q <= next_is_load_held && free_held;
+        for (int part = 0; part < 4; part++) begin
+          take_state_q[part] <= !next_is_load_held && free_held && (state_part == 2'(part));
+        end
+      end
     end
   end
 
@@ -521,14 +606,14 @@ module ssm_dma_rd #(
   always_ff @(posedge clk) begin
     if (!rst && !hold && rsp_fresh) begin
       assert (rsp_load == (l2_rd_rsp_tag[3:0] != STREAM_STATE));
-      assert (rsp_load ? take_load_q : take_state_q[state_part[0]]);
+      assert (rsp_load ? take_load_q : take_state_q[state_part % STAGES]);
       assert (!rsp_load || rsp_hist == (load_with_hist && hist_written != 7'(HISTORY_BEATS)));
       assert (!rsp_load || !load_valid);
     end
     if (!rst) begin
-      assert (!(take_load_q && take_state_q != 2'd0));
-      assert (take_state_q != 2'd3);
-      assert (!(take_load_q || take_state_q != 2'd0) || rsp_ready_q);
+      assert (!(take_load_q && take_state_q != '0));
+      assert ($onehot0(take_state_q));
+      assert (!(take_load_q || take_state_q != '0) || rsp_ready_q);
     end
   end
 

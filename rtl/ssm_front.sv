@@ -71,7 +71,24 @@ module ssm_front
   } front_state_t;
 
   localparam logic [6:0] LAST_BEAT = 7'(TOKEN_BEATS - 1);
-  localparam int QUEUE_DEPTH = 8;
+  // Sums wait for the shared SiLU, which the gate takes first. At two and
+  // three lanes the gate's rounds of results are longer bursts, and a deeper
+  // queue keeps the convolution going through them.
+  localparam int QUEUE_DEPTH = (LANES == 1) ? 8 : 16;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  // At two and three lanes the convolution bounds resident passes, so a
+  // packet's parameters are read once A and D are written, and the weights
+  // are written while the convolution runs, each group starting once its own
+  // are in (see the parameter macro below and the block g_overlap). At one
+  // lane the whole load comes first.
+  localparam bit OVERLAP = LANES > 1;
+  // beats of A and D, of a pair of B and C groups and of a quarter of the x
+  // groups, in the order in which the DMA loads them at two and three lanes
+  localparam int EARLY_BEATS = 1;
+  localparam int BC_PAIR_BEATS = 5;
+  localparam int BC_BEATS = 8 * BC_PAIR_BEATS;
+  localparam int X_QUARTER_BEATS = 20;
 
   // words of the two register sets in the parameter macro
   localparam logic [7:0] D_WORD = 8'd242;
@@ -151,10 +168,10 @@ module ssm_front
   // sums waiting for the shared SiLU
   logic [FP_MUL_LAT+FP_ADD_LAT-1:0] sum_pipe;
   logic [QUEUE_DEPTH-1:0][31:0] queue;
-  logic [2:0]   queue_write;
-  logic [2:0]   queue_read;
-  logic [3:0]   queue_count;
-  logic [3:0]   reserved;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS:0]   reserved;
   logic         out_valid;
   logic [8:0]   out_count;
   logic         out_set;
@@ -188,8 +205,10 @@ module ssm_front
 
   // take token beats
   assign accept = tok_in_valid && tok_in_ready;
-  assign in_release = (state == LOAD && load_seen && set_free[packet[0]])
-                   || (fetch_busy && fetch_count == 4'd5 && fetch_last_half);
+  if (!OVERLAP) begin : g_release
+    assign in_release = (state == LOAD && load_seen && set_free[packet[0]])
+                     || (fetch_busy && fetch_count == 4'd5 && fetch_last_half);
+  end
   assign in_valid_next = (in_valid && !in_release) || accept;
   assign port_beat_next = accept ? (port_beat == LAST_BEAT ? 7'd0 : port_beat + 7'd1) : port_beat;
 
@@ -226,51 +245,55 @@ module ssm_front
   assign header_ctx = in_data[79:64];
 
   // sequence a packet
-  assign dma_window = (state == HEAD || state == LOAD) && !load_seen;
+  if (!OVERLAP) begin : g_window
+    assign dma_window = (state == HEAD || state == LOAD) && !load_seen;
+  end
   assign load_free = dma_window && !hist_dirty;
   assign front_set = packet[0];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state <= HEAD;
-      load_seen <= 1'b0;
-      hist_dirty <= 1'b0;
-      packet <= 2'd0;
-      param_count <= 3'd0;
-    end else begin
-      if (load_done) begin
-        load_seen <= 1'b1;
-      end
-      if (hist_out_done) begin
+  if (!OVERLAP) begin : g_sequence
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state <= HEAD;
+        load_seen <= 1'b0;
         hist_dirty <= 1'b0;
+        packet <= 2'd0;
+        param_count <= 3'd0;
+      end else begin
+        if (load_done) begin
+          load_seen <= 1'b1;
+        end
+        if (hist_out_done) begin
+          hist_dirty <= 1'b0;
+        end
+        case (state)
+          HEAD: begin
+            if (in_valid) begin
+              state <= LOAD;
+            end
+          end
+          LOAD: begin
+            if (load_seen && set_free[packet[0]]) begin
+              state <= PARAM;
+              load_seen <= 1'b0;
+              param_count <= 3'd0;
+            end
+          end
+          PARAM: begin
+            param_count <= param_count + 3'd1;
+            if (param_count == 3'd7) begin
+              state <= CONV;
+            end
+          end
+          CONV: begin
+            if (conv_end) begin
+              state <= HEAD;
+              hist_dirty <= 1'b1;
+              packet <= packet + 2'd1;
+            end
+          end
+        endcase
       end
-      case (state)
-        HEAD: begin
-          if (in_valid) begin
-            state <= LOAD;
-          end
-        end
-        LOAD: begin
-          if (load_seen && set_free[packet[0]]) begin
-            state <= PARAM;
-            load_seen <= 1'b0;
-            param_count <= 3'd0;
-          end
-        end
-        PARAM: begin
-          param_count <= param_count + 3'd1;
-          if (param_count == 3'd7) begin
-            state <= CONV;
-          end
-        end
-        CONV: begin
-          if (conv_end) begin
-            state <= HEAD;
-            hist_dirty <= 1'b1;
-            packet <= packet + 2'd1;
-          end
-        end
-      endcase
     end
   end
 
@@ -280,7 +303,9 @@ module ssm_front
   // copied to the set's own macro words and A leaves the macro next, before any weight is
   // read, so the macro can take the next packet's parameters as soon as this packet's
   // convolution has ended.
-  assign alloc = state == LOAD && load_seen && set_free[packet[0]];
+  if (!OVERLAP) begin : g_alloc
+    assign alloc = state == LOAD && load_seen && set_free[packet[0]];
+  end
   assign a_valid = state == PARAM && param_count[2];
   assign a_head = param_count[1:0];
   assign a_value = param_rdata[32*param_count[1:0] +: 32];
@@ -306,8 +331,10 @@ module ssm_front
   // start a group every 16 cycles at most
   // A group reserves its four places in the sum queue before it starts, so the queue never
   // overflows while the gate holds the shared SiLU.
-  assign beat_start = state == CONV && !fetch_done && (!fetch_busy || fetch_count == 4'd15) && in_valid
-                   && reserved <= 4'(QUEUE_DEPTH - 4) && (!beat_is_x || (x_entries_free && xz_room));
+  if (!OVERLAP) begin : g_beat_start
+    assign beat_start = state == CONV && !fetch_done && (!fetch_busy || fetch_count == 4'd15) && in_valid
+                     && reserved <= (QUEUE_BITS+1)'(QUEUE_DEPTH - 4) && (!beat_is_x || (x_entries_free && xz_room));
+  end
   assign conv_end = launch_active && launch_count == 4'd15 && launch_last;
 
   always_ff @(posedge clk) begin
@@ -446,20 +473,20 @@ module ssm_front
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_pipe <= '0;
-      queue_write <= 3'd0;
-      queue_read <= 3'd0;
-      queue_count <= 4'd0;
-      reserved <= 4'd0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      reserved <= '0;
     end else begin
       sum_pipe <= {sum_pipe[FP_MUL_LAT+FP_ADD_LAT-2:0], launch_active && term == 2'd3};
       if (sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]) begin
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + QUEUE_BITS'(1);
       end
       if (silu_grant) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_read + QUEUE_BITS'(1);
       end
-      queue_count <= queue_count + {3'd0, sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]} - {3'd0, silu_grant};
-      reserved <= reserved + (beat_start ? 4'd4 : 4'd0) - {3'd0, silu_grant};
+      queue_count <= queue_count + {{QUEUE_BITS{1'b0}}, sum_pipe[FP_MUL_LAT+FP_ADD_LAT-1]} - {{QUEUE_BITS{1'b0}}, silu_grant};
+      reserved <= reserved + (beat_start ? (QUEUE_BITS+1)'(4) : '0) - {{QUEUE_BITS{1'b0}}, silu_grant};
     end
   end
 
@@ -469,7 +496,7 @@ module ssm_front
     end
   end
 
-  assign silu_valid = queue_count != 4'd0;
+  assign silu_valid = queue_count != '0;
   assign silu_value = queue[queue_read];
 
   // route convolution outputs
@@ -510,7 +537,9 @@ module ssm_front
 
   assign hist_wr_ready = load_free;
   assign hist_rd_ready = dma_window && !hist_wr_valid;
-  assign param_wr_ready = load_free && param_high;
+  if (!OVERLAP) begin : g_param_ready
+    assign param_wr_ready = load_free && param_high;
+  end
 
   // drive the history macros
   // Tap 0 is rewritten before the tap 2 word is read into the same read register, and
@@ -590,86 +619,283 @@ module ssm_front
   // drive the parameter macro
   // A parameter beat is two macro words. The low word is written in the first cycle of
   // the beat and the high word in the second, in which the beat is taken.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      param_high <= 1'b0;
-    end else if (param_wr_valid && load_free) begin
-      param_high <= !param_high;
+  if (!OVERLAP) begin : g_param_half
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        param_high <= 1'b0;
+      end else if (param_wr_valid && load_free) begin
+        param_high <= !param_high;
+      end
     end
   end
 
   // Another reader gets the port only where its word lands in the read register unused:
   // at fetch counts 1 and 2, whose words land between the bias and the first weight, or
   // when no group is in fetch or launch and neither PARAM nor a write needs the port.
-  assign param_grant = param_read && state != PARAM && !alloc
-                    && (fetch_busy ? fetch_count == 4'd1 || fetch_count == 4'd2
-                                   : !launch_active && !(param_wr_valid && load_free));
+  if (!OVERLAP) begin : g_grant
+    assign param_grant = param_read && state != PARAM && !alloc
+                      && (fetch_busy ? fetch_count == 4'd1 || fetch_count == 4'd2
+                                     : !launch_active && !(param_wr_valid && load_free));
+  end
 
-  always_comb begin
-    param_ce = 1'b0;
-    param_we = 1'b0;
-    param_addr = 8'd0;
-    param_wdata = param_high ? hist_wdata_q[255:128] : hist_wdata_q[127:0];
-    if (state == PARAM) begin
-      // read D and A, then copy D from the read register to its set's word
-      case (param_count)
-        3'd0: begin
-          param_ce = 1'b1;
-          param_addr = 8'd241;
-        end
-        3'd1: begin
-          param_ce = 1'b1;
-          param_addr = 8'd240;
-        end
-        3'd3: begin
-          param_ce = 1'b1;
-          param_we = 1'b1;
-          param_addr = D_WORD + {7'd0, packet[0]};
-          param_wdata = param_rdata;
-        end
-        default: begin
-        end
-      endcase
-    end else if (fetch_busy) begin
-      // Read the bias first, then one weight every four cycles, so that each weight lands
-      // in the read register just as its term starts.
-      case (fetch_count)
-        4'd0: begin
-          param_ce = 1'b1;
-          param_addr = {2'b00, fetch_param_group} + 8'd192;
-        end
-        4'd3: begin
-          param_ce = 1'b1;
-          param_addr = {2'b00, fetch_param_group};
-        end
-        4'd7: begin
-          param_ce = 1'b1;
-          param_addr = {2'b00, fetch_param_group} + 8'd48;
-        end
-        4'd11: begin
-          param_ce = 1'b1;
-          param_addr = {2'b00, fetch_param_group} + 8'd96;
-        end
-        4'd15: begin
-          param_ce = 1'b1;
-          param_addr = {2'b00, fetch_param_group} + 8'd144;
-        end
-        default: begin
-        end
-      endcase
-    end else if (alloc) begin
-      param_ce = 1'b1;
-      param_we = 1'b1;
-      param_addr = STEP_WORD + {7'd0, packet[0]};
-      param_wdata = {64'd0, in_data[63:0]};
-    end else if (param_wr_valid && load_free) begin
-      param_ce = 1'b1;
-      param_we = 1'b1;
-      param_addr = {param_wr_index, param_high};
+  if (!OVERLAP) begin : g_param_port
+    always_comb begin
+      param_ce = 1'b0;
+      param_we = 1'b0;
+      param_addr = 8'd0;
+      param_wdata = param_high ? hist_wdata_q[255:128] : hist_wdata_q[127:0];
+      if (state == PARAM) begin
+        // read D and A, then copy D from the read register to its set's word
+        case (param_count)
+          3'd0: begin
+            param_ce = 1'b1;
+            param_addr = 8'd241;
+          end
+          3'd1: begin
+            param_ce = 1'b1;
+            param_addr = 8'd240;
+          end
+          3'd3: begin
+            param_ce = 1'b1;
+            param_we = 1'b1;
+            param_addr = D_WORD + {7'd0, packet[0]};
+            param_wdata = param_rdata;
+          end
+          default: begin
+          end
+        endcase
+      end else if (fetch_busy) begin
+        // Read the bias first, then one weight every four cycles, so that each weight lands
+        // in the read register just as its term starts.
+        case (fetch_count)
+          4'd0: begin
+            param_ce = 1'b1;
+            param_addr = {2'b00, fetch_param_group} + 8'd192;
+          end
+          4'd3: begin
+            param_ce = 1'b1;
+            param_addr = {2'b00, fetch_param_group};
+          end
+          4'd7: begin
+            param_ce = 1'b1;
+            param_addr = {2'b00, fetch_param_group} + 8'd48;
+          end
+          4'd11: begin
+            param_ce = 1'b1;
+            param_addr = {2'b00, fetch_param_group} + 8'd96;
+          end
+          4'd15: begin
+            param_ce = 1'b1;
+            param_addr = {2'b00, fetch_param_group} + 8'd144;
+          end
+          default: begin
+          end
+        endcase
+      end else if (alloc) begin
+        param_ce = 1'b1;
+        param_we = 1'b1;
+        param_addr = STEP_WORD + {7'd0, packet[0]};
+        param_wdata = {64'd0, in_data[63:0]};
+      end else if (param_wr_valid && load_free) begin
+        param_ce = 1'b1;
+        param_we = 1'b1;
+        param_addr = {param_wr_index, param_high};
+      end
+      if (param_grant) begin
+        param_ce = 1'b1;
+        param_addr = param_read_addr;
+      end
     end
-    if (param_grant) begin
-      param_ce = 1'b1;
-      param_addr = param_read_addr;
+  end
+
+  // Two and three lanes: the parameter load beside the convolution
+  // The DMA loads A and D first, then the B and C weights and biases pair of
+  // groups by pair, then the x weights and biases by quarter of quads (see
+  // the DMA read side). The packet leaves LOAD once A and D are written, and
+  // the rest of its load stays open until the DMA reports it done, writing
+  // into the port cycles that the convolution leaves. Each group starts only
+  // once its weights and bias are written: a B or C group once the beats of
+  // its pair, an x group of quads 4j to 4j+3 once those of quarter j. The
+  // next packet's load starts, as at one lane, after this convolution has
+  // ended. The load's beats have their own register, because the
+  // convolution writes the history taps through the history write-data
+  // register. The statements below stand in for those of the blocks above
+  // that are built only at one lane.
+  if (OVERLAP) begin : g_overlap
+    logic         load_ready;
+    logic         load_open;
+    logic [6:0]   params_written;
+    logic [6:0]   params_needed;
+    logic         params_in;
+    logic         param_slot;
+    logic         param_window;
+    logic         param_write;
+    logic [255:0] param_beat_q;
+
+    assign in_release = (state == LOAD && load_ready && set_free[packet[0]])
+                     || (fetch_busy && fetch_count == 4'd5 && fetch_last_half);
+    assign load_ready = !load_open && (load_seen || params_written >= 7'(EARLY_BEATS));
+    assign dma_window = (state == HEAD || state == LOAD) && !load_seen && !load_open;
+    assign alloc = state == LOAD && load_ready && set_free[packet[0]];
+
+    // count this packet's parameter beats; its load starts only after the
+    // convolution before has ended
+    always_ff @(posedge clk) begin
+      if (rst || conv_end) begin
+        params_written <= 7'd0;
+      end else if (param_write && param_high) begin
+        params_written <= params_written + 7'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        load_open <= 1'b0;
+      end else if (alloc && !load_seen && !load_done) begin
+        load_open <= 1'b1;
+      end else if (load_done) begin
+        load_open <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state <= HEAD;
+        load_seen <= 1'b0;
+        hist_dirty <= 1'b0;
+        packet <= 2'd0;
+        param_count <= 3'd0;
+      end else begin
+        if (load_done && !load_open) begin
+          load_seen <= 1'b1;
+        end
+        if (hist_out_done) begin
+          hist_dirty <= 1'b0;
+        end
+        case (state)
+          HEAD: begin
+            if (in_valid) begin
+              state <= LOAD;
+            end
+          end
+          LOAD: begin
+            if (load_ready && set_free[packet[0]]) begin
+              state <= PARAM;
+              load_seen <= 1'b0;
+              param_count <= 3'd0;
+            end
+          end
+          PARAM: begin
+            param_count <= param_count + 3'd1;
+            if (param_count == 3'd7) begin
+              state <= CONV;
+            end
+          end
+          CONV: begin
+            if (conv_end) begin
+              state <= HEAD;
+              hist_dirty <= 1'b1;
+              packet <= packet + 2'd1;
+            end
+          end
+        endcase
+      end
+    end
+
+    assign params_needed = beat_is_x ? 7'(EARLY_BEATS + BC_BEATS + X_QUARTER_BEATS) + 7'(X_QUARTER_BEATS) * {5'd0, x_beat[5:4]}
+                                     : 7'(EARLY_BEATS + BC_PAIR_BEATS) + 7'(BC_PAIR_BEATS) * {4'd0, bc_beat[3:1]};
+    assign params_in = !load_open || params_written >= params_needed;
+    assign beat_start = state == CONV && !fetch_done && (!fetch_busy || fetch_count == 4'd15) && in_valid
+                     && reserved <= (QUEUE_BITS+1)'(QUEUE_DEPTH - 4) && (!beat_is_x || (x_entries_free && xz_room))
+                     && params_in;
+
+    // An open load writes where the convolution leaves the port: not at the
+    // fetch counts that read or may grant a read, not in PARAM, and not where
+    // another reader waits for an idle port.
+    assign param_slot = (state != PARAM)
+                     && (fetch_busy ? !(fetch_count inside {4'd0, 4'd1, 4'd2, 4'd3, 4'd7, 4'd11, 4'd15})
+                                    : (launch_active || !param_read));
+    assign param_window = !alloc && (load_free || (load_open && param_slot));
+    assign param_write = param_wr_valid && param_window;
+    assign param_wr_ready = param_window && param_high;
+
+    always_ff @(posedge clk) begin
+      if (load_capture) begin
+        param_beat_q <= load_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        param_high <= 1'b0;
+      end else if (param_write) begin
+        param_high <= !param_high;
+      end
+    end
+
+    assign param_grant = param_read && state != PARAM && !alloc
+                      && (fetch_busy ? fetch_count == 4'd1 || fetch_count == 4'd2
+                                     : !launch_active && !param_write);
+
+    always_comb begin
+      param_ce = 1'b0;
+      param_we = 1'b0;
+      param_addr = 8'd0;
+      param_wdata = param_high ? param_beat_q[255:128] : param_beat_q[127:0];
+      if (state == PARAM) begin
+        // read D and A, then copy D from the read register to its set's word
+        case (param_count)
+          3'd0: begin
+            param_ce = 1'b1;
+            param_addr = 8'd241;
+          end
+          3'd1: begin
+            param_ce = 1'b1;
+            param_addr = 8'd240;
+          end
+          3'd3: begin
+            param_ce = 1'b1;
+            param_we = 1'b1;
+            param_addr = D_WORD + {7'd0, packet[0]};
+            param_wdata = param_rdata;
+          end
+          default: begin
+          end
+        endcase
+      end else if (fetch_busy && fetch_count inside {4'd0, 4'd3, 4'd7, 4'd11, 4'd15}) begin
+        // the convolution's reads, as at one lane
+        param_ce = 1'b1;
+        case (fetch_count)
+          4'd0: param_addr = {2'b00, fetch_param_group} + 8'd192;
+          4'd3: param_addr = {2'b00, fetch_param_group};
+          4'd7: param_addr = {2'b00, fetch_param_group} + 8'd48;
+          4'd11: param_addr = {2'b00, fetch_param_group} + 8'd96;
+          default: param_addr = {2'b00, fetch_param_group} + 8'd144;
+        endcase
+      end else if (alloc) begin
+        param_ce = 1'b1;
+        param_we = 1'b1;
+        param_addr = STEP_WORD + {7'd0, packet[0]};
+        param_wdata = {64'd0, in_data[63:0]};
+      end else if (param_write) begin
+        param_ce = 1'b1;
+        param_we = 1'b1;
+        param_addr = {param_wr_index, param_high};
+      end
+      if (param_grant) begin
+        param_ce = 1'b1;
+        param_addr = param_read_addr;
+      end
+    end
+
+    // an open load's write meets no other access, and the convolution ends
+    // with every weight in
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(param_write && (param_grant || state == PARAM || alloc
+                  || (fetch_busy && fetch_count inside {4'd0, 4'd3, 4'd7, 4'd11, 4'd15}))));
+        assert (!(conv_end && load_open && params_written != 7'(PARAM_BEATS)));
+      end
     end
   end
 

@@ -24,7 +24,9 @@ module ssm_xz_buffer
   output logic        bist_fail
 );
 
-  localparam int DEPTH = 2;
+  // Two entries at one lane, four at two and three lanes, where the gate's
+  // rounds come faster and hold the shared SiLU longer.
+  localparam int DEPTH = (LANES == 1) ? 2 : 4;
 
   logic [DEPTH-1:0][5:0]       base;
   logic [DEPTH-1:0][3:0][15:0] z_values;
@@ -50,9 +52,11 @@ module ssm_xz_buffer
 
   // hold each x beat until its four x values are written
   // The z values arrive with the beat and the x values about 40 cycles later, so a beat
-  // keeps an entry from its start until its last word is written. Two entries let x groups
-  // start about every 20 cycles, which the gate's round of 256 cycles hides, and delay the
-  // last quad of a packet by about 10 cycles against three entries.
+  // keeps an entry from its start until its last word is written. At one lane two entries
+  // let x groups start about every 20 cycles, which the gate's round of 256 cycles hides,
+  // and delay the last quad of a packet by about 10 cycles against three entries. At two
+  // and three lanes the convolution bounds resident passes, and four entries let x groups
+  // start every 16 cycles.
   assign room = count != 3'(DEPTH);
   assign write_ready = {1'b0, write_element} < filled[write_pointer];
   assign write_grant = write_ready && !gate_read;
