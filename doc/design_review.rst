@@ -262,8 +262,10 @@ the cut was built.
      - A four-entry SiLU queue and x/z staging in the port register would
        let the front end bind the pass at two or three lanes.
      - minor
-     - Those cuts did not land (T8).
-     - ``workload``
+     - Those cuts did not land (T8). At two and three lanes the front
+       end does bind resident passes, so there the x/z buffer has four
+       entries and the SiLU queue 16 sums.
+     - ``workload``; ``make test-lanes``
    * - T5
      - The claim that holding x beats in the port register leaves the pass
        interval unchanged was not shown.

@@ -103,24 +103,29 @@ Per pass the L2 read port carries 2,048 beats of state, 72 of history and
 1`` the lanes bound a sustained paged pass at 4,096 cycles, and the L2
 ports run about half full. At two and three lanes the write port needs
 3,180 cycles a paged pass, and the limit below allows for that. The
-page-in of the present design does not reach it: its two staging
-registers deliver half a state beat a cycle, so a paged pass takes at
-least 4,096 cycles at any lane count. A resident pass at two and three
-lanes is bound by the front end at about 2,390 cycles, because the
-parameter load starts only after the convolution of the packet before.
-Both misses are listed with the results. The DMA sends at most one parameter or history beat in two
-between state beats, because a 128-bit macro takes half a beat a cycle
-and the in-order read responses must not stall behind it.
+page-in there stages state beats in one register per partition, which
+together take a beat a cycle, the read port's rate, where the two
+registers of one lane take half a beat a cycle. A resident pass at two
+and three lanes is bound by the front end's convolution of 1,536 cycles,
+one term a cycle. There the parameter load runs beside the convolution
+(see the parameter macro under "Shared resources"), the x/z buffer has
+four entries and the SiLU queue 16 sums, against two and eight at one
+lane, where the lanes set the pace. The DMA sends at most one parameter
+or history beat in two between state beats, because a 128-bit macro
+takes half a beat a cycle and the in-order read responses must not stall
+behind it.
 
 The L2 read request port ends in a register slice of two entries, a main
 register that drives the port and a skid register behind it. The port's
 ready only enables these registers, and the DMA picks its next read from
 flip-flops, among them the slice's room flag, so a picked read enters the
 slice in the same cycle. A read response is registered at the port
-straight into the register that it is for. A state beat goes into one of
-the two page-in stages. A history or parameter beat goes into the history
+straight into the register that it is for. A state beat goes into its
+page-in stage. A history or parameter beat goes into the history
 write-data register, which holds it until the front end writes it into
-its macro. The response ready is a flip-flop, set when the register for
+its macro. At two and three lanes every load beat is also registered in
+a parameter beat register, from which the front end writes parameter
+beats while its convolution writes history through the other. The response ready is a flip-flop, set when the register for
 the next response by request order can take it at the next edge. Three
 more flip-flops, set in the same cycle, name that register, so the
 port's valid is the only late input of the data registers' load enables.
@@ -253,7 +258,14 @@ outcome in each case is fixed.
        where their word lands in the read register while no convolution
        term or PARAM step reads it. That is between a group's bias and
        its first weight, or while no group is in flight and no write
-       needs the port.
+       needs the port. At two and three lanes the DMA loads the beat of
+       A and D first, then the B and C weights and biases, five beats
+       for each pair of B and C groups, then the x weights and biases in
+       four quarters of 20 beats, quarter j for the x groups of quads
+       4j to 4j+3. The packet's PARAM step starts once A and D are
+       written, each group of its convolution once its own weights and
+       bias are, and the load writes the rest in the port cycles that
+       the convolution's reads and granted reads leave.
    * - step and D
      - Two sets in the parameter macro, current and next, with the step
        in word 244 plus the set and D in word 242 plus the set. Packet k

@@ -568,6 +568,10 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``thirteenth_pass.rst``: the pass interval at two and three lanes (a
+  page-in stage per partition, the parameter load beside the
+  convolution), measured with ``make test-lanes``, with the netlists of
+  one lane unchanged; no layout run.
 - ``twelfth_pass.rst``: the four RTL faults and their tests, the read
   response's tag compare (runs top-r20 and top-r21), the layout of the
   mended RTL (runs part-r16 and top-r22), and the pass intervals at two

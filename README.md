@@ -33,17 +33,23 @@ top-r22, on commit f957094):
   the cross-level clock report in `func` and `mbist` at SS and FF (60.3
   ps at SS and 72.1 ps at FF between single flip-flops, against 53.3 ps).
 
-The design is therefore **not signed off** against three targets of the
-specification, all in `signoff/pending`: the top's scan chains, the
-clock skew across the partition pins, and the pass interval at two and
-three lanes (`make test-lanes`). The sign-off command does not measure
-the first two, and it runs the testbench at the delivered `LANES = 1`.
+The design is therefore **not signed off** against two targets of the
+specification, both in `signoff/pending`: the top's scan chains and the
+clock skew across the partition pins. The sign-off command measures
+neither.
+
+At two and three lanes the pass interval now meets the specification's
+limits (`make test-lanes`, 8 of 8): the page-in stages state beats in one
+register per partition, and the front end loads a packet's weights beside
+its convolution, with a deeper x/z buffer and SiLU queue (see
+[runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)).
 
 Commits after f957094 change the RTL only where `LANES` is 2 or 3, and
 the tests and documents. The flow's synthesis of both levels at the
 delivered `LANES = 1` gives the same netlists, byte for byte, on
 f957094 and on the latest commit, so `make signoff` rebuilds this
-layout.
+layout. The sign-off command's testbench, coverage and mutant checks of
+both levels pass on the latest RTL.
 
 The trial patches under `runs/trials/` (clock trunk trials, not in the
 flow) apply to commit 29b40fb with `git apply`, and `flow/route_repair.tcl`
@@ -76,7 +82,7 @@ committed RTL.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.6 ps, hold +6.1 ps; top setup +12.8 ps, hold +5.1 ps (sign-off); flat timing across both levels: hold +13.2 ps into the partitions | part-r16, top-r22 |
-| pass interval | at `LANES = 1` at most 4,608 cycles, paged or resident; at two and three lanes 3,692 paged, and 2,560 and 1,877 resident | 4,333 cycles paged at `LANES = 1`; **4,376 and 4,344 paged at two and three lanes, and 2,388 resident at three** (2,394 at two) | bench, workload; `make test-lanes` |
+| pass interval | at `LANES = 1` at most 4,608 cycles, paged or resident; at two and three lanes 3,692 paged, and 2,560 and 1,877 resident | 4,333 cycles paged at `LANES = 1`; 3,361 and 3,355 paged at two and three lanes, 2,111 and 1,589 resident | bench, workload; `make test-lanes` on 6dfb650 |
 | lanes | 1 to 3, the count nearest 22,000 cells | 1 (31,124 cells at the first synthesis) | [lane count](runs/lane_count.rst) |
 | memory BIST | March C- on 21 macros in under 12,000 cycles, fail bit per macro | 2,627 cycles; a fault in one macro flags that macro only | bench, mbist and mbist_fault |
 | broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
@@ -86,7 +92,7 @@ committed RTL.
 | partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r16 |
 | top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,080 scan flip-flops (8,873 on `clk`, 207 on `ring_clk`) in 8 chains of 1,135** | top-r22, `scripts/check_scan.py` |
 | SLVT share | at most 25% of cells | 0% in the partition and the top | part-r16, top-r22 |
-| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each); at two and three lanes 5 of 8 (`make test-lanes`) | part-r16, top-r22 |
+| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each); at two and three lanes 8 of 8 (`make test-lanes`) | part-r16, top-r22; `make test-lanes` on 6dfb650 |
 | coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.9% and 97.5% | part-r16, top-r22 |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r16, top-r22 |
 | DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r16, top-r22 |
@@ -107,7 +113,7 @@ with NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | model tests, the case check, the testbench, coverage and mutants of both levels through `signoff`, the flow through scan stitching of the partition with the floorplan, scan and broadcast checks, the partition's scan shift simulation, the unknown-output check, and `signoff run --early` on both levels |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make test-unit` | the unit testbenches of each block |
-| `make test-lanes` | the testbench at `LANES` = 2 and 3, on cases the reference model writes for that lane count, with assertions: paged and resident sequences and the sustained pass intervals (three interval runs fail, see `signoff/pending`) |
+| `make test-lanes` | the testbench at `LANES` = 2 and 3, on cases the reference model writes for that lane count, with assertions: paged and resident sequences and the sustained pass intervals against the limits of each lane count |
 | `make flow-place` | synthesis, floorplan, power grid, scan flops and placement of both levels |
 | `make flow-final` | both levels through scan stitching, clock tree, routing and GDS, with the partition's routed views |
 | `make signoff` | `flow-final`, then `signoff run` on both levels and the own checks of `doc/checks.rst` (`scripts/signoff.sh`) |
