@@ -114,6 +114,20 @@ pass.
      - 1,589
      - 1,877
 
+With the same bench at three lanes, further runs pass too: ``stalls``
+on the paged case (seed 1 with 60% write stalls, seed 2 with 40%
+stalls) and on the resident case (seed 3, 40% stalls), and ``stalls`` on
+the resident and paged interval cases with an L2 latency of 300 and 1,000
+cycles, in which the load trails the convolution.
+
+A copy of the RTL in which every group starts without waiting for its
+weights (``params_in`` tied high in ``g_overlap``) fails each of the four
+runs of ``make test-lanes`` at three lanes with wrong outputs (for example
+``result pass 0 beat 0: 2 of 8 elements differ``), and the run at an L2
+latency of 1,000 cycles stops at the assertion that a convolution ends
+with every weight written. So the lane runs see a group that starts
+before its weights.
+
 A paged pass is now bound by the L2 write port (2,120 beats at two beats
 in three cycles, 3,180 cycles), and a resident pass by the lanes at two
 lanes (eight rounds of 256 cycles) and by the convolution at three.
