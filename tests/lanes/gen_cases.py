@@ -44,6 +44,24 @@ def main():
     schedule = [(RESIDENT, gen_cases.random_packet(rng, 4)) for _ in range(6)]
     gen_cases.build_case(arguments.out, "resident_run", images, schedule, flush=True, lanes=arguments.lanes,
                          count_writes=True)
+    # the bench's sequences of resets, mode changes and flushes, on cases of
+    # the same shape as those of one lane
+    # Core resets abandon passes, so this case gives no count of writes.
+    rng = generator("workload")
+    images = {context: gen_cases.random_context(rng) for context in range(3)}
+    schedule = [(PAGED, gen_cases.random_packet(rng, context)) for context in [0, 1, 2] * 2]
+    gen_cases.build_case(arguments.out, "workload", images, schedule, lanes=arguments.lanes)
+
+    rng = generator("mode_switch")
+    images = {context: gen_cases.random_context(rng) for context in range(2)}
+    schedule = [(RESIDENT, gen_cases.random_packet(rng, 0)), (RESIDENT, gen_cases.random_packet(rng, 0)),
+                (PAGED, gen_cases.random_packet(rng, 1)), (PAGED, gen_cases.random_packet(rng, 0))]
+    gen_cases.build_case(arguments.out, "mode_switch", images, schedule, lanes=arguments.lanes)
+
+    rng = generator("flush_load")
+    images = {context: gen_cases.random_context(rng) for context in [11, 12, 31]}
+    schedule = [(RESIDENT, gen_cases.random_packet(rng, context)) for context in [11, 12, 31]]
+    gen_cases.build_case(arguments.out, "flush_load", images, schedule, flush=True, lanes=arguments.lanes)
     print("done")
 
 

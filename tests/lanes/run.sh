@@ -53,6 +53,12 @@ for lanes in ${LANES_LIST:-2 3}; do
   run "$work/paged.log" "$work/obj/ssm_top_tb" +test=repeat +case="$cases/paged" +l2_latency=1 +timeout=200000
   run "$work/resident.log" "$work/obj/ssm_top_tb" +test=repeat +case="$cases/resident" +l2_latency=4 +timeout=200000
 
+  # the bench's sequences of core resets, stalls, mode changes and flushes
+  run "$work/core_reset.log" "$work/obj/ssm_top_tb" +test=core_reset +case="$cases/workload"
+  run "$work/stalls.log" "$work/obj/ssm_top_tb" +test=stalls +case="$cases/paged" +seed=1 +write_stall=60 +timeout=200000
+  run "$work/mode_switch.log" "$work/obj/ssm_top_tb" +test=mode_switch +case="$cases/mode_switch"
+  run "$work/flush_load.log" "$work/obj/ssm_top_tb" +test=flush_load +case="$cases/flush_load" +timeout=300000
+
   # sustained pass intervals against this lane count's limits, at the bench's L2 latency of 30
   run "$work/workload.log" "$work/obj/ssm_top_tb" +test=workload +case="$cases/paged" +l2_latency=30 +timeout=200000
   run "$work/resident_run.log" "$work/obj/ssm_top_tb" +test=workload +case="$cases/resident_run" +l2_latency=30 +timeout=200000
