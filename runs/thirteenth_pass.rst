@@ -87,7 +87,14 @@ Results
 
 ``make test-lanes`` on commit 6dfb650 (the bench built with assertions,
 on cases the reference model writes for each lane count): 8 of 8 runs
-pass.
+pass. Commit 4a54d3c adds the bench's ``core_reset`` (with
+``core_reset_edge`` and ``stale_resets``), ``stalls``, ``mode_switch`` and
+``flush_load`` sequences at each lane count, on cases of the same shape
+as those of one lane: 16 of 16 pass, with the same intervals. The reset
+run's case gives no count of writes, because core resets abandon passes
+(with the paged case, which counts them, it failed on ``23016 L2 writes
+in the run, 12720 expected`` with every result and every final image
+right).
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +171,7 @@ Not run
   page-in stages, the response ready and the stages' load enables choose
   among four stages where one lane chooses between two, on the L2 read
   response path that limits the top at one lane.
-- The front end's weight loading at two and three lanes is simulated only
-  through the sign-off bench's sequences of ``make test-lanes`` (paged,
-  resident, and the two interval runs); the bench's other sequences
-  (core resets, stalls, mode changes) were not run at those lane counts.
+- At two and three lanes the bench's ``numerics``, ``outhold``,
+  ``ring_reset``, ``regs`` and MBIST runs are not part of
+  ``make test-lanes``; ``outhold`` passed once at three lanes on the
+  paged case.

@@ -39,7 +39,7 @@ clock skew across the partition pins. The sign-off command measures
 neither.
 
 At two and three lanes the pass interval now meets the specification's
-limits (`make test-lanes`, 8 of 8): the page-in stages state beats in one
+limits (`make test-lanes`, 16 of 16): the page-in stages state beats in one
 register per partition, and the front end loads a packet's weights beside
 its convolution, with a deeper x/z buffer and SiLU queue (see
 [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)).
@@ -92,7 +92,7 @@ committed RTL.
 | partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r16 |
 | top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,080 scan flip-flops (8,873 on `clk`, 207 on `ring_clk`) in 8 chains of 1,135** | top-r22, `scripts/check_scan.py` |
 | SLVT share | at most 25% of cells | 0% in the partition and the top | part-r16, top-r22 |
-| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each); at two and three lanes 8 of 8 (`make test-lanes`) | part-r16, top-r22; `make test-lanes` on 6dfb650 |
+| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each); at two and three lanes 16 of 16 (`make test-lanes`) | part-r16, top-r22; `make test-lanes` on 4a54d3c |
 | coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.9% and 97.5% | part-r16, top-r22 |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r16, top-r22 |
 | DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r16, top-r22 |
@@ -113,7 +113,7 @@ with NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | model tests, the case check, the testbench, coverage and mutants of both levels through `signoff`, the flow through scan stitching of the partition with the floorplan, scan and broadcast checks, the partition's scan shift simulation, the unknown-output check, and `signoff run --early` on both levels |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make test-unit` | the unit testbenches of each block |
-| `make test-lanes` | the testbench at `LANES` = 2 and 3, on cases the reference model writes for that lane count, with assertions: paged and resident sequences and the sustained pass intervals against the limits of each lane count |
+| `make test-lanes` | the testbench at `LANES` = 2 and 3, on cases the reference model writes for that lane count, with assertions: paged and resident sequences, core resets, stalls, mode changes and flushes, and the sustained pass intervals against the limits of each lane count |
 | `make flow-place` | synthesis, floorplan, power grid, scan flops and placement of both levels |
 | `make flow-final` | both levels through scan stitching, clock tree, routing and GDS, with the partition's routed views |
 | `make signoff` | `flow-final`, then `signoff run` on both levels and the own checks of `doc/checks.rst` (`scripts/signoff.sh`) |
