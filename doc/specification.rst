@@ -105,12 +105,13 @@ ports run about half full. At two and three lanes the write port needs
 3,180 cycles a paged pass, and the limit below allows for that. The
 page-in there stages state beats in one register per partition, which
 together take a beat a cycle, the read port's rate, where the two
-registers of one lane take half a beat a cycle. A resident pass at two
-and three lanes is bound by the front end's convolution of 1,536 cycles,
-one term a cycle. There the parameter load runs beside the convolution
-(see the parameter macro under "Shared resources"), the x/z buffer has
-four entries and the SiLU queue 16 sums, against two and eight at one
-lane, where the lanes set the pace. The DMA sends at most one parameter
+registers of one lane take half a beat a cycle. The front end's
+convolution takes 1,536 cycles, one term a cycle, as long as the six
+rounds of a pass at three lanes, so at two and three lanes the parameter
+load runs beside the convolution (see the parameter macro under "Shared
+resources"), and the x/z buffer has four entries and the SiLU queue 16
+sums, against two and eight at one lane. A resident pass is then bound by
+the lanes at two lanes and by the convolution at three. The DMA sends at most one parameter
 or history beat in two between state beats, because a 128-bit macro
 takes half a beat a cycle and the in-order read responses must not stall
 behind it.
@@ -125,8 +126,9 @@ page-in stage. A history or parameter beat goes into the history
 write-data register, which holds it until the front end writes it into
 its macro. At two and three lanes every load beat is also registered in
 a parameter beat register, from which the front end writes parameter
-beats while its convolution writes history through the other. The response ready is a flip-flop, set when the register for
-the next response by request order can take it at the next edge. Three
+beats while its convolution writes history through the other. The
+response ready is a flip-flop, set when the register for the next
+response by request order can take it at the next edge. Three
 more flip-flops, set in the same cycle, name that register, so the
 port's valid is the only late input of the data registers' load enables.
 The tag's generation compare acts only on the control that counts and
@@ -269,7 +271,8 @@ outcome in each case is fixed.
    * - step and D
      - Two sets in the parameter macro, current and next, with the step
        in word 244 plus the set and D in word 242 plus the set. Packet k
-       uses set k mod 2 and claims it after its parameters are loaded.
+       uses set k mod 2 and claims it after its parameters are loaded
+       (at two and three lanes, after its A and D).
        Its step is written then, and its D when it leaves the macro's read
        register. The set is freed when the last row of pass k-2 has
        entered the gate. The stream and the gate each hold their own
