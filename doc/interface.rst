@@ -318,9 +318,7 @@ holds what was there before, until a flush writes it back.
        write responses; ``STATUS.dirty`` falls when it has finished. A
        flush that comes after a resident packet's first beat has been
        taken writes the state and history after that pass. With nothing
-       dirty it writes nothing. If a resident packet for the held
-       context follows that pass directly, the flush writes the state and
-       history after the later pass.
+       dirty it writes nothing.
 
 The memories hold an image address: a held context is flushed to the
 address it was loaded from, and a resident pass whose image address is
@@ -539,6 +537,8 @@ the core before the ring reset completes, and its response is lost.
 Assert both resets together only while ``STATUS.busy`` is low and
 ``STATUS.l2_idle`` high, or with the L2 slice in reset too, because a
 reset of both domains clears the L2 outstanding counts and the generation.
+Until the third ``clk`` edge after ``ring_rst_n`` rises, a fall of
+``rst_n`` counts as a reset of both domains.
 Send no register access before ``clk`` has had an edge with ``rst_n`` low.
 
 ``test_mode`` and ``mbist_mode`` change only while both ``rst_n`` and
