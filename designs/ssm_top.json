@@ -130,7 +130,12 @@
    "tests/cases/flush_load/tok_out.hex",
    "tests/cases/flush_load/l2_init.hex",
    "tests/cases/flush_load/l2_final.hex",
-   "tests/cases/flush_load/meta.hex"
+   "tests/cases/flush_load/meta.hex",
+   "tests/cases/flush_stream/tok_in.hex",
+   "tests/cases/flush_stream/tok_out.hex",
+   "tests/cases/flush_stream/l2_init.hex",
+   "tests/cases/flush_stream/l2_final.hex",
+   "tests/cases/flush_stream/meta.hex"
   ],
   "seconds": 40,
   "plusargs": [

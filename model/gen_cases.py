@@ -348,6 +348,13 @@ def main():
         schedule = [(RESIDENT, random_packet(rng, context)) for context in [11, 12, 31]]
         build_case(arguments.out, "flush_load", images, schedule, flush=True)
 
+    # resident packets of one context back to back, CMD.flush during the third
+    if wanted("flush_stream"):
+        rng = generator("flush_stream")
+        images = {5: random_context(rng)}
+        schedule = [(RESIDENT, random_packet(rng, 5)) for _ in range(8)]
+        build_case(arguments.out, "flush_stream", images, schedule, flush_after=3, count_writes=True)
+
     # resident, then paged
     if wanted("mode_switch"):
         rng = generator("mode_switch")

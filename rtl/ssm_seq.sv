@@ -163,6 +163,7 @@ module ssm_seq
   logic [1:0]  packets_open;
   logic [1:0]  packets_open_next;
   logic [1:0]  flush_owed;
+  logic        flush_next;
   logic        flush_due;
   logic        flush_take;
   logic [7:0]  open_passes;
@@ -289,10 +290,11 @@ module ssm_seq
                  && (!run_compute || !last_of_round || (gate_credits != 3'd0));
 
   // STEPX for the next round, or for round 0 of a pass that follows directly
+  // and not behind a flush
   assign stepx_window = (state == S_PASS_WAIT)
                       || ((state == S_RUN) && run_compute && (rounds_started != 5'(ROUNDS)))
                       || ((state == S_RUN || state == S_DRAIN) && run_compute && (rounds_started == 5'(ROUNDS))
-                          && packet_pending && packet_direct);
+                          && packet_pending && packet_direct && !flush_next);
 
   assign go_stepx = !go_step && stepx_valid && !stepx_in_pipe && (slots_given != round_slots) && stepx_window;
 
@@ -375,7 +377,7 @@ module ssm_seq
             incoming_done <= 1'b0;
             incoming_base <= packet_addr[31:5];
             mem_holds <= 1'b0;
-          end else if (packet_pending && packet_direct) begin
+          end else if (packet_pending && packet_direct && !flush_next) begin
             state <= S_PASS_WAIT;
           end
         end
@@ -631,7 +633,7 @@ module ssm_seq
           end
         end
         H_HOLD: begin
-          if (packet_pending && !packet_loaded) begin
+          if (packet_pending && !packet_loaded && !flush_next) begin
             hist_state <= (hist_keep || !hist_dirty_data) ? H_CLEAR : H_OUT;
           end else if (flush_take && hist_dirty_data) begin
             hist_state <= H_FLUSH;
@@ -700,11 +702,12 @@ module ssm_seq
   end
 
   // flush on command
-  // The flush waits for the passes of the packets taken before the command and
-  // then writes state and history as one image. A resident pass of the same
-  // context that follows directly runs first, because its first step*x slots
-  // are given during the pass before.
-  assign flush_due = flush_request && (flush_owed == 2'd0) && (state == S_IDLE) && !(packet_pending && packet_direct);
+  // The flush waits for the passes of the packets whose first beat was taken
+  // before the command and then writes state and history as one image. A
+  // packet whose first beat is taken after the command waits for the flush:
+  // it gets no STEPX slots, no pass and no release of the history before it.
+  assign flush_next = flush_request && (flush_owed == 2'd0);
+  assign flush_due = flush_next && (state == S_IDLE);
   assign flush_take = flush_due && go_flush;
 
   always_ff @(posedge clk) begin

@@ -1626,6 +1626,78 @@ module ssm_top_tb;
     reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "errors at the end");
   endtask
 
+  // CMD.flush during a resident pass, with resident packets of the same
+  // context back to back behind it: the flush writes the image after that
+  // pass, and the packets whose first beat is taken after the command run
+  // after the flush
+  task automatic flush_stream_test();
+    logic [31:0] value;
+    logic        dirty_fell;
+    int          writes_before;
+    int          taken_before;
+    load_case(case_name == "" ? "flush_stream" : case_name);
+    if (packets != 8 || meta[5] != 1 || meta[6] != 3) begin
+      fail("flush_stream needs eight resident packets for one context, flushed after the third");
+    end
+    power_up(1'b0);
+    configure();
+    reg_write(REG_CTRL, 32'h3);
+    ctrl_now = 32'h3;
+    clear_write_counts();
+    writes_before = u_l2.writes_taken;
+    taken_before = in_taken;
+    in_abandon = 1'b1;
+    in_restart_packet = 0;
+    out_restart = 1'b1;
+    out_restart_packet = 0;
+    out_limit = packets;
+
+    // the third pass under way, its first beat taken and the second pass's results out
+    @(posedge clk);
+    in_limit = 3;
+    wait_results(2);
+    while (in_taken - taken_before <= 2 * TOKEN_BEATS) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    if (out_packet != 2) begin
+      fail($sformatf("flush_stream: %0d passes finished before CMD.flush, expected 2", out_packet));
+    end
+    reg_write(REG_CMD, 32'h1);
+    note($sformatf("CMD.flush written during pass 2, %0d beats of pass 2 out", out_beat));
+
+    // the other five packets without a gap, offered after the write response
+    @(posedge clk);
+    in_limit = packets;
+
+    // STATUS.dirty falls before the stream ends
+    dirty_fell = 1'b0;
+    while (!dirty_fell && out_packet < packets) begin
+      reg_read(REG_STATUS, value);
+      dirty_fell = ((value & STATUS_DIRTY) == 32'h0);
+    end
+    if (!dirty_fell) begin
+      fail("flush_stream: STATUS.dirty stays high until the last pass has ended");
+    end
+    note($sformatf("STATUS.dirty low after %0d passes", out_packet));
+
+    // the flush is written before the fourth pass ends, and only once
+    wait_results(4);
+    flush_load_expect_writes(5, STATE_IMAGE_BEATS, HISTORY_IMAGE_BEATS, "flush after pass 2, at the end of pass 3");
+    wait_results(packets);
+    flush_load_wait_status(STATUS_BUSY | STATUS_L2_IDLE, STATUS_L2_IDLE, "idle after the stream");
+    flush_load_expect_writes(5, STATE_IMAGE_BEATS, HISTORY_IMAGE_BEATS, "flush after pass 2, at the end");
+    if (u_l2.writes_taken - writes_before != int'(meta[7])) begin
+      fail($sformatf("flush_stream: %0d L2 writes, expected %0d", u_l2.writes_taken - writes_before, meta[7]));
+    end
+
+    // L2 holds the image after the third pass; the engine holds the later state, dirty
+    flush_load_check_image(5, "flush after pass 2");
+    reg_expect(REG_STATUS, 32'hFFFF_FF0F, 32'h0506, "context 5 held and dirty after the stream");
+    reg_expect(REG_PASSES, 32'hFFFF_FFFF, 32'd8, "passes of the stream");
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "errors at the end of the stream");
+  endtask
+
   // run selection
   initial begin
     // read the run settings
@@ -1641,7 +1713,7 @@ module ssm_top_tb;
     end
 
     // stall every handshake in the stalls run
-    if (test_name == "flush_load") begin
+    if (test_name == "flush_load" || test_name == "flush_stream") begin
       timeout_cycles = 400000;
     end
     if (test_name == "stalls") begin
@@ -1680,10 +1752,12 @@ module ssm_top_tb;
       "resident": begin
         run_case(case_name == "" ? "resident" : case_name);
         flush_load_test();
+        flush_stream_test();
       end
       "mode_switch": run_case(case_name == "" ? "mode_switch" : case_name);
       "repeat": run_case(case_name == "" ? "repeat" : case_name);
       "flush_load": flush_load_test();
+      "flush_stream": flush_stream_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

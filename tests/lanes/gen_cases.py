@@ -62,6 +62,12 @@ def main():
     images = {context: gen_cases.random_context(rng) for context in [11, 12, 31]}
     schedule = [(RESIDENT, gen_cases.random_packet(rng, context)) for context in [11, 12, 31]]
     gen_cases.build_case(arguments.out, "flush_load", images, schedule, flush=True, lanes=arguments.lanes)
+
+    rng = generator("flush_stream")
+    images = {5: gen_cases.random_context(rng)}
+    schedule = [(RESIDENT, gen_cases.random_packet(rng, 5)) for _ in range(8)]
+    gen_cases.build_case(arguments.out, "flush_stream", images, schedule, lanes=arguments.lanes, flush_after=3,
+                         count_writes=True)
     print("done")
 
 

@@ -58,6 +58,7 @@ for lanes in ${LANES_LIST:-2 3}; do
   run "$work/stalls.log" "$work/obj/ssm_top_tb" +test=stalls +case="$cases/paged" +seed=1 +write_stall=60 +timeout=200000
   run "$work/mode_switch.log" "$work/obj/ssm_top_tb" +test=mode_switch +case="$cases/mode_switch"
   run "$work/flush_load.log" "$work/obj/ssm_top_tb" +test=flush_load +case="$cases/flush_load" +timeout=300000
+  run "$work/flush_stream.log" "$work/obj/ssm_top_tb" +test=flush_stream +case="$cases/flush_stream"
 
   # sustained pass intervals against this lane count's limits, at the bench's L2 latency of 30
   run "$work/workload.log" "$work/obj/ssm_top_tb" +test=workload +case="$cases/paged" +l2_latency=30 +timeout=200000
