@@ -102,8 +102,8 @@ foreach inst $partitions {
   puts $out [format "%s: pin %.1f, port flip-flops offset %+.1f from the band's mean; %d trunk buffers, %s" \
     $name $pin [expr {$pin + $port_mean - $band_mean}] [llength $trunk] $last]
 }
-# the register tree's feed: root delay buffers, or the band trunk of the
-# trial in runs/trunk_trial.rst
+# the register tree's feed: the band trunk, and any root delay buffers that
+# the ECO put in front of it
 foreach pattern {clk_root_delay_* clk_band_trunk_*} {
   foreach cell [lsort -dictionary [lmap cell [get_cells -quiet $pattern] {get_full_name $cell}]] {
     puts $out [format "register tree feed %s %s: output at %.1f" $cell [get_property [get_cells $cell] ref_name] [late $cell/Y]]
