@@ -38,7 +38,7 @@ flow_src_stitch = flow/scan_stitch.tcl
 flow_src_cts = flow/cts.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_groute = flow/global_route.tcl
 flow_src_route = flow/detail_route.tcl
-flow_src_eco = flow/eco.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
+flow_src_eco = flow/eco.tcl flow/useful_skew.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_finish = flow/finish.tcl flow/vt_swap.tcl flow/gds.py
 flow_src_report = flow/report.tcl flow/picture.py $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_views = flow/abstract.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc

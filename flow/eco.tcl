@@ -232,6 +232,21 @@ if {$realign} {
 # the slow corner and hold at both.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Delay the clock of the top's flip-flops that input ports hold back
+# (flow/useful_skew.tcl), ahead of the hold repair.
+if {$level eq "ssm_top"} {
+  source flow/useful_skew.tcl
+  proc skew_retime {} {
+    global level partition_clocks
+    read_constraints constraints/$level/func.sdc
+    free_scan_enable
+    set_propagated_clock [all_clocks]
+    set_clock_uncertainty -hold 20 $partition_clocks
+  }
+  skew_input_endpoints_apply $report_dir/useful_skew.rpt
+  report_corner_slack "useful skew"
+}
 set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
 if {[llength $hold_cells] == 0} {
   stop_flow "no hold buffer in the libraries"
