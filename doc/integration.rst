@@ -18,14 +18,15 @@ restarts the flow, so run ``make flow-final`` first. ``make
 handoff-ssm_part`` and ``make handoff-ssm_top`` build one level. The run
 ends with ``scripts/check_handoff.py`` and writes ``build/handoff/MANIFEST``,
 which gives the checksum of every file and of the final files that it was
-made from. Built from runs part-r14 and top-r18 of release 1.0 (``make -j4
-handoff`` on commit 96c3a8e, 10 minutes 27 seconds beside a sign-off
-run), every view of both levels was written and the check found 0
-failures, among them the top's GDS holding the partition's layout shape
-for shape in its four places. The manifest notes one uncommitted change
-in that checkout, the sign-off figures that ``--record`` had written to
-``runs/signoff.csv``. Both levels pass the sign-off command; the open
-targets are listed under "Open items".
+made from. Built from runs part-r16 and top-r23 (``make -j4 handoff`` on
+commit 5d6a80e, 13 minutes 23 seconds beside the top's sign-off), every
+view of both levels was written and the check found 0 failures, among
+them the top's GDS holding the partition's layout shape for shape in its
+four places. The manifest notes the uncommitted changes in that checkout:
+the sign-off figures that ``--record`` had written to
+``runs/signoff.csv``, and the tables of this guide written again from the
+final files. Both levels pass the sign-off command; the open targets are
+listed under "Open items".
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,8 @@ Clocks
      - sinks
    * - ``clk``
      - 937.5 MHz in ``func`` and ``mbist``, 100 MHz in ``shift``
-     - the top's tree and one buffer trunk to each partition's clock pin
+     - the top's tree behind a trunk of buffers of its own, and one
+       trunk of the same buffers to each partition's clock pin
    * - ``ring_clk``
      - 200 MHz, asynchronous to ``clk``; 100 MHz in ``shift``
      - the ring node only
@@ -138,27 +140,26 @@ final databases, which needs the sign-off parasitics of both levels.
      - SS
      - FF
    * - ``clk`` insertion, top flip-flops (min, mean, max)
-     - 601.7, 625.7, 656.8 ps
-     - 338.7, 355.2, 383.2 ps
+     - 670.2, 689.6, 712.0 ps
+     - 423.7, 436.1, 456.0 ps
    * - ``clk`` insertion, partition flip-flops (min, mean, max)
-     - 550.8, 600.0, 651.0 ps
-     - 316.1, 360.7, 403.6 ps
+     - 609.7, 662.2, 720.4 ps
+     - 374.0, 408.5, 441.8 ps
    * - ``ring_clk`` insertion (min, mean, max)
-     - 336.8, 344.8, 381.8 ps
-     - 224.2, 229.9, 250.6 ps
+     - 309.2, 312.8, 324.3 ps
+     - 200.3, 203.7, 212.5 ps
    * - skew between single flip-flops across the partition pins
-     - 47.7 ps (limit 53.3 ps, met)
-     - 63.7 ps (missed)
+     - 56.3 ps (missed)
+     - 48.8 ps (limit 53.3 ps, met)
    * - skew between the group means
-     - 17.4 ps
-     - 41.7 ps
+     - 19.9 ps
+     - 14.4 ps
 
-The figures are from runs part-r14 and top-r18 in ``func`` (``mbist``
+The figures are from runs part-r16 and top-r23 in ``func`` (``mbist``
 gives the same). The skew across the partition pins meets the
-specification's 53.3 ps at SS and misses it at FF, where the partitions'
-port flip-flops are clocked later than the top's band; see "Open items".
-Runs part-r15 and top-r19, a clean rebuild of the same commit's flow,
-give the same figures.
+specification's 53.3 ps at FF and misses it at SS, where the port
+flip-flops of ``u_part1`` are clocked 17 ps after the top's band on
+average; see "Open items".
 
 Resets and mode pins
 --------------------
@@ -224,15 +225,15 @@ for each 256x128 macro and 1.5 mW for each other macro.
    * - partition
      - 1.0%
      - 0.39% on VDD and VSS (run part-r7)
-     - 0.54% on VDD, 0.42% on VSS (run part-r14)
+     - 0.54% on VDD, 0.41% on VSS (run part-r16)
    * - top
      - 2.0%
      - 1.72% on VDD, 1.86% on VSS (run top-r9)
-     - 1.55% on VDD, 1.83% on VSS (run top-r18)
+     - 1.67% on VDD, 1.83% on VSS (run top-r23)
    * - sum (``scripts/ir_sum.py``)
      - 3.0%
      - 2.25% (run top-r9)
-     - 2.37% (runs part-r14 and top-r18)
+     - 2.37% (runs part-r16 and top-r23)
 
 Budgets
 -------
@@ -335,7 +336,7 @@ A start written while ``mbist_mode`` is low is ignored, and the next start
 clears ``done`` and every fail bit. The testbench's ``mbist`` run and its
 two ``mbist_fault`` runs (one fault in macro 1 of partition 2, and a fault
 in every macro) passed on the RTL, and on the top's final netlist in the
-sign-off command's gate-level runs of run top-r18 (24 of 24, from random
+sign-off command's gate-level runs of run top-r23 (24 of 24, from random
 and all-ones starts), with the partitions simulated as their RTL.
 
 Fail bits
@@ -348,10 +349,10 @@ Fail bits
 Open items
 ----------
 
-Both levels pass the sign-off command (runs part-r14 and top-r18), but
-the engine is not signed off against two targets of the specification
-that the command does not measure, which the project's own checks report
-(``signoff/pending`` and the repository's README):
+Both levels pass the sign-off command (runs part-r16 and top-r23), but
+the engine is not signed off against three items that the command does
+not measure, which the project's own checks report (``signoff/pending``
+and the repository's README):
 
 .. list-table::
    :header-rows: 1
@@ -359,17 +360,28 @@ that the command does not measure, which the project's own checks report
    * - item
      - state
    * - top scan chains
-     - 9,089 scan flip-flops against 8,000, chains of 1,136 and 1,137
-       against 1,000; the longest chain sets a pattern load at 1,137
-       shift cycles rather than 1,000
+     - 9,080 scan flip-flops against 8,000, chains of 1,135 against
+       1,000; the longest chain sets a pattern load at 1,135 shift cycles
+       rather than 1,000
    * - clock skew across the partition pins
-     - 63.7 ps between single flip-flops at FF against 53.3 ps (47.7 ps
-       at SS, within the limit); the group means are 17.4 ps apart at SS
-       and 41.7 ps at FF. Setup and hold across the partition pins pass
-       in the flat timing at SS and FF in every mode (hold +7.6 ps at FF
-       into the partitions), so the miss takes margin that the budgets
-       assumed, not function at those corners. The cause is the clock
-       structure: the band's register tree hangs behind regular-Vt delay
-       buffers that keep 50% of their SS delay at FF, the partitions'
-       trunks of low-Vt buffers and wire 63 to 65%, and the top aligns
-       the two at SS
+     - 56.3 ps between single flip-flops at SS against 53.3 ps (48.8 ps at
+       FF, within the limit); the group means are 19.9 ps apart at SS and
+       14.4 ps at FF. The port flip-flops of ``u_part1`` come 17 ps after
+       the band's mean at SS: the ECO's trunk realignment put a
+       regular-Vt delay buffer in front of its clock pin, judged on the
+       wires before the ECO's reroute and on the partition view's mean
+       insertion, and that buffer's weak drive slows the partition's own
+       tree by about 12 ps more than the others'. Setup and hold across
+       the partition pins pass in the flat timing at SS and FF in every
+       mode, so the miss takes margin that the budgets assumed, not
+       function at those corners.
+   * - hold at FF in the timing across both levels
+     - the flat timing of both levels' final netlists misses hold at FF
+       by 13.8 ps in ``func`` and ``mbist`` and 1.8 ps in ``shift`` on
+       the L2 port inputs (the read response into the read side's stage
+       registers, the write port into the write side's address).
+       It counts the port budgets from the register nearest the mean of
+       all registers of both levels, a flip-flop inside a partition,
+       clocked about 28 ps before the top's registers at FF; the top's
+       sign-off counts them from the top's own registers, as the
+       hand-off SDC does, and passes with +5.6 ps

@@ -556,6 +556,19 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 9,083
+   * - top-r23
+     - ``ssm_top``
+     - ``CMD.flush`` mend (commit af94810); band trunk, ECO useful skew
+       (commit 5d6a80e); part-r16 views, clean top build folder
+     - detailed route, ECO, extracted, sign-off (PASS, 28 passed;
+       recorded)
+     - +9.8 (global route -1.3, detailed route +8.3 on the flow's
+       extraction)
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0
+     - 9,074
 
 The records below give the cause and the fix of each decision.
 
@@ -568,6 +581,10 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``fourteenth_pass.rst``: the ``CMD.flush`` mend and its test, the band
+  trunk in the flow, the useful skew at the L2 read response's
+  flip-flops, and the top's layout (run top-r23) with the cross-level
+  skew at SS and FF.
 - ``thirteenth_pass.rst``: the pass interval at two and three lanes (a
   page-in stage per partition, the parameter load beside the
   convolution), measured with ``make test-lanes``, with the netlists of
@@ -580,7 +597,7 @@ The records below give the cause and the fix of each decision.
   machine (runs part-r15 and top-r19), both levels passing the sign-off
   command in one run, and where the cross-level skew at FF comes from.
 - ``trunk_trial.rst``: trial clock structures for the top (runs top-t1 to
-  top-t3), none in the flow.
+  top-t3); top-t3's went into the flow in the fourteenth pass.
 - ``tenth_pass.rst``: the clean ``make signoff`` on the 68 ps leaf-split
   goal (runs part-r14 and top-r18), both levels passing the sign-off
   command, the cross-level skew at FF, and release 1.0.
@@ -658,7 +675,9 @@ grows with the load that runs beside CI, and the 20-minute aim held
 beside the 12-thread flow but not beside the 14-thread sign-off. On the new build machine of the eleventh pass it passed 9 of 9 on
 commit 930ff3d in 12 minutes 56 seconds (the top's testbench 430 s) and
 on commit 3857766 in 14 minutes 23 seconds (451 s), both at nice 10
-beside a trial ECO on 10 threads.
+beside a trial ECO on 10 threads. On commit 5d6a80e it passed 9 of 9 in 27 minutes
+42 seconds at nice 10 beside the top's ECO on 12 threads (the top's
+testbench 765 s).
 
 Pictures
 --------
@@ -667,7 +686,7 @@ Pictures
 ``ssm_top_route.png`` the routed top of run top-r11, both rendered from
 their final DEF by ``flow/picture.py``. ``ssm_top_place.png`` is the
 placed top of run top-l3. ``ssm_top_final.png`` is the routed top of run
-top-r18 and ``ssm_part_final.png`` the routed partition of run part-r14
-(runs top-r19 and part-r15 give the same files, byte for byte), both without wires
+top-r23 and ``ssm_part_final.png`` the routed partition of run part-r14
+(runs part-r15 and part-r16 give the same file, byte for byte), both without wires
 or supply straps, with the cell density in blue (``make pictures``,
 ``flow/density_picture.py``).

@@ -199,10 +199,10 @@ endpoints that run top-r11 missed. The top's clock comes 65 ps later at
 SS than in run top-r19, and why those input paths lose by it was not
 traced. No sign-off ran on the trial.
 
-What is open
-------------
+Where it went
+-------------
 
-The structure of top-t3 is the next step for the cross-level skew
-(``signoff/pending``): it needs the L2 response inputs' setup back, the
-realignment fault mended in the flow, and then a clean ``make signoff``.
-None of the three patches is in the flow.
+The structure of top-t3 went into the flow at commit 1f38a9a, with the
+realignment fault mended there, and run top-r23 is its first clean run
+(``fourteenth_pass.rst``). The three patches stay in ``trials/`` and
+apply to commit 29b40fb only.

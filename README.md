@@ -8,56 +8,47 @@ outputs. The engine is built in ASAP7 at 937.5 MHz as four hardened
 partitions (`ssm_part`, one head each, four state macros each) and a top
 (`ssm_top`, five macros), with scan and memory BIST.
 
-![Routed top without wires or supply straps, run top-r22: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
+![Routed top without wires or supply straps, run top-r23: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
 
 ## Current build
 
-The RTL now mends four faults: the L2 and token handshakes at a fall of
-`rst_n` late in a cycle, responses held over 16 core resets, `CMD.flush`
-during the load of a resident context, and the last round and the
-write-back queue at `LANES = 3`. Each has a test in the testbench that
-fails on the RTL before its mend (see
-[runs/twelfth_pass.rst](runs/twelfth_pass.rst)). Both levels were laid
-out again from this RTL with the flow of release 1.0 (runs part-r16 and
-top-r22, on commit f957094):
+The RTL mends `CMD.flush`: a packet whose first beat is taken after the
+command runs after the flush, so resident packets of the held context no
+longer postpone it (commit af94810; its test, the bench's `flush_stream`,
+fails on the RTL before the mend). The top was laid out again from this
+RTL with the band trunk of the clock structure and the ECO's useful skew
+at input-limited flip-flops (run top-r23, on commit 5d6a80e), on the
+partition's layout of run part-r16, whose netlist the RTL leaves byte for
+byte the same (see [runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)):
 
-- `ssm_part`: **SIGNOFF PASS**, 27 passed, with the same figures as
-  runs part-r14 and part-r15 (the partition's netlist did not change):
+- `ssm_part`: **SIGNOFF PASS**, 27 passed, the figures of run part-r16:
   setup +24.6 ps at SS, hold +6.1 ps at FF, port skew 46.3 ps, IR drop
   0.54%.
-- `ssm_top`: **SIGNOFF PASS**, 28 passed: setup +12.8 ps at SS, hold
-  +5.1 ps at FF, port skew 35.5 ps, IR drop 1.67% (VDD) and 1.83% (VSS).
-- Own checks: 17 of 22 steps pass, among them flat timing across both
-  levels (hold +13.2 ps into the partitions at FF) and the IR sum (2.37%
-  against 3%). The top's scan fails (9,080 scan flip-flops), and so does
-  the cross-level clock report in `func` and `mbist` at SS and FF (60.3
-  ps at SS and 72.1 ps at FF between single flip-flops, against 53.3 ps).
+- `ssm_top`: **SIGNOFF PASS**, 28 passed: setup +9.8 ps at SS, hold
+  +5.6 ps at FF, port skew 21.9 ps, IR drop 1.67% (VDD) and 1.83% (VSS).
+- Own checks: 16 of 22 steps pass, the two sign-off runs among them. The
+  top's scan fails (9,080 scan flip-flops); the cross-level clock report
+  fails at SS, 56.3 ps between single flip-flops against 53.3 ps, and
+  passes at FF, 48.8 ps (72.1 ps in run top-r22); the flat timing across
+  both levels misses hold at FF on L2 port inputs (-13.8 ps
+  in `func` and `mbist`, -1.8 ps in `shift`), where it counts the port
+  budgets from a partition flip-flop, while paths across the partition
+  pins meet it (+2.6 ps into the partitions).
 
-The design is therefore **not signed off** against two targets of the
-specification, both in `signoff/pending`: the top's scan chains and the
-clock skew across the partition pins. The sign-off command measures
-neither.
+The design is therefore **not signed off** against three items in
+`signoff/pending`, which the sign-off command does not measure: the top's
+scan chains, the clock skew across the partition pins at SS, and the flat
+hold at FF on L2 port inputs.
 
-At two and three lanes the pass interval now meets the specification's
-limits (`make test-lanes`, 16 of 16): the page-in stages state beats in one
-register per partition, and the front end loads a packet's weights beside
-its convolution, with a deeper x/z buffer and SiLU queue (see
+At two and three lanes the pass interval meets the specification's
+limits (`make test-lanes`, 18 of 18 on af94810; see
 [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)).
 
-Commits after f957094 change the RTL only where `LANES` is 2 or 3, and
-the tests and documents. The flow's synthesis of both levels at the
-delivered `LANES = 1` gives the same netlists, byte for byte, on
-f957094 and on the latest commit, so `make signoff` rebuilds this
-layout. The sign-off command's testbench, coverage and mutant checks of
-both levels pass on the latest RTL.
-
-The trial patches under `runs/trials/` (clock trunk trials, not in the
-flow) apply to commit 29b40fb with `git apply`, and `flow/route_repair.tcl`
-runs by hand on a routed database of release 1.0's flow. The trunk trial
-found a fault in the flow's ECO: when a partition comes late at SS, the
-trunk realignment's root-delay trial stops the stage (an odb net handled
-as the trial buffer). No run of the flow has reached that branch; the
-trial's patch mends it.
+Patches and scripts that the current layout does not use stay in the
+tree and outside `make` and CI: the clock trunk trial patches under
+`runs/trials/` apply to commit 29b40fb with `git apply` (the structure of
+`band_trunk.patch` is now in the flow), and `flow/route_repair.tcl` runs
+by hand on a routed database of release 1.0's flow (commit 96c3a8e).
 
 ## Release 1.0
 
@@ -81,24 +72,24 @@ committed RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.6 ps, hold +6.1 ps; top setup +12.8 ps, hold +5.1 ps (sign-off); flat timing across both levels: hold +13.2 ps into the partitions | part-r16, top-r22 |
+| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.6 ps, hold +6.1 ps; top setup +9.8 ps, hold +5.6 ps (sign-off); flat timing across both levels: hold at FF misses on L2 port inputs (-13.8 ps), +2.6 ps into the partitions | part-r16, top-r23 |
 | pass interval | at `LANES = 1` at most 4,608 cycles, paged or resident; at two and three lanes 3,692 paged, and 2,560 and 1,877 resident | 4,333 cycles paged at `LANES = 1`; 3,361 and 3,355 paged at two and three lanes, 2,111 and 1,589 resident | bench, workload; `make test-lanes` on 6dfb650 |
 | lanes | 1 to 3, the count nearest 22,000 cells | 1 (31,124 cells at the first synthesis) | [lane count](runs/lane_count.rst) |
 | memory BIST | March C- on 21 macros in under 12,000 cycles, fail bit per macro | 2,627 cycles; a fault in one macro flags that macro only | bench, mbist and mbist_fault |
 | broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
 | partition cells | planned 22,000 (size check 33,000) | 25,484 in sign-off's count | part-r16 |
-| top cells | planned 63,000 (size check 94,500) | 60,090 in sign-off's count (65,032 synthesized) | top-r22 |
-| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,319 um2 | part-r16, top-r22 |
+| top cells | planned 63,000 (size check 94,500) | 60,047 in sign-off's count (65,010 synthesized) | top-r23 |
+| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,319 um2 | part-r16, top-r23 |
 | partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r16 |
-| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,080 scan flip-flops (8,873 on `clk`, 207 on `ring_clk`) in 8 chains of 1,135** | top-r22, `scripts/check_scan.py` |
-| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r16, top-r22 |
-| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each); at two and three lanes 16 of 16 (`make test-lanes`) | part-r16, top-r22; `make test-lanes` on 4a54d3c |
-| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.9% and 97.5% | part-r16, top-r22 |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r16, top-r22 |
-| DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r16, top-r22 |
-| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.41% (VSS); top 1.67% (VDD) and 1.83% (VSS); sum 2.37% | part-r16, top-r22 |
-| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | partition 46.3 ps, top 35.5 ps at SS (sign-off `clocks`) | part-r16, top-r22 |
-| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **72.1 ps between single flip-flops at FF and 60.3 ps at SS**, 42.2 ps between the group means at FF (10.8 ps at SS) | `scripts/clock_report.tcl` on part-r16, top-r22 |
+| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,080 scan flip-flops (8,873 on `clk`, 207 on `ring_clk`) in 8 chains of 1,135** | top-r23, `scripts/check_scan.py` |
+| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r16, top-r23 |
+| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each); at two and three lanes 18 of 18 (`make test-lanes`) | part-r16, top-r23; `make test-lanes` on af94810 |
+| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.9% and 97.5% | part-r16, top-r23 |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r16, top-r23 |
+| DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r16, top-r23 |
+| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.41% (VSS); top 1.67% (VDD) and 1.83% (VSS); sum 2.37% | part-r16, top-r23 |
+| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | partition 46.3 ps, top 21.9 ps at SS (sign-off `clocks`) | part-r16, top-r23 |
+| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | **56.3 ps between single flip-flops at SS** and 48.8 ps at FF, 19.9 ps between the group means at SS (14.4 ps at FF) | `scripts/clock_report.tcl` on part-r16, top-r23 |
 
 ## Using the repository
 
