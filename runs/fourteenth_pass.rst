@@ -101,9 +101,12 @@ SS starts at an input port with less than 10 ps of slack gets
 8 ps short, at most four), kept only where the input path gains and every
 path that it launches keeps 20 ps. In run top-r23 it put one buffer in
 front of ``u_dma_rd.rsp_ready_q``: input path +6.2 to +22.0 ps, launched
-paths +240.1 to +222.9 ps (``reports/top-r23_useful_skew.rpt``). A
-trial on the global route of the trial build first crashed the timer,
-which kept stale clock tags after the change; the stage now reads the
+paths +240.1 to +222.9 ps (``reports/top-r23_useful_skew.rpt``). The
+script was first tried on the global route of a copy of run top-r22's
+build with the band trunk, taken through the clock tree and global route
+only (SS setup +17.3 ps there, so the goal was raised to find
+endpoints). Its first form crashed the timer, which kept stale clock tags
+after a buffer went into the clock network; the stage now reads the
 constraints again after each change.
 
 Layout (run top-r23)
