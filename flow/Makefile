@@ -38,11 +38,12 @@ flow_src_stitch = flow/scan_stitch.tcl
 flow_src_cts = flow/cts.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_groute = flow/global_route.tcl
 flow_src_route = flow/detail_route.tcl
-flow_src_eco = flow/eco.tcl flow/useful_skew.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
+flow_src_eco = flow/eco.tcl flow/trunk_realign.tcl flow/useful_skew.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_finish = flow/finish.tcl flow/vt_swap.tcl flow/gds.py
 flow_src_report = flow/report.tcl flow/picture.py $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_views = flow/abstract.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
-FLOW_STAGES := synth floorplan pdn scan global place stitch cts groute route eco finish report views
+flow_src_slew = flow/clock_slew.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
+FLOW_STAGES := synth floorplan pdn scan global place stitch cts groute route eco finish report views slew
 
 define flow_stamp_rule
 $$(FLOW_ROOT)/$$(FLOW_BUILD)/%/stamps/$(1): FORCE
@@ -164,6 +165,15 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part.lef $(FLOW_ROOT)/$(FLOW_BUILD
 # top's clock trunks are balanced against.
 FLOW_PART_FINAL_VIEWS := $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part.lef ssm_part_SS.lib ssm_part_TT.lib ssm_part_FF.lib ssm_part_SS.clock)
 $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/2_floorplan.odb: $(FLOW_PART_FINAL_VIEWS)
+
+# The partition's port flip-flops' clock arrival against the slew at its
+# clock pin, one session a corner, which the top's ECO realigns the
+# partitions' clock trunks with.
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.slew: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/9_final.odb $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/stamps/slew
+	cd $(FLOW_ROOT) && mkdir -p $(FLOW_BUILD)/ssm_part/logs && LEVEL=ssm_part CORNER=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/clock_slew.tcl \
+	  2>&1 | tee $(FLOW_BUILD)/ssm_part/logs/clock_slew_$*.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/8_eco.odb: $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part_SS.slew ssm_part_FF.slew)
 
 # scan check and shift simulation of each level, and the chain map
 .PHONY: ssm_part-scan ssm_top-scan scan-map

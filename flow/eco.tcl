@@ -48,6 +48,7 @@ if {$level eq "ssm_top"} {
 set realign 0
 if {$level eq "ssm_top"} {
   source flow/clock_trunks.tcl
+  source flow/trunk_realign.tcl
   set partition_insts [lmap cell [get_cells -filter "ref_name == ssm_part"] {$block findInst [get_full_name $cell]}]
   set realign [realign_partition_trunks $partition_insts 0]
 }
