@@ -8,7 +8,9 @@
 # the final extraction). A low-Vt cell has the same footprint and pins as
 # its regular-Vt twin, so swapping it needs no new routing.
 #
-# This session extracts the start database as the final stage does, finds
+# This session extracts the start database as the final stage does, at
+# the top trims the thresholds of the clock trunks' delay buffers against
+# the cross-level skew (flow/trunk_trim.tcl), finds
 # each pin whose slew is within slew_margin of its limit at SS and swaps
 # the regular-Vt drivers of those nets, then repairs setup at SS with
 # low-Vt swaps only, and writes the swaps as replace_cell commands to
@@ -52,6 +54,35 @@ if {$level eq "ssm_top"} {
 }
 report_corner_slack "start"
 
+# At the top, trim the thresholds of the clock trunks' delay buffers
+# against the cross-level skew (flow/trunk_trim.tcl), and keep no trim
+# that takes setup or hold below zero and below where it was.
+set trunk_swaps {}
+if {$level eq "ssm_top"} {
+  source flow/trunk_trim.tcl
+  set block [ord::get_db_block]
+  set partition_insts [lmap cell [get_cells -filter "ref_name == ssm_part"] {$block findInst [get_full_name $cell]}]
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk_u_part\d_delay|root_delay)_} [$inst getName]]} {
+      dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set trunk_swaps [trim_trunk_thresholds $partition_insts]
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)} {
+    dict for {name master} $masters_before {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    puts [format "trunk trim undone: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $setup_before $setup_after $hold_before $hold_after]
+    set trunk_swaps {}
+  }
+  report_corner_slack "after [llength $trunk_swaps] trunk threshold swaps"
+}
+
 # Every pin within the margin of its limit, from the violator report with
 # the limit tightened by the margin. The limit is the cells' Liberty
 # default, 320 ps; stop if a violator shows another.
@@ -71,7 +102,7 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 
-set commands {}
+set commands $trunk_swaps
 set unswapped 0
 set seen {}
 foreach line [split $slew_report "\n"] {
@@ -106,7 +137,7 @@ puts "[llength $commands] drivers to swap for slew, $unswapped without a faster 
 foreach command $commands {
   eval $command
 }
-set slew_swaps [llength $commands]
+set slew_swaps [expr {[llength $commands] - [llength $trunk_swaps]}]
 
 # Repair setup at SS by swaps to the low-Vt twin only. The resizer may also
 # upsize, which changes the footprint: every change other than such a swap
@@ -161,7 +192,7 @@ foreach {inst before} $setup_swaps {
 report_corner_slack "after [llength $commands] low-Vt swaps"
 
 set file [open $report_dir/vt_swap.tcl w]
-puts $file "# written by flow/vt_swap.tcl from $start.odb: $slew_swaps drivers within [expr {$slew_margin * 100}]% of the slew limit at SS, then low-Vt swaps for setup at SS with a $setup_margin ps margin"
+puts $file "# written by flow/vt_swap.tcl from $start.odb: [llength $trunk_swaps] trunk threshold swaps, $slew_swaps drivers within [expr {$slew_margin * 100}]% of the slew limit at SS, then low-Vt swaps for setup at SS with a $setup_margin ps margin"
 foreach command $commands {
   puts $file $command
 }
