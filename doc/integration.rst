@@ -18,8 +18,8 @@ restarts the flow, so run ``make flow-final`` first. ``make
 handoff-ssm_part`` and ``make handoff-ssm_top`` build one level. The run
 ends with ``scripts/check_handoff.py`` and writes ``build/handoff/MANIFEST``,
 which gives the checksum of every file and of the final files that it was
-made from. Built from runs part-r16 and top-r23 (``make -j4 handoff`` on
-commit 5d6a80e, 13 minutes 23 seconds beside the top's sign-off), every
+made from. Built from runs part-r16 and top-r24 (``make -j4 handoff`` on
+commit aea1e1d, 9 minutes 11 seconds beside the own checks), every
 view of both levels was written and the check found 0 failures, among
 them the top's GDS holding the partition's layout shape for shape in its
 four places. The manifest notes the uncommitted changes in that checkout:
@@ -140,26 +140,24 @@ final databases, which needs the sign-off parasitics of both levels.
      - SS
      - FF
    * - ``clk`` insertion, top flip-flops (min, mean, max)
-     - 670.2, 689.6, 712.0 ps
-     - 423.7, 436.1, 456.0 ps
+     - 643.1, 663.1, 685.9 ps
+     - 409.7, 422.6, 441.8 ps
    * - ``clk`` insertion, partition flip-flops (min, mean, max)
-     - 609.7, 662.2, 720.4 ps
-     - 374.0, 408.5, 441.8 ps
+     - 587.3, 635.2, 684.3 ps
+     - 366.9, 397.4, 427.7 ps
    * - ``ring_clk`` insertion (min, mean, max)
-     - 309.2, 312.8, 324.3 ps
-     - 200.3, 203.7, 212.5 ps
+     - 309.9, 313.3, 324.9 ps
+     - 200.8, 204.0, 212.9 ps
    * - skew between single flip-flops across the partition pins
-     - 56.3 ps (missed)
-     - 48.8 ps (limit 53.3 ps, met)
+     - 43.9 ps (limit 53.3 ps, met)
+     - 42.9 ps (limit 53.3 ps, met)
    * - skew between the group means
-     - 19.9 ps
-     - 14.4 ps
+     - 7.5 ps
+     - 8.6 ps
 
-The figures are from runs part-r16 and top-r23 in ``func`` (``mbist``
+The figures are from runs part-r16 and top-r24 in ``func`` (``mbist``
 gives the same). The skew across the partition pins meets the
-specification's 53.3 ps at FF and misses it at SS, where the port
-flip-flops of ``u_part1`` are clocked 17 ps after the top's band on
-average; see "Open items".
+specification's 53.3 ps at both corners.
 
 Resets and mode pins
 --------------------
@@ -229,11 +227,11 @@ for each 256x128 macro and 1.5 mW for each other macro.
    * - top
      - 2.0%
      - 1.72% on VDD, 1.86% on VSS (run top-r9)
-     - 1.67% on VDD, 1.83% on VSS (run top-r23)
+     - 1.67% on VDD, 1.83% on VSS (run top-r24)
    * - sum (``scripts/ir_sum.py``)
      - 3.0%
      - 2.25% (run top-r9)
-     - 2.37% (runs part-r16 and top-r23)
+     - 2.37% (runs part-r16 and top-r24)
 
 Budgets
 -------
@@ -336,7 +334,7 @@ A start written while ``mbist_mode`` is low is ignored, and the next start
 clears ``done`` and every fail bit. The testbench's ``mbist`` run and its
 two ``mbist_fault`` runs (one fault in macro 1 of partition 2, and a fault
 in every macro) passed on the RTL, and on the top's final netlist in the
-sign-off command's gate-level runs of run top-r23 (24 of 24, from random
+sign-off command's gate-level runs of run top-r24 (24 of 24, from random
 and all-ones starts), with the partitions simulated as their RTL.
 
 Fail bits
@@ -349,8 +347,8 @@ Fail bits
 Open items
 ----------
 
-Both levels pass the sign-off command (runs part-r16 and top-r23), but
-the engine is not signed off against three items that the command does
+Both levels pass the sign-off command (runs part-r16 and top-r24), but
+the engine is not signed off against two items that the command does
 not measure, which the project's own checks report (``signoff/pending``
 and the repository's README):
 
@@ -363,25 +361,18 @@ and the repository's README):
      - 9,080 scan flip-flops against 8,000, chains of 1,135 against
        1,000; the longest chain sets a pattern load at 1,135 shift cycles
        rather than 1,000
-   * - clock skew across the partition pins
-     - 56.3 ps between single flip-flops at SS against 53.3 ps (48.8 ps at
-       FF, within the limit); the group means are 19.9 ps apart at SS and
-       14.4 ps at FF. The port flip-flops of ``u_part1`` come 17 ps after
-       the band's mean at SS: the ECO's trunk realignment put a
-       regular-Vt delay buffer in front of its clock pin, judged on the
-       wires before the ECO's reroute and on the partition view's mean
-       insertion, and that buffer's weak drive slows the partition's own
-       tree by about 12 ps more than the others'. Setup and hold across
-       the partition pins pass in the flat timing at SS and FF in every
-       mode, so the miss takes margin that the budgets assumed, not
-       function at those corners.
    * - hold at FF in the timing across both levels
      - the flat timing of both levels' final netlists misses hold at FF
-       by 13.8 ps in ``func`` and ``mbist`` and 1.8 ps in ``shift`` on
-       the L2 port inputs (the read response into the read side's stage
-       registers, the write port into the write side's address).
-       It counts the port budgets from the register nearest the mean of
-       all registers of both levels, a flip-flop inside a partition,
-       clocked about 28 ps before the top's registers at FF; the top's
-       sign-off counts them from the top's own registers, as the
-       hand-off SDC does, and passes with +5.6 ps
+       by 10.7 ps in ``func`` and ``mbist`` on the L2 read response
+       inputs (the data into the read side's stage registers); ``shift``
+       meets it (+0.4 ps), and paths across the partition pins meet it
+       (+5.0 ps into the partitions). It counts the port budgets from the
+       register nearest the mean of all registers of both levels, a
+       flip-flop inside a partition, and the top's registers are clocked
+       25 ps after the partitions' on average at FF (422.6 against
+       397.4 ps); the top's sign-off counts them from the top's own
+       registers, as the hand-off SDC does, and passes with +5.7 ps.
+       Hold on these inputs therefore holds for an L2 slice whose
+       launching registers are clocked with the top's registers, and is
+       10.7 ps short for one clocked at the mean of all registers of both
+       levels.

@@ -133,7 +133,7 @@ foreach line [split $slew_report "\n"] {
     lappend commands "replace_cell [list $name] ${base}_ASAP7_75t_L"
   }
 }
-puts "[llength $commands] drivers to swap for slew, $unswapped without a faster twin"
+puts "[expr {[llength $commands] - [llength $trunk_swaps]}] drivers to swap for slew, $unswapped without a faster twin"
 foreach command $commands {
   eval $command
 }
@@ -189,7 +189,7 @@ foreach {inst before} $setup_swaps {
   puts "swap $name from $before to [[$inst getMaster] getName] for setup"
   lappend commands "replace_cell [list $name] [[$inst getMaster] getName]"
 }
-report_corner_slack "after [llength $commands] low-Vt swaps"
+report_corner_slack "after [llength $commands] swaps in all"
 
 set file [open $report_dir/vt_swap.tcl w]
 puts $file "# written by flow/vt_swap.tcl from $start.odb: [llength $trunk_swaps] trunk threshold swaps, $slew_swaps drivers within [expr {$slew_margin * 100}]% of the slew limit at SS, then low-Vt swaps for setup at SS with a $setup_margin ps margin"

@@ -569,6 +569,19 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 9,074
+   * - top-r24
+     - ``ssm_top``
+     - top-r23's routed database; realignment at SS and FF with the
+       partition's slew tables (commit 19bc731), trunk threshold trim in
+       the final stage (commit aea1e1d); part-r16 views
+     - ECO, extracted, sign-off (PASS, 28 passed; recorded)
+     - +11.1 (routed +8.3, after the realignment +4.4 on the flow's
+       extraction)
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0
+     - 9,074
 
 The records below give the cause and the fix of each decision.
 
@@ -581,6 +594,10 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``fifteenth_pass.rst``: the trunk realignment at SS and FF with the
+  slew at each partition pin, the trunk threshold trim in the final
+  stage, and the top's new ECO and final stage (run top-r24), which
+  meets the cross-level skew at both corners.
 - ``fourteenth_pass.rst``: the ``CMD.flush`` mend and its test, the band
   trunk in the flow, the useful skew at the L2 read response's
   flip-flops, and the top's layout (run top-r23) with the cross-level
@@ -686,7 +703,7 @@ Pictures
 ``ssm_top_route.png`` the routed top of run top-r11, both rendered from
 their final DEF by ``flow/picture.py``. ``ssm_top_place.png`` is the
 placed top of run top-l3. ``ssm_top_final.png`` is the routed top of run
-top-r23 and ``ssm_part_final.png`` the routed partition of run part-r14
+top-r24 and ``ssm_part_final.png`` the routed partition of run part-r14
 (runs part-r15 and part-r16 give the same file, byte for byte), both without wires
 or supply straps, with the cell density in blue (``make pictures``,
 ``flow/density_picture.py``).
