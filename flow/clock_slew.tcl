@@ -4,9 +4,7 @@
 # The partition's view (.clock, written by flow/abstract.tcl) gives the
 # mean late arrival at its port flip-flops for an ideal edge at the clock
 # pin. At the top a trunk buffer drives that pin, and a weak one slows the
-# partition's own tree: in run top-r23 the partition behind a BUFx2 (92 ps
-# of slew at its pin at SS) came 12 ps later inside than the others. This
-# stage writes the mean arrival at the port flip-flops, the middle of the
+# partition's own tree. This stage writes the mean arrival at the port flip-flops, the middle of the
 # early and the late one, for a range of slews at the pin, one corner a
 # session; the top's ECO reads it when it realigns the trunks
 # (flow/trunk_realign.tcl).

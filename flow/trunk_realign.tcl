@@ -11,13 +11,8 @@
 # late arrival, as sign-off's mean arrival and scripts/clock_report.tcl
 # take it. The top gives the arrival at the partition's clock pin and the
 # slew there; the partition's slew table (flow/clock_slew.tcl) gives the
-# arrival behind the pin for that slew. Judged on the slow corner alone and
-# with the partition's arrival for an ideal edge, run top-r23's
-# realignment put a BUFx2_ASAP7_75t_R in front of u_part1: its 92 ps slew
-# at the pin slowed that partition's own tree by 12 ps, and the regular-Vt
-# cell took the partition 17 ps after the band at SS and 14 ps before it
-# at FF (scripts/clock_report.tcl), so that the skew across the pins was
-# 56.3 ps at SS against 53.3 ps.
+# arrival behind the pin for that slew, since a weak driver at the pin
+# slows the partition's own tree.
 #
 # Each step tries every buffer of trunk_delay_masters in front of the
 # register tree (which moves the band and every other top flip-flop) and
@@ -27,10 +22,7 @@
 # cost most: the largest offset at either corner, plus a quarter of the
 # mean one. Regular-Vt buffers slow more from FF to SS than low-Vt ones,
 # so the choice of threshold moves a partition's offset at SS against its
-# offset at FF: the clock tree stage puts a regular-Vt delay buffer in
-# front of every partition pin, and without one in front of the band the
-# partitions came 20 to 24 ps later at SS than at FF against the band
-# (run top-r23's routed database, before its ECO).
+# offset at FF.
 
 set trunk_delay_masters {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
   BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}

@@ -1,12 +1,8 @@
 # Threshold trim of the clock trunks' delay buffers on the routed top
 #
 # The ECO's realignment (flow/trunk_realign.tcl) sets the partitions'
-# trunks on the wires before its reroute; the reroute moves them by a few
-# picoseconds. Run top-r24's realignment left the partitions -3.2 to +5.9
-# ps from the band at SS on its own estimate, and scripts/clock_report.tcl
-# then read 53.5 ps between single flip-flops across the partition pins at
-# SS against 53.3 ps: the band's latest flip-flop against u_part0's
-# earliest port flip-flop.
+# trunks on the wires before its reroute, which moves them by a few
+# picoseconds.
 #
 # This step, which flow/vt_swap.tcl runs on the final stage's extraction,
 # tries each delay buffer on a partition's trunk or in front of the

@@ -224,6 +224,12 @@ were touched, not rebuilt. The tables that the guide includes did not
 change. The layout picture ``ssm_top_final.png`` was drawn from the final
 DEF with ``flow/density_picture.py``, as ``make pictures`` does.
 
+After the run, the header comments of ``flow/trunk_realign.tcl``,
+``flow/trunk_trim.tcl`` and ``flow/clock_slew.tcl`` were shortened to
+the rules they apply; no code line changed. Since a stage runs again
+when its sources' checksum changes, ``make`` on run top-r24's build
+would run the slew tables, the ECO and the final stage again.
+
 What is open
 ------------
 
