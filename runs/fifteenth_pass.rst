@@ -45,8 +45,8 @@ On run top-r23's final database, with the top's extraction, the new
 model gave offsets of +0.7, +21.2, +7.2 and +5.9 ps at SS and -6.7,
 -10.9, -4.7 and -2.6 ps at FF for the four partitions; the clock report
 on the same layout read -2.9, +17.0, +3.6 and +2.4 ps at SS and -9.0,
--14.4, -7.5 and -4.5 ps at FF: the same order and spread, all shifted
-by 3.5 ps at SS and 2.6 ps at FF. The old model had put ``u_part1``
+-14.4, -7.5 and -4.5 ps at FF: the model reads each partition later,
+by 3.5 to 4.2 ps at SS and 1.9 to 3.5 ps at FF. The old model had put ``u_part1``
 within 2.1 ps of the band.
 
 The ECO's reroute still moves the trunks by a few picoseconds. Commit
@@ -236,7 +236,7 @@ What is open
 - The flat hold at FF on the L2 read response inputs, above, in
   ``signoff/pending``.
 - The top's scan chains (9,080 flip-flops), as before.
-- The realignment's model reads the partitions 2.6 to 3.5 ps later than
+- The realignment's model reads the partitions 1.9 to 4.2 ps later than
   the clock report on the same layout (the partition's slew table is
   taken on the flow's extraction of the partition, the report on the
   sign-off command's), and after the ECO's reroute the clock report
