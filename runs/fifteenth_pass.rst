@@ -251,4 +251,6 @@ What is open
 Continuous integration
 ----------------------
 
-CI_PLACEHOLDER
+``.ci/run`` on a clean clone of commit 4307aa7 with an empty HOME: 9
+passed, 0 failed, in 19 minutes 36 seconds. The later commits change
+documents and script comments only.
