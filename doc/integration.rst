@@ -168,7 +168,9 @@ two-stage synchronizer on its own clock, so release it with its clock
 running. The core leaves reset on the third ``clk`` edge after ``rst_n``
 rises at the latest, and the ring node takes flits from the third
 ``ring_clk`` edge after ``ring_rst_n`` rises. A reset of one domain alone
-leaves the other running.
+leaves the other running. A fall of one reset before the third ``clk``
+edge after the other rises may count as a reset of both domains (see the
+interface, Resets).
 
 ``test_mode``, ``scan_en`` and ``mbist_mode`` are static. The project's
 timing holds them constant in each mode and bounds them only at the state

@@ -14,8 +14,8 @@ synchronous to ``ring_clk``. Every output comes from a flip-flop. The six
 handshake outputs of the token and L2 ports are the AND of their own
 flip-flop and the core's port-enable flip-flop, and ``tok_reset`` is the
 inverse of that enable, so they too change only on ``clk`` edges. The one
-exception is a fall of ``rst_n`` while ``ring_rst_n`` is asserted, which
-closes the enable at once (see Resets).
+exception is a reset of both domains (see Resets), which closes the
+enable at once.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The engine pages state, convolution history and parameters over two
 response carries the tag of its request.
 
 The tag is ``{generation[3:0], stream[3:0]}``. The generation starts at 0
-when both resets are low at the same ``clk`` edge and steps by one at the end of
+at every reset of both domains (see Resets) and steps by one at the end of
 every reset of the core alone. The engine discards a response whose
 generation is not the current one. After a reset of the core alone it
 also discards every response that it takes before every older request
@@ -521,10 +521,9 @@ change at the first ``clk`` edge after ``rst_n`` falls. A transfer at that
 edge completes on both sides and counts, and no transfer takes place from
 the next edge until the core logic has left reset. The core logic enters
 reset at that same edge. It leaves reset, and the outputs are released,
-on the third ``clk`` edge after ``rst_n`` rises at the latest. If
-``rst_n`` falls while ``ring_rst_n`` is asserted, these outputs follow
-``rst_n`` at once, without waiting for a clock edge, and the L2 ports
-must then be idle.
+on the third ``clk`` edge after ``rst_n`` rises at the latest. At a
+reset of both domains, these outputs follow ``rst_n`` at once, without
+waiting for a clock edge, and the L2 ports must then be idle.
 
 ``tok_reset`` tells the matrix engine to abandon any packet open in either
 direction. After a core reset the engine expects a new packet from beat 0,
@@ -537,8 +536,10 @@ the core before the ring reset completes, and its response is lost.
 Assert both resets together only while ``STATUS.busy`` is low and
 ``STATUS.l2_idle`` high, or with the L2 slice in reset too, because a
 reset of both domains clears the L2 outstanding counts and the generation.
-Until the third ``clk`` edge after ``ring_rst_n`` rises, a fall of
-``rst_n`` counts as a reset of both domains.
+A reset of both domains is one in which both resets are low at the same
+``clk`` edge. A fall of either reset before the third ``clk`` edge after
+the other rises may count as one too, or as a reset of its own domain
+alone, and the rule for asserting both resets together applies to it.
 Send no register access before ``clk`` has had an edge with ``rst_n`` low.
 
 ``test_mode`` and ``mbist_mode`` change only while both ``rst_n`` and

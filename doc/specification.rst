@@ -331,15 +331,16 @@ and the engine counts it, because it counts transfers from the same gated
 signals that its neighbors see. The core reset rises at that edge too, so
 the logic behind the ports is reset at the next edge, when the ports are
 already closed, and no L2 request leaves with a half-reset address. The
-ports open again at the edge at which the core reset falls. Only a fall
-of ``rst_n`` while ``ring_rst_n`` is asserted closes the ports at once,
+ports open again at the edge at which the core reset falls. Only a reset
+of both domains closes the ports at once,
 because the flip-flop holds no value before the first ``clk`` edge at
 power-up, and the L2 ports are idle then.
 
 A reset of one domain alone leaves the other running. Ring flits keep
 passing while the core is in reset, and a register access then gets an
 error response. The L2 outstanding counters and the tag generation are
-reset only when both resets are low at the same ``clk`` edge, so that after a core
+reset only at a reset of both domains, as the interface's Resets defines
+it, so that after a core
 reset the DMA can wait for every older response and discard it. While it
 waits, the DMA discards every response that it takes, whatever its
 generation, because the 4-bit generation repeats after 16 core resets.
