@@ -582,6 +582,31 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 9,074
+   * - part-r17
+     - ``ssm_part``
+     - as part-r16, from an empty build folder on a new build machine
+       (commit 9323c27's flow)
+     - final, sign-off (PASS, 28 passed; recorded, the same figures as
+       part-r16)
+     - +24.6 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 4,514
+   * - top-r25
+     - ``ssm_top``
+     - as top-r24, from an empty build folder; input hold held to both
+       levels' clock reference in the ECO (commit 9323c27); part-r17
+       views
+     - ECO reroute, stopped unfinished (209 violations after 25 passes)
+     - routed +8.3; after the hold repair +17.9 (estimate)
+     - not recorded
+     - routed -7.2 at FF; +6.1 with the 21.5 ps input shift after the
+       hold repair (estimate)
+     - 0
+     - not run
+     - not recorded
 
 The records below give the cause and the fix of each decision.
 

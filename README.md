@@ -43,6 +43,19 @@ The design is therefore **not signed off** against two items in
 `signoff/pending`, which the sign-off command does not measure: the
 top's scan chains, and the flat hold at FF on L2 port inputs.
 
+The flow now holds the top's input ports' hold to the clock reference of
+both levels in the ECO and the final stage (commit 9323c27,
+`flow/port_reference.tcl`): the flat timing counts the port budgets from
+the mean of all registers of both levels, which the top's registers come
+18.5 ps after at FF once the trunks are realigned. A layout run with it
+(run top-r25, from an empty build folder on a new build machine) did not
+finish in its session: the ECO's hold repair added 169 hold buffers on
+the input paths, and its reroute still had 209 violations after 25
+passes. The partition, built again with it (run part-r17), repeats run
+part-r16 figure for figure and passes sign-off. The figures above are
+run top-r24's, which `make` at commit aea1e1d rebuilds; see
+[runs/sixteenth_pass.rst](runs/sixteenth_pass.rst).
+
 At two and three lanes the pass interval meets the specification's
 limits (`make test-lanes`, 18 of 18 on af94810; see
 [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)).
