@@ -599,7 +599,8 @@ Area is the standard-cell area without macros.
      - as top-r24, from an empty build folder; input hold held to both
        levels' clock reference in the ECO (commit 9323c27); part-r17
        views
-     - ECO reroute, stopped unfinished (209 violations after 25 passes)
+     - ECO reroute, stopped in pass 43 (one M3 short after passes 39 to
+       42)
      - routed +8.3; after the hold repair +17.9 (estimate)
      - not recorded
      - routed -7.2 at FF; +6.1 with the 21.5 ps input shift after the

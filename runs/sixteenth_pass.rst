@@ -110,14 +110,17 @@ setup +17.9 ps at SS after the useful skew (one buffer, as in run
 top-r24). The ECO then changed 265 cells and routed the top again from
 16:30.
 
-The reroute did not converge in this session: 17,256 violations after
-the first pass, 407 after 13, 193 after 17, then 1,132, 249, 160, 137 and
-209 after 24 (about 5 minutes a pass by then, against run top-r24's
-reroute, which ended with none in about 35 minutes). The last counts were
-shorts, spacing and end-of-line rules on M2 to M5. The session ended
-while it ran, so there is no final database of run top-r25: no sign-off
-run, no flat timing and no clock report on it, and the delivered layout
-stays run top-r24's.
+The reroute did not end in this session. The router's count after each
+pass: 24,919 after the first, 407 after pass 12, 193 after 16, 1,145
+after 17, 209 after 25, 59 after 29 to 31, 29 after 32 to 34, 13 after
+37 and 38, and one M3 short after passes 39 to 42 (the first passes took
+about 2.5 minutes, the later ones up to 7; run top-r24's reroute ended
+with none in about 35 minutes). The run was stopped at 19:11 in pass 43,
+2 hours 41 minutes into the reroute, so that the session could land; there
+is no final database of run top-r25, no sign-off run, no flat timing and
+no clock report on it, and the delivered layout stays run top-r24's. The
+build folder keeps the routed database, from which the ECO can start
+again.
 
 What is open
 ------------
@@ -125,10 +128,19 @@ What is open
 - The flat hold at FF on the L2 read response inputs stays in
   ``signoff/pending`` (``flat-hold``) until a layout built with the
   mend passes the flat timing. Run top-r25's ECO must be run again from
-  its routed database; where its reroute stalls (on M2 to M5, near the
-  169 new hold buffers, or elsewhere) was not examined, since the
-  router writes its violation report only at its end.
+  its routed database (about 3 hours with this reroute); where its
+  reroute's last violations lie (near the 169 new hold buffers or
+  elsewhere) was not examined, since the router writes its violation
+  report only at its end.
 - The model of both levels' reference was compared with the flat
   timing's own reference only through run top-r24's record (17.8 ps
   against 18.5 ps); the flat timing on run top-r25 is the test.
 - The top's scan chains (9,080 flip-flops), as before.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 9323c27 with an empty HOME, at
+nice 19 beside the top's ECO on 12 threads: 9 passed, 0 failed, in under
+31 minutes (the top's testbench 520 s, the partition's 276 s). The later
+commits change documents and run records only.

@@ -50,8 +50,8 @@ the mean of all registers of both levels, which the top's registers come
 18.5 ps after at FF once the trunks are realigned. A layout run with it
 (run top-r25, from an empty build folder on a new build machine) did not
 finish in its session: the ECO's hold repair added 169 hold buffers on
-the input paths, and its reroute still had 209 violations after 25
-passes. The partition, built again with it (run part-r17), repeats run
+the input paths, and its reroute was stopped after 42 passes with one M3
+short left. The partition, built again with it (run part-r17), repeats run
 part-r16 figure for figure and passes sign-off. The figures above are
 run top-r24's, which `make` at commit aea1e1d rebuilds; see
 [runs/sixteenth_pass.rst](runs/sixteenth_pass.rst).
