@@ -53,7 +53,7 @@ finish in its session: the ECO's hold repair added 169 hold buffers on
 the input paths, and its reroute was stopped after 42 passes with one M3
 short left. The partition, built again with it (run part-r17), repeats run
 part-r16 figure for figure and passes sign-off. The figures above are
-run top-r24's, which `make` at commit aea1e1d rebuilds; see
+run top-r24's, built at commit aea1e1d; see
 [runs/sixteenth_pass.rst](runs/sixteenth_pass.rst).
 
 At two and three lanes the pass interval meets the specification's
