@@ -56,8 +56,9 @@ Layout (runs part-r17 and top-r25)
 The machine was new, with no build folder, and both levels were built
 with ``make`` and ``FLOW_THREADS=12`` from an empty build folder in the
 working folder: commit e10120a with the flow change that commit 9323c27
-then committed unchanged (the top's stages that read it had not started
-before the commit). The partition ran from 13:43 to 14:25 on 2026-12-26
+then committed unchanged (the flow's files were written before the
+partition's ECO started and not changed after; the commit came before
+the top's ECO). The partition ran from 13:43 to 14:25 on 2026-12-26
 (its slew and register tables included), the top from 14:23: clock tree
 by 14:42, global route by 14:56, detailed route by 15:38, and the ECO
 from 15:39.
