@@ -41,11 +41,12 @@ flow_src_route = flow/detail_route.tcl
 # flow/port_reference.tcl runs at the top only
 flow_src_top_only = $(if $(filter ssm_top,$*),flow/port_reference.tcl)
 flow_src_eco = $(flow_src_top_only) flow/eco.tcl flow/trunk_realign.tcl flow/useful_skew.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
+flow_src_eco_route = flow/eco_route.tcl
 flow_src_finish = $(flow_src_top_only) flow/finish.tcl flow/vt_swap.tcl flow/trunk_trim.tcl flow/trunk_realign.tcl flow/clock_insertion.tcl flow/gds.py
 flow_src_report = flow/report.tcl flow/picture.py $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_views = flow/abstract.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
 flow_src_slew = flow/clock_slew.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
-FLOW_STAGES := synth floorplan pdn scan global place stitch cts groute route eco finish report views slew
+FLOW_STAGES := synth floorplan pdn scan global place stitch cts groute route eco eco_route finish report views slew
 
 define flow_stamp_rule
 $$(FLOW_ROOT)/$$(FLOW_BUILD)/%/stamps/$(1): FORCE
@@ -106,11 +107,17 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/%/7_groute.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/6_cts.od
 $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_route.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/7_groute.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/route
 	$(FLOW_OPENROAD) flow/detail_route.tcl $(FLOW_LOG)
 
-# The stage copies the routed database when nothing needs repair, and the
-# copy keeps the routed database's date, which is older than the stage's
-# stamp: touch it, or every later make runs the stage again.
-$(FLOW_ROOT)/$(FLOW_BUILD)/%/8_eco.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_route.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/eco
+# The ECO's repairs write the legalized cells and new guides without
+# signal wires, and its route stage routes them; each stage copies the
+# routed database when nothing needs repair, and the copy keeps the routed
+# database's date, which is older than the stage's stamp: touch it, or
+# every later make runs the stage again.
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/8_eco_placed.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_route.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/eco
 	$(FLOW_OPENROAD) flow/eco.tcl $(FLOW_LOG)
+	touch $@
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/%/8_eco.odb: $(FLOW_ROOT)/$(FLOW_BUILD)/%/8_eco_placed.odb $(FLOW_ROOT)/$(FLOW_BUILD)/%/stamps/eco_route
+	$(FLOW_OPENROAD) flow/eco_route.tcl $(FLOW_LOG)
 	touch $@
 
 # The ECO stage runs by level (FLOW_ECO_LEVEL=1), because its repairs
@@ -178,7 +185,7 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.slew: $(FLOW_ROOT)/$(FLOW_B
 $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.registers: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.slew
 	test -f $@
 
-$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/8_eco.odb: $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part_SS.slew ssm_part_FF.slew \
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/8_eco_placed.odb: $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part_SS.slew ssm_part_FF.slew \
   ssm_part_SS.registers ssm_part_FF.registers)
 
 # The final stage's trunk trim reads the slew tables too, and the spread

@@ -170,7 +170,7 @@ puts "to repair: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $sl
 # router's patches from this session's copy (run part-r7: 8,012 M2 area
 # markers at sign-off).
 if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0 && !$realign && [dict size $wide_leaves] == 0} {
-  file copy -force $out_dir/8_route.odb $out_dir/8_eco.odb
+  file copy -force $out_dir/8_route.odb $out_dir/8_eco_placed.odb
   puts "nothing to repair, ECO of $level done"
   exit
 }
@@ -292,28 +292,15 @@ foreach inst [$block getInsts] {
 puts "repairs added, moved or resized $changed cells"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# Route the block again on the new guides. The detailed router does not
-# route a few changed nets beside the old wires: it took the old wires as
-# obstacles and met 271,502 violations a third of the way through its first
-# pass, so every signal wire goes.
+# Take up every signal wire: flow/eco_route.tcl routes the block again on
+# the new guides. The detailed router does not route a few changed nets
+# beside the old wires: it took the old wires as obstacles and met 271,502
+# violations a third of the way through its first pass.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-if {![design_is_routed -verbose]} {
-  stop_flow "$level has unrouted nets after the ECO"
-}
-set fill_cells {}
-foreach vt $vt_flavors {
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_cells
-check_placement -verbose
-connect_supplies
-
 report_design_area
-write_db $out_dir/8_eco.odb
-puts "ECO of $level done"
+write_db $out_dir/8_eco_placed.odb
+puts "ECO repairs of $level done"
