@@ -587,7 +587,7 @@ Area is the standard-cell area without macros.
      - as part-r16, from an empty build folder on a new build machine
        (commit 9323c27's flow)
      - final, sign-off (PASS, 28 passed; recorded, the same figures as
-       part-r16)
+       part-r16; run again beside run top-r26's ECO, the same figures)
      - +24.6 (sign-off)
      - 0
      - +6.1 at FF (sign-off)
@@ -608,6 +608,20 @@ Area is the standard-cell area without macros.
      - 0
      - not run
      - not recorded
+   * - top-r26
+     - ``ssm_top``
+     - as top-r25, with the top's pins of a layer 0.3 um apart (commit
+       7038283) and the ECO in two stages (commit 06191f3); part-r17
+       views
+     - final (ECO route clean after 5 passes); sign-off without
+       ``--record`` (FAIL: 28 passed, failed slack and record)
+     - -75.9 (sign-off); flat timing -59.0
+     - -9,365 (sign-off)
+     - +6.0 at FF (sign-off); flat timing +6.0 at FF in ``func``,
+       ``shift`` and ``mbist``
+     - 0
+     - 0
+     - 9,123
 
 The records below give the cause and the fix of each decision.
 
@@ -620,6 +634,13 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``seventeenth_pass.rst``: the ECO in two stages, where run top-r25's
+  reroute stalled, the top's pins spread along the edges, and run
+  top-r26, whose reroute ends clean and whose flat hold meets at FF, but
+  which misses setup at SS on two L2 input cones.
+- ``sixteenth_pass.rst``: the input hold held to both levels' clock
+  reference in the ECO and the final stage, and runs part-r17 and
+  top-r25 on a new build machine (the top's ECO reroute stopped).
 - ``fifteenth_pass.rst``: the trunk realignment at SS and FF with the
   slew at each partition pin, the trunk threshold trim in the final
   stage, and the top's new ECO and final stage (run top-r24), which

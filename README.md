@@ -47,14 +47,21 @@ The flow now holds the top's input ports' hold to the clock reference of
 both levels in the ECO and the final stage (commit 9323c27,
 `flow/port_reference.tcl`): the flat timing counts the port budgets from
 the mean of all registers of both levels, which the top's registers come
-18.5 ps after at FF once the trunks are realigned. A layout run with it
-(run top-r25, from an empty build folder on a new build machine) did not
-finish in its session: the ECO's hold repair added 169 hold buffers on
-the input paths, and its reroute was stopped after 42 passes with one M3
-short left. The partition, built again with it (run part-r17), repeats run
-part-r16 figure for figure and passes sign-off. The figures above are
-run top-r24's, built at commit aea1e1d; see
-[runs/sixteenth_pass.rst](runs/sixteenth_pass.rst).
+about 18 ps after at FF once the trunks are realigned. It also keeps the
+top's pins of a layer 0.3 um apart (commit 7038283), since run top-r25's
+ECO put most of its new hold cells in the rows under the L2 read response
+pins, one track apart, and its reroute did not converge; and it runs the
+ECO's repairs and its reroute as two stages (commit 06191f3). The top built with these (run top-r26,
+on the partition of run part-r17, which repeats run part-r16 figure for
+figure and passes sign-off again) routes clean and meets the flat hold
+at FF in `func`, `shift` and `mbist` (+6.0 ps on the flow's extraction),
+but misses setup at SS on two L2 input cones (`l2_rd_rsp_valid` and
+`l2_wr_req_ready`, -75.9 ps at the top's sign-off and -59.0 ps across both levels),
+where the ECO's hold cells drive long wires. It is not delivered: the
+figures above are run top-r24's, built at commit aea1e1d, and `make` at
+main builds run top-r26's flow. See
+[runs/sixteenth_pass.rst](runs/sixteenth_pass.rst) and
+[runs/seventeenth_pass.rst](runs/seventeenth_pass.rst).
 
 At two and three lanes the pass interval meets the specification's
 limits (`make test-lanes`, 18 of 18 on af94810; see
