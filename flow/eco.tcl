@@ -43,22 +43,13 @@ if {$level eq "ssm_top"} {
   report_corner_slack "routed, partition hold margin"
 }
 
-# Time the top's input ports' hold from the clock reference of both levels
-# together where it comes earlier than the top's own (flow/port_reference.tcl).
-if {$level eq "ssm_top"} {
-  source flow/port_reference.tcl
-  file delete -force $report_dir/port_reference.rpt
-  set partition_insts [lmap cell [get_cells -filter "ref_name == ssm_part"] {$block findInst [get_full_name $cell]}]
-  apply_port_reference $partition_insts $report_dir/port_reference.rpt
-  report_corner_slack "routed, input hold from both levels' reference"
-}
-
 # Find whether the partitions' port flip-flops have drifted from the band
 # on the routed clock.
 set realign 0
 if {$level eq "ssm_top"} {
   source flow/clock_trunks.tcl
   source flow/trunk_realign.tcl
+  set partition_insts [lmap cell [get_cells -filter "ref_name == ssm_part"] {$block findInst [get_full_name $cell]}]
   set realign [realign_partition_trunks $partition_insts 0]
 }
 
@@ -237,9 +228,6 @@ if {$realign} {
   realign_partition_trunks $partition_insts 1
   report_corner_slack "trunks realigned"
 }
-if {$level eq "ssm_top"} {
-  apply_port_reference $partition_insts $report_dir/port_reference.rpt
-}
 
 # Repair slew and capacitance, which buffers the scan enable, then setup at
 # the slow corner and hold at both.
@@ -256,7 +244,6 @@ if {$level eq "ssm_top"} {
     free_scan_enable
     set_propagated_clock [all_clocks]
     set_clock_uncertainty -hold 20 $partition_clocks
-    shift_input_hold_budgets
   }
   skew_input_endpoints_apply $report_dir/useful_skew.rpt
   report_corner_slack "useful skew"

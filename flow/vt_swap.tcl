@@ -52,15 +52,6 @@ if {$level eq "ssm_top"} {
   set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == ssm_part"] -filter "name == clk"]
   set_clock_uncertainty -hold 20 $partition_clocks
 }
-
-# the ECO's input hold from both levels' reference (flow/port_reference.tcl)
-if {$level eq "ssm_top"} {
-  source flow/port_reference.tcl
-  file delete -force $report_dir/port_reference_final.rpt
-  set block [ord::get_db_block]
-  set partition_insts [lmap cell [get_cells -filter "ref_name == ssm_part"] {$block findInst [get_full_name $cell]}]
-  apply_port_reference $partition_insts $report_dir/port_reference_final.rpt
-}
 report_corner_slack "start"
 
 # At the top, trim the thresholds of the clock trunks' delay buffers
@@ -69,6 +60,8 @@ report_corner_slack "start"
 set trunk_swaps {}
 if {$level eq "ssm_top"} {
   source flow/trunk_trim.tcl
+  set block [ord::get_db_block]
+  set partition_insts [lmap cell [get_cells -filter "ref_name == ssm_part"] {$block findInst [get_full_name $cell]}]
   set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set masters_before [dict create]
@@ -88,7 +81,6 @@ if {$level eq "ssm_top"} {
     set trunk_swaps {}
   }
   report_corner_slack "after [llength $trunk_swaps] trunk threshold swaps"
-  apply_port_reference $partition_insts $report_dir/port_reference_final.rpt
 }
 
 # Every pin within the margin of its limit, from the violator report with

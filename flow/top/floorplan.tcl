@@ -220,16 +220,9 @@ set_io_pin_constraint -region right:$band_range -pin_names [concat [get_ports {r
 
 # Keep other pins 1 um clear of the clock pin. The tree gives the clock's
 # root wire double spacing, which met an L2 pin one M5 track away.
-# Keep pins of a layer 0.3 um apart. At one track (48 nm on M5), the
-# placer put the 266 L2 read response pins, on M5 and M7, in 11 um of the
-# south edge, with each port's buffer and hold cells in the rows under
-# them. Run top-r25's ECO, which holds the input hold to both levels'
-# reference, put 143 of its 169 new hold buffers in those rows, and its
-# reroute did not converge (one M3 short left after 42 passes, the later
-# passes on one thread).
 set clock_x [expr {round(($tile_x + $tile_width / 2) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location "$clock_x 0" -pin_size {0.024 0.084} -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 0.3 \
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
   -exclude bottom:[expr {$clock_x - 1}]-[expr {$clock_x + 1}]
 
 write_db $out_dir/2_floorplan.odb
