@@ -18,15 +18,17 @@ restarts the flow, so run ``make flow-final`` first. ``make
 handoff-ssm_part`` and ``make handoff-ssm_top`` build one level. The run
 ends with ``scripts/check_handoff.py`` and writes ``build/handoff/MANIFEST``,
 which gives the checksum of every file and of the final files that it was
-made from. Built from runs part-r16 and top-r24 (``make -j4 handoff`` on
-commit aea1e1d, 9 minutes 11 seconds beside the own checks), every
-view of both levels was written and the check found 0 failures, among
-them the top's GDS holding the partition's layout shape for shape in its
-four places. The manifest notes the uncommitted changes in that checkout:
-the sign-off figures that ``--record`` had written to
-``runs/signoff.csv``, and the tables of this guide written again from the
-final files. Both levels pass the sign-off command; the open targets are
-listed under "Open items".
+made from. Built from runs part-r18 and top-r27, which repeat runs
+part-r16 and top-r24 figure for figure (on commit d634254, ``make -j2
+handoff-ssm_part`` beside the top's flow, then ``make -j4 handoff``, 10
+minutes beside the own checks), every view of both levels
+was written and the check found 0 failures, among them the top's GDS
+holding the partition's layout shape for shape in its four places. The
+manifest notes the uncommitted changes in that checkout: the README, the
+run list and ``signoff/pending``, whose texts changed; the tables of this
+guide, written again from the final files, did not change. Both levels
+pass the sign-off command; the open targets are listed under "Open
+items".
 
 .. list-table::
    :header-rows: 1

@@ -622,6 +622,31 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 9,123
+   * - part-r18
+     - ``ssm_part``
+     - as part-r17, from an empty build folder on a new build machine
+       (commit d634254's flow)
+     - final, sign-off (PASS, 28 passed; recorded, the same figures as
+       part-r16)
+     - +24.6 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 4,514
+   * - top-r27
+     - ``ssm_top``
+     - from an empty build folder, commit d634254's flow (that of run
+       top-r24, with the ECO in two stages); part-r18 views
+     - final, sign-off (PASS, 29 passed; recorded, the same figures as
+       top-r24)
+     - +11.1 (sign-off)
+     - 0
+     - +5.7 at FF (sign-off); flat timing -10.7 at FF in ``func`` and
+       ``mbist``
+     - 0
+     - 0
+     - 9,074
 
 The records below give the cause and the fix of each decision.
 
@@ -634,6 +659,10 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``eighteenth_pass.rst``: the flow taken back to that of run top-r24
+  (with the ECO in two stages), and both levels built again from an empty
+  build folder (runs part-r18 and top-r27), which repeat runs part-r16
+  and top-r24 figure for figure.
 - ``seventeenth_pass.rst``: the ECO in two stages, where run top-r25's
   reroute stalled, the top's pins spread along the edges, and run
   top-r26, whose reroute ends clean and whose flat hold meets at FF, but

@@ -24,11 +24,12 @@ the trunks' delay buffers against the cross-level skew. The partition is
 run part-r16's layout, whose netlist the RTL leaves byte for byte the
 same (see [runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)):
 
-- `ssm_part`: **SIGNOFF PASS**, 27 passed, the figures of run part-r16:
-  setup +24.6 ps at SS, hold +6.1 ps at FF, port skew 46.3 ps, IR drop
-  0.54%.
-- `ssm_top`: **SIGNOFF PASS**, 28 passed: setup +11.1 ps at SS, hold
-  +5.7 ps at FF, port skew 21.9 ps, IR drop 1.67% (VDD) and 1.83% (VSS).
+- `ssm_part`: **SIGNOFF PASS**, 28 passed (run part-r18, with the
+  figures of run part-r16): setup +24.6 ps at SS, hold +6.1 ps at FF,
+  port skew 46.3 ps, IR drop 0.54%.
+- `ssm_top`: **SIGNOFF PASS**, 29 passed (run top-r27, with the figures
+  of run top-r24): setup +11.1 ps at SS, hold +5.7 ps at FF, port skew
+  21.9 ps, IR drop 1.67% (VDD) and 1.83% (VSS).
 - Own checks: 19 of 22 steps pass, the two sign-off runs among them.
   The cross-level clock report passes at both corners in `func` and
   `mbist`: 43.9 ps between single flip-flops at SS and 42.9 ps at FF
@@ -43,25 +44,16 @@ The design is therefore **not signed off** against two items in
 `signoff/pending`, which the sign-off command does not measure: the
 top's scan chains, and the flat hold at FF on L2 port inputs.
 
-The flow now holds the top's input ports' hold to the clock reference of
-both levels in the ECO and the final stage (commit 9323c27,
-`flow/port_reference.tcl`): the flat timing counts the port budgets from
-the mean of all registers of both levels, which the top's registers come
-about 18 ps after at FF once the trunks are realigned. It also keeps the
-top's pins of a layer 0.3 um apart (commit 7038283), since run top-r25's
-ECO put most of its new hold cells in the rows under the L2 read response
-pins, one track apart, and its reroute did not converge; and it runs the
-ECO's repairs and its reroute as two stages (commit 06191f3). The top built with these (run top-r26,
-on the partition of run part-r17, which repeats run part-r16 figure for
-figure and passes sign-off again) routes clean and meets the flat hold
-at FF in `func`, `shift` and `mbist` (+6.0 ps on the flow's extraction),
-but misses setup at SS on two L2 input cones (`l2_rd_rsp_valid` and
-`l2_wr_req_ready`, -75.9 ps at the top's sign-off and -59.0 ps across both levels),
-where the ECO's hold cells drive long wires. It is not delivered: the
-figures above are run top-r24's, built at commit aea1e1d, and `make` at
-main builds run top-r26's flow. See
-[runs/sixteenth_pass.rst](runs/sixteenth_pass.rst) and
-[runs/seventeenth_pass.rst](runs/seventeenth_pass.rst).
+`make` at main builds this layout. From an empty build folder on a new
+build machine it gave runs part-r18 and top-r27 (commit d634254,
+`FLOW_THREADS=12`), which repeat runs part-r16 and top-r24 figure for
+figure, at sign-off too (see
+[runs/eighteenth_pass.rst](runs/eighteenth_pass.rst)). A flow that held
+the top's input hold to the clock reference of both levels and spread
+the top's pins (run top-r26) met the flat hold at FF but missed setup at
+SS on two L2 input cones (-75.9 ps at the top's sign-off), where the
+ECO's hold cells drive long wires; it is not the flow at main (see
+[runs/seventeenth_pass.rst](runs/seventeenth_pass.rst)).
 
 At two and three lanes the pass interval meets the specification's
 limits (`make test-lanes`, 18 of 18 on af94810; see
