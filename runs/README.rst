@@ -639,7 +639,7 @@ Area is the standard-cell area without macros.
      - from an empty build folder, commit d634254's flow (that of run
        top-r24, with the ECO in two stages); part-r18 views
      - final, sign-off (PASS, 29 passed; recorded, the same figures as
-       top-r24)
+       top-r24; without ``--record`` PASS, 30 passed)
      - +11.1 (sign-off)
      - 0
      - +5.7 at FF (sign-off); flat timing -10.7 at FF in ``func`` and

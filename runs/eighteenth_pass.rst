@@ -76,6 +76,12 @@ the same 17 figures as run top-r24: setup +11.1 ps at SS, hold +5.7 ps
 at FF (``runs/signoff.csv`` did not change;
 ``reports/top-r27_signoff.txt``).
 
+With ``--record`` the ``record`` item is not applicable, so the top's
+sign-off ran again without it, as ``make signoff`` runs it, into an
+output folder of its own (``-j 8``, 04:20 to 05:12, beside the own
+checks and the hand-off): SIGNOFF PASS, 30 passed, ``record`` 19 of 19
+items passed, ``slack`` 63 of 63.
+
 Own checks and hand-off
 -----------------------
 
@@ -107,4 +113,6 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit d634254 with an empty HOME, at
 nice 19 beside the flow's partition stages on 12 threads: 9 passed, 0
-failed, in about 13 minutes.
+failed, in about 13 minutes. On a clean clone of commit f2c0ae2 (this record,
+documents only), at nice 19 beside the top's sign-off: 9 passed, 0
+failed, in about 21 minutes.

@@ -47,7 +47,8 @@ top's scan chains, and the flat hold at FF on L2 port inputs.
 `make` at main builds this layout. From an empty build folder on a new
 build machine it gave runs part-r18 and top-r27 (commit d634254,
 `FLOW_THREADS=12`), which repeat runs part-r16 and top-r24 figure for
-figure, at sign-off too (see
+figure, at sign-off too (the top's sign-off without `--record` passes
+its `record` item, 19 of 19; see
 [runs/eighteenth_pass.rst](runs/eighteenth_pass.rst)). A flow that held
 the top's input hold to the clock reference of both levels and spread
 the top's pins (run top-r26) met the flat hold at FF but missed setup at
