@@ -4,7 +4,7 @@ Stitchbird-SSM integration guide
 The engine reaches you as one hard macro, ``ssm_top``, built in ASAP7 for
 ``clk`` at 937.5 MHz. It holds four copies of the hardened partition
 ``ssm_part`` (``u_part0`` to ``u_part3``, west to east) and five macros of
-its own, and you place it as a strip of 764.208 x 140.670 um with the
+its own, and you place it as a strip of 762.912 x 140.670 um with the
 matrix engine on its north edge and the L2 slice on its south edge. This
 guide gives what you need to place, supply, time and test it. The ports,
 packets and registers are defined in *Stitchbird-SSM interface*.

@@ -14,8 +14,8 @@ synchronous to ``ring_clk``. Every output comes from a flip-flop. The six
 handshake outputs of the token and L2 ports are the AND of their own
 flip-flop and the core's port-enable flip-flop, and ``tok_reset`` is the
 inverse of that enable, so they too change only on ``clk`` edges. The one
-exception is a reset of both domains (see Resets), which closes the
-enable at once.
+exception is that the enable closes at once when both resets are low (see
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -521,9 +521,9 @@ change at the first ``clk`` edge after ``rst_n`` falls. A transfer at that
 edge completes on both sides and counts, and no transfer takes place from
 the next edge until the core logic has left reset. The core logic enters
 reset at that same edge. It leaves reset, and the outputs are released,
-on the third ``clk`` edge after ``rst_n`` rises at the latest. At a
-reset of both domains, these outputs follow ``rst_n`` at once, without
-waiting for a clock edge, and the L2 ports must then be idle.
+on the third ``clk`` edge after ``rst_n`` rises at the latest. When both
+resets are low, these outputs close at once, without waiting for a clock
+edge, and the L2 ports must then be idle.
 
 ``tok_reset`` tells the matrix engine to abandon any packet open in either
 direction. After a core reset the engine expects a new packet from beat 0,

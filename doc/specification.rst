@@ -331,8 +331,8 @@ and the engine counts it, because it counts transfers from the same gated
 signals that its neighbors see. The core reset rises at that edge too, so
 the logic behind the ports is reset at the next edge, when the ports are
 already closed, and no L2 request leaves with a half-reset address. The
-ports open again at the edge at which the core reset falls. Only a reset
-of both domains closes the ports at once,
+ports open again at the edge at which the core reset falls. The ports
+close at once, without a clock edge, only when both resets are low,
 because the flip-flop holds no value before the first ``clk`` edge at
 power-up, and the L2 ports are idle then.
 
