@@ -38,9 +38,11 @@ flow_src_stitch = flow/scan_stitch.tcl
 flow_src_cts = flow/cts.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_groute = flow/global_route.tcl
 flow_src_route = flow/detail_route.tcl
-flow_src_eco = flow/eco.tcl flow/trunk_realign.tcl flow/useful_skew.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
+# flow/port_reference.tcl and flow/input_hold.tcl run at the top only
+flow_src_top_only = $(if $(filter ssm_top,$*),flow/port_reference.tcl flow/input_hold.tcl)
+flow_src_eco = $(flow_src_top_only) flow/eco.tcl flow/trunk_realign.tcl flow/useful_skew.tcl flow/port_buffers.tcl flow/clock_trunks.tcl flow/clock_insertion.tcl $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_eco_route = flow/eco_route.tcl
-flow_src_finish = flow/finish.tcl flow/vt_swap.tcl flow/trunk_trim.tcl flow/trunk_realign.tcl flow/clock_insertion.tcl flow/gds.py
+flow_src_finish = $(flow_src_top_only) flow/finish.tcl flow/vt_swap.tcl flow/trunk_trim.tcl flow/trunk_realign.tcl flow/clock_insertion.tcl flow/gds.py
 flow_src_report = flow/report.tcl flow/picture.py $(sort $(wildcard $(FLOW_ROOT)/constraints/$*/*.sdc))
 flow_src_views = flow/abstract.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
 flow_src_slew = flow/clock_slew.tcl flow/clock_insertion.tcl constraints/$*/func.sdc constraints/$*/interface.sdc
@@ -180,14 +182,19 @@ $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.slew: $(FLOW_ROOT)/$(FLOW_B
 	cd $(FLOW_ROOT) && mkdir -p $(FLOW_BUILD)/ssm_part/logs && LEVEL=ssm_part CORNER=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/clock_slew.tcl \
 	  2>&1 | tee $(FLOW_BUILD)/ssm_part/logs/clock_slew_$*.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/8_eco_placed.odb: $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part_SS.slew ssm_part_FF.slew)
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.registers: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_%.slew
+	test -f $@
+
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/8_eco_placed.odb: $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part_SS.slew ssm_part_FF.slew \
+  ssm_part_SS.registers ssm_part_FF.registers)
 
 # The final stage's trunk trim reads the slew tables too, and the spread
 # of the port flip-flops' arrival from the routed views' .clock files.
 $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_FF.clock: $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/ssm_part_FF.lib
 	test -f $@
 
-$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/9_final.odb: $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part_SS.slew ssm_part_FF.slew ssm_part_SS.clock ssm_part_FF.clock)
+$(FLOW_ROOT)/$(FLOW_BUILD)/ssm_top/9_final.odb: $(addprefix $(FLOW_ROOT)/$(FLOW_BUILD)/ssm_part/final/,ssm_part_SS.slew ssm_part_FF.slew ssm_part_SS.clock ssm_part_FF.clock \
+  ssm_part_SS.registers ssm_part_FF.registers)
 
 # scan check and shift simulation of each level, and the chain map
 .PHONY: ssm_part-scan ssm_top-scan scan-map

@@ -41,6 +41,16 @@ if {$level eq "ssm_top"} {
   puts "[llength $partition_clocks] partition clock pins get 20 ps of hold uncertainty"
   set_clock_uncertainty -hold 20 $partition_clocks
   report_corner_slack "routed, partition hold margin"
+
+  # Read the constraints again and repeat what the stage sets on top of
+  # them, after a change to the clock network (flow/useful_skew.tcl).
+  proc skew_retime {} {
+    global level partition_clocks
+    read_constraints constraints/$level/func.sdc
+    free_scan_enable
+    set_propagated_clock [all_clocks]
+    set_clock_uncertainty -hold 20 $partition_clocks
+  }
 }
 
 # Find whether the partitions' port flip-flops have drifted from the band
@@ -51,6 +61,21 @@ if {$level eq "ssm_top"} {
   source flow/trunk_realign.tcl
   set partition_insts [lmap cell [get_cells -filter "ref_name == ssm_part"] {$block findInst [get_full_name $cell]}]
   set realign [realign_partition_trunks $partition_insts 0]
+}
+
+# Count the top's register inputs that miss hold at FF on a path from an
+# input port when the input budgets count from the clock reference of both
+# levels, as the timing of both levels together counts them
+# (flow/port_reference.tcl, flow/input_hold.tcl).
+set input_short 0
+if {$level eq "ssm_top"} {
+  source flow/port_reference.tcl
+  source flow/input_hold.tcl
+  file delete -force $report_dir/port_reference.rpt
+  apply_port_reference $partition_insts $report_dir/port_reference.rpt
+  set input_short [dict size [input_hold_endpoints $input_hold_margin others]]
+  puts "$input_short register inputs miss hold at FF by the reference of both levels"
+  skew_retime
 }
 
 # Find the clock leaves whose extracted slew at a register's clock pin is
@@ -156,11 +181,12 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set ports [llength [direct_ports]]
-puts "to repair: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $caps capacitance violations, $ports unbuffered ports"
+puts "to repair: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $caps capacitance violations, $ports unbuffered ports, $input_short input hold pins"
 # Copy the routed database as it is, because extraction has dropped the
 # router's patches from this session's copy (run part-r7: 8,012 M2 area
 # markers at sign-off).
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0 && !$realign && [dict size $wide_leaves] == 0} {
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0 && !$realign && [dict size $wide_leaves] == 0
+    && $input_short == 0} {
   file copy -force $out_dir/8_route.odb $out_dir/8_eco_placed.odb
   puts "nothing to repair, ECO of $level done"
   exit
@@ -238,13 +264,6 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # (flow/useful_skew.tcl), ahead of the hold repair.
 if {$level eq "ssm_top"} {
   source flow/useful_skew.tcl
-  proc skew_retime {} {
-    global level partition_clocks
-    read_constraints constraints/$level/func.sdc
-    free_scan_enable
-    set_propagated_clock [all_clocks]
-    set_clock_uncertainty -hold 20 $partition_clocks
-  }
   skew_input_endpoints_apply $report_dir/useful_skew.rpt
   report_corner_slack "useful skew"
 }
@@ -254,6 +273,20 @@ if {[llength $hold_cells] == 0} {
 }
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 6 -setup_margin 5 -repair_tns 100
+
+# Then hold the input ports' paths into the top's registers to the clock
+# reference of both levels, with delay cells at the register inputs
+# (flow/input_hold.tcl), and time the result by the top's own constraints.
+if {$level eq "ssm_top"} {
+  apply_port_reference $partition_insts $report_dir/port_reference.rpt
+  proc input_hold_retime {} {
+    skew_retime
+    shift_input_hold_budgets
+  }
+  repair_input_hold $report_dir/input_hold.rpt
+  skew_retime
+  report_corner_slack "input hold"
+}
 
 # Legalize only the new and resized cells. Every other cell is locked.
 set locked {}

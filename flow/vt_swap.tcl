@@ -10,7 +10,9 @@
 #
 # This session extracts the start database as the final stage does, at
 # the top trims the thresholds of the clock trunks' delay buffers against
-# the cross-level skew (flow/trunk_trim.tcl), finds
+# the cross-level skew (flow/trunk_trim.tcl) and times the input ports'
+# hold from the clock reference of both levels (flow/port_reference.tcl),
+# finds
 # each pin whose slew is within slew_margin of its limit at SS and swaps
 # the regular-Vt drivers of those nets, then repairs setup at SS with
 # low-Vt swaps only, and writes the swaps as replace_cell commands to
@@ -81,6 +83,13 @@ if {$level eq "ssm_top"} {
     set trunk_swaps {}
   }
   report_corner_slack "after [llength $trunk_swaps] trunk threshold swaps"
+
+  # Judge the setup swaps below against the input hold that the ECO holds,
+  # from the clock reference of both levels (flow/port_reference.tcl).
+  source flow/port_reference.tcl
+  file delete -force $report_dir/port_reference_final.rpt
+  apply_port_reference $partition_insts $report_dir/port_reference_final.rpt
+  report_corner_slack "input hold from both levels' reference"
 }
 
 # Every pin within the margin of its limit, from the violator report with
