@@ -32,9 +32,14 @@
 # and applies the shift; the timer keeps no stale state across the changes
 # here, but the shift must hold while the pins are judged.
 
-set input_hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set input_hold_margin 2.0
-set input_hold_setup_floor 20.0
+# The ladder of delay cells, by their delay at FF. A low-Vt hold buffer
+# gives about 1.8 ps at SS for each ps at FF and a regular-Vt one about
+# 1.9 to 2.0 (the kit's Liberty tables); the two flavours between them
+# make steps of 2 to 6 ps at FF.
+set input_hold_masters {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
+  HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
+set input_hold_margin 1.0
+set input_hold_setup_floor 10.0
 set input_hold_most 3
 
 # Return {pin slack} for the register inputs whose worst hold path at FF
