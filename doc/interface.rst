@@ -14,8 +14,9 @@ synchronous to ``ring_clk``. Every output comes from a flip-flop. The six
 handshake outputs of the token and L2 ports are the AND of their own
 flip-flop and the core's port-enable flip-flop, and ``tok_reset`` is the
 inverse of that enable, so they too change only on ``clk`` edges. The one
-exception is that the enable closes at once when both resets are low (see
-Resets).
+exception is that the enable closes at once when both resets are low, and
+may when ``rst_n`` falls before the third ``clk`` edge after ``ring_rst_n``
+rises (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +524,8 @@ the next edge until the core logic has left reset. The core logic enters
 reset at that same edge. It leaves reset, and the outputs are released,
 on the third ``clk`` edge after ``rst_n`` rises at the latest. When both
 resets are low, these outputs close at once, without waiting for a clock
-edge, and the L2 ports must then be idle.
+edge, and they may also do so when ``rst_n`` falls before the third ``clk``
+edge after ``ring_rst_n`` rises; the L2 ports must then be idle.
 
 ``tok_reset`` tells the matrix engine to abandon any packet open in either
 direction. After a core reset the engine expects a new packet from beat 0,

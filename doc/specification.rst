@@ -332,8 +332,9 @@ signals that its neighbors see. The core reset rises at that edge too, so
 the logic behind the ports is reset at the next edge, when the ports are
 already closed, and no L2 request leaves with a half-reset address. The
 ports open again at the edge at which the core reset falls. The ports
-close at once, without a clock edge, only when both resets are low,
-because the flip-flop holds no value before the first ``clk`` edge at
+close at once, without a clock edge, only while both reset synchronizers
+are cleared, which is when both resets are low and for up to two ``clk``
+edges after ``ring_rst_n`` rises, because the flip-flop holds no value before the first ``clk`` edge at
 power-up, and the L2 ports are idle then.
 
 A reset of one domain alone leaves the other running. Ring flits keep
