@@ -18,17 +18,15 @@ restarts the flow, so run ``make flow-final`` first. ``make
 handoff-ssm_part`` and ``make handoff-ssm_top`` build one level. The run
 ends with ``scripts/check_handoff.py`` and writes ``build/handoff/MANIFEST``,
 which gives the checksum of every file and of the final files that it was
-made from. Built from runs part-r18 and top-r27, which repeat runs
-part-r16 and top-r24 figure for figure (on commit d634254, ``make -j2
-handoff-ssm_part`` beside the top's flow, then ``make -j4 handoff``, 10
-minutes beside the own checks), every view of both levels
-was written and the check found 0 failures, among them the top's GDS
-holding the partition's layout shape for shape in its four places. The
-manifest notes the uncommitted changes in that checkout: the README, the
-run list and ``signoff/pending``, whose texts changed; the tables of this
-guide, written again from the final files, did not change. Both levels
-pass the sign-off command; the open targets are listed under "Open
-items".
+made from. Built from runs part-r20 and top-r30 (on commit 4c6443d,
+``make -j3 handoff``, 25 minutes beside the top's sign-off), every view of
+both levels was written and the check found 0 failures, among them the
+top's GDS holding the partition's layout shape for shape in its four
+places. The manifest notes the uncommitted changes in that checkout: the
+documents, the run list and the layout picture, which were being brought
+up to date with these runs; the tables of this guide, written again from
+the final files, did not change. Both levels pass the sign-off command;
+the open targets are listed under "Open items".
 
 .. list-table::
    :header-rows: 1
@@ -142,22 +140,22 @@ final databases, which needs the sign-off parasitics of both levels.
      - SS
      - FF
    * - ``clk`` insertion, top flip-flops (min, mean, max)
-     - 643.1, 663.1, 685.9 ps
-     - 409.7, 422.6, 441.8 ps
+     - 645.3, 664.8, 687.2 ps
+     - 411.6, 423.8, 442.8 ps
    * - ``clk`` insertion, partition flip-flops (min, mean, max)
-     - 587.3, 635.2, 684.3 ps
-     - 366.9, 397.4, 427.7 ps
+     - 589.0, 635.8, 684.7 ps
+     - 368.6, 398.0, 428.5 ps
    * - ``ring_clk`` insertion (min, mean, max)
-     - 309.9, 313.3, 324.9 ps
-     - 200.8, 204.0, 212.9 ps
+     - 309.1, 312.4, 324.0 ps
+     - 200.1, 203.4, 212.1 ps
    * - skew between single flip-flops across the partition pins
-     - 43.9 ps (limit 53.3 ps, met)
-     - 42.9 ps (limit 53.3 ps, met)
+     - 43.1 ps (limit 53.3 ps, met)
+     - 41.9 ps (limit 53.3 ps, met)
    * - skew between the group means
-     - 7.5 ps
-     - 8.6 ps
+     - 6.7 ps
+     - 7.7 ps
 
-The figures are from runs part-r16 and top-r24 in ``func`` (``mbist``
+The figures are from runs part-r20 and top-r30 in ``func`` (``mbist``
 gives the same). The skew across the partition pins meets the
 specification's 53.3 ps at both corners.
 
@@ -227,15 +225,15 @@ for each 256x128 macro and 1.5 mW for each other macro.
    * - partition
      - 1.0%
      - 0.39% on VDD and VSS (run part-r7)
-     - 0.54% on VDD, 0.41% on VSS (run part-r16)
+     - 0.54% on VDD, 0.41% on VSS (run part-r20)
    * - top
      - 2.0%
      - 1.72% on VDD, 1.86% on VSS (run top-r9)
-     - 1.67% on VDD, 1.83% on VSS (run top-r24)
+     - 1.67% on VDD, 1.83% on VSS (run top-r30)
    * - sum (``scripts/ir_sum.py``)
      - 3.0%
      - 2.25% (run top-r9)
-     - 2.37% (runs part-r16 and top-r24)
+     - 2.37% (runs part-r20 and top-r30)
 
 Budgets
 -------
@@ -338,7 +336,7 @@ A start written while ``mbist_mode`` is low is ignored, and the next start
 clears ``done`` and every fail bit. The testbench's ``mbist`` run and its
 two ``mbist_fault`` runs (one fault in macro 1 of partition 2, and a fault
 in every macro) passed on the RTL, and on the top's final netlist in the
-sign-off command's gate-level runs of run top-r24 (24 of 24, from random
+sign-off command's gate-level runs of run top-r30 (24 of 24, from random
 and all-ones starts), with the partitions simulated as their RTL.
 
 Fail bits
@@ -351,10 +349,12 @@ Fail bits
 Open items
 ----------
 
-Both levels pass the sign-off command (runs part-r16 and top-r24), but
-the engine is not signed off against two items that the command does
-not measure, which the project's own checks report (``signoff/pending``
-and the repository's README):
+Both levels pass the sign-off command (runs part-r20 and top-r30), and
+the timing of both levels together meets setup at SS and hold at FF in
+``func``, ``shift`` and ``mbist`` (hold at FF +3.7 ps in ``func`` and
+``mbist``, +6.3 ps in ``shift``). The engine is not signed off against
+one item that the command does not measure, which the project's own
+checks report (``signoff/pending`` and the repository's README):
 
 .. list-table::
    :header-rows: 1
@@ -365,18 +365,3 @@ and the repository's README):
      - 9,080 scan flip-flops against 8,000, chains of 1,135 against
        1,000; the longest chain sets a pattern load at 1,135 shift cycles
        rather than 1,000
-   * - hold at FF in the timing across both levels
-     - the flat timing of both levels' final netlists misses hold at FF
-       by 10.7 ps in ``func`` and ``mbist`` on the L2 read response
-       inputs (the data into the read side's stage registers); ``shift``
-       meets it (+0.4 ps), and paths across the partition pins meet it
-       (+5.0 ps into the partitions). It counts the port budgets from the
-       register nearest the mean of all registers of both levels, a
-       flip-flop inside a partition, and the top's registers are clocked
-       25 ps after the partitions' on average at FF (422.6 against
-       397.4 ps); the top's sign-off counts them from the top's own
-       registers, as the hand-off SDC does, and passes with +5.7 ps.
-       Hold on these inputs therefore holds for an L2 slice whose
-       launching registers are clocked with the top's registers, and is
-       10.7 ps short for one clocked at the mean of all registers of both
-       levels.

@@ -647,6 +647,69 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 9,074
+   * - part-r19
+     - ``ssm_part``
+     - as part-r18, from an empty build folder on a new build machine
+       (commit c9ab956, with the slew stage's register table); its ECO
+       and final stamps written again by hand after commit 96ae856
+     - final, sign-off without ``--record`` (PASS, 29 passed; the same
+       figures as part-r16)
+     - +24.6 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - not recorded
+   * - top-r28
+     - ``ssm_top``
+     - commit 96ae856's flow (input hold held to both levels' reference
+       by hold cells at the register inputs, regular-Vt only, 2 ps
+       margin, 20 ps setup floor); part-r19 views
+     - ECO repairs (233 register inputs short, 220 cells, 15 left
+       short); stopped at the start of the ECO route
+     - routed +8.3 (flow's extraction)
+     - not recorded
+     - routed -7.2 at FF
+     - 0
+     - 0 (detailed route)
+     - not recorded
+   * - top-r29
+     - ``ssm_top``
+     - as top-r28 on its routed database, commit ccfb257's ladder (low-
+       and regular-Vt, 1 ps margin, 10 ps setup floor)
+     - ECO repairs (202 cells at 202 register inputs, none short), ECO
+       route clean; final stage and sign-off not run (the session ended)
+     - +13.5 (ECO's estimate)
+     - not recorded
+     - +6.1 at FF (ECO's estimate)
+     - 0
+     - not run
+     - not recorded
+   * - part-r20
+     - ``ssm_part``
+     - as part-r19, from an empty build folder on a new build machine
+       (commit 4c6443d)
+     - final, sign-off (PASS, 28 passed; recorded, the same figures as
+       part-r16)
+     - +24.6 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 4,514
+   * - top-r30
+     - ``ssm_top``
+     - from an empty build folder, commit 4c6443d (the flow of commit
+       ccfb257); part-r20 views
+     - final, sign-off (PASS, 29 passed; recorded; without ``--record``
+       PASS, 30 passed)
+     - +11.2 (sign-off); flat timing +11.2
+     - 0
+     - +6.3 at FF (sign-off); flat timing +3.7 at FF in ``func``
+       and ``mbist``, +6.3 in ``shift``
+     - 0
+     - 0
+     - 9,086
 
 The records below give the cause and the fix of each decision.
 
@@ -659,6 +722,11 @@ The records below give the cause and the fix of each decision.
   top from -382.4 ps to -12.0 ps (runs top-l2 and top-l3).
 - ``first_full_pass.rst``: the partition through GDS and sign-off, and the
   top's clock tree (runs part-r1 and top-c1).
+- ``nineteenth_pass.rst``: the input hold held to both levels' clock
+  reference by hold cells at the top's register inputs, runs part-r19,
+  top-r28 and top-r29, and both levels built with it from an empty build
+  folder (runs part-r20 and top-r30), which meet the timing of both
+  levels together and pass sign-off at both levels.
 - ``eighteenth_pass.rst``: the flow taken back to that of run top-r24
   (with the ECO in two stages), and both levels built again from an empty
   build folder (runs part-r18 and top-r27), which repeat runs part-r16

@@ -8,53 +8,52 @@ outputs. The engine is built in ASAP7 at 937.5 MHz as four hardened
 partitions (`ssm_part`, one head each, four state macros each) and a top
 (`ssm_top`, five macros), with scan and memory BIST.
 
-![Routed top without wires or supply straps, run top-r24: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
+![Routed top without wires or supply straps, run top-r30: the four partitions (outlined), the top's macros (grey) and the cell density (blue), with the band along the south edge](runs/ssm_top_final.png)
 
 ## Current build
 
 The RTL mends `CMD.flush`: a packet whose first beat is taken after the
 command runs after the flush, so resident packets of the held context no
 longer postpone it (commit af94810; its test, the bench's `flush_stream`,
-fails on the RTL before the mend). The top's layout of this RTL (run
-top-r23, band trunk and the ECO's useful skew) was taken again through a
-new ECO and final stage (run top-r24, on commit aea1e1d): the ECO
-realigns the partitions' clock trunks at SS and FF together, with the
-slew at each partition pin, and the final stage trims the thresholds of
-the trunks' delay buffers against the cross-level skew. The partition is
-run part-r16's layout, whose netlist the RTL leaves byte for byte the
-same (see [runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)):
+fails on the RTL before the mend).
 
-- `ssm_part`: **SIGNOFF PASS**, 28 passed (run part-r18, with the
-  figures of run part-r16): setup +24.6 ps at SS, hold +6.1 ps at FF,
-  port skew 46.3 ps, IR drop 0.54%.
-- `ssm_top`: **SIGNOFF PASS**, 29 passed (run top-r27, with the figures
-  of run top-r24): setup +11.1 ps at SS, hold +5.7 ps at FF, port skew
-  21.9 ps, IR drop 1.67% (VDD) and 1.83% (VSS).
-- Own checks: 19 of 22 steps pass, the two sign-off runs among them.
-  The cross-level clock report passes at both corners in `func` and
-  `mbist`: 43.9 ps between single flip-flops at SS and 42.9 ps at FF
-  against 53.3 ps (56.3 and 48.8 ps in run top-r23). The top's scan fails
-  (9,080 scan flip-flops), and the flat timing across both levels misses
-  hold at FF on the L2 read response inputs (-10.7 ps in `func` and
-  `mbist`; `shift` now meets it), where it counts the port budgets from a
-  partition flip-flop, while paths across the partition pins meet it
-  (+5.0 ps into the partitions).
+`make` at main builds runs part-r20 and top-r30 (commit 4c6443d,
+`FLOW_THREADS=12`, from an empty build folder; see
+[runs/nineteenth_pass.rst](runs/nineteenth_pass.rst)). The partition
+gives run part-r16's figures. The top's ECO realigns the partitions'
+clock trunks at SS and FF together, adds useful skew at the L2 read
+response's flip-flops and repairs hold at the top's own reference. It
+then holds the input ports' hold at FF to the clock reference of both
+levels: the top's registers are clocked 18.5 ps after the mean of both
+levels at FF there, so it lowers the minimum input delays by 21.5 ps
+(that and a 3 ps guard), and puts low- and regular-Vt hold cells next to
+each top register input that an input path leaves short (202 cells at
+202 register inputs), stepping back where setup at SS into the pin would
+fall under 10 ps. The final stage trims the thresholds of the trunks'
+delay buffers against the cross-level skew.
 
-The design is therefore **not signed off** against two items in
-`signoff/pending`, which the sign-off command does not measure: the
-top's scan chains, and the flat hold at FF on L2 port inputs.
+- `ssm_part`: **SIGNOFF PASS**, 28 passed (run part-r20, with
+  `--record`, the figures of run part-r16): setup +24.6 ps at SS, hold
+  +6.1 ps at FF, port skew 46.3 ps, IR drop 0.54%. Without `--record`,
+  the same figures passed 29, `record` among them (run part-r19).
+- `ssm_top`: **SIGNOFF PASS**, 29 passed (run top-r30, with `--record`):
+  setup +11.2 ps at SS, hold +6.3 ps at FF, port skew 21.6 ps, IR drop
+  1.67% (VDD) and 1.83% (VSS). Without `--record`, into its own
+  folder, it passed 30, `slack` 63 of 63 and `record` 19 of 19 against
+  the figures that the first run wrote.
+- Own checks (`OWN_ONLY=1 JOBS=4 bash scripts/signoff.sh`): the timing of
+  both levels together meets setup at SS and hold at FF in `func`,
+  `shift` and `mbist` (setup +11.2 ps; hold +3.7 ps in `func` and
+  `mbist`, +6.3 ps in `shift`), and the cross-level clock report passes
+  at both corners in `func` and `mbist`: 43.1 ps between single
+  flip-flops at SS and 41.9 ps at FF against 53.3 ps. The top's scan
+  fails (9,080 scan flip-flops in chains of 1,135). The IR sum failed in
+  that run, which started before the top's sign-off had written its
+  report; run again after it, it passes with 2.37% against 3.0%.
 
-`make` at main builds this layout. From an empty build folder on a new
-build machine it gave runs part-r18 and top-r27 (commit d634254,
-`FLOW_THREADS=12`), which repeat runs part-r16 and top-r24 figure for
-figure, at sign-off too (the top's sign-off without `--record` passes
-its `record` item, 19 of 19; see
-[runs/eighteenth_pass.rst](runs/eighteenth_pass.rst)). A flow that held
-the top's input hold to the clock reference of both levels and spread
-the top's pins (run top-r26) met the flat hold at FF but missed setup at
-SS on two L2 input cones (-75.9 ps at the top's sign-off), where the
-ECO's hold cells drive long wires; it is not the flow at main (see
-[runs/seventeenth_pass.rst](runs/seventeenth_pass.rst)).
+The design is therefore **not signed off** against one item in
+`signoff/pending` that the sign-off command does not measure: the top's
+scan chains.
 
 At two and three lanes the pass interval meets the specification's
 limits (`make test-lanes`, 18 of 18 on af94810; see
@@ -88,24 +87,24 @@ committed RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.6 ps, hold +6.1 ps; top setup +11.1 ps, hold +5.7 ps (sign-off); flat timing across both levels: hold at FF misses on L2 port inputs in `func` and `mbist` (-10.7 ps), +5.0 ps into the partitions | part-r16, top-r24 |
+| core clock, routed | setup at SS and hold at FF met in every mode | partition setup +24.6 ps, hold +6.1 ps; top setup +11.2 ps, hold +6.3 ps (sign-off); flat timing across both levels in `func`, `shift` and `mbist`: setup +11.2 ps at SS, hold +3.7 ps at FF | part-r20, top-r30 |
 | pass interval | at `LANES = 1` at most 4,608 cycles, paged or resident; at two and three lanes 3,692 paged, and 2,560 and 1,877 resident | 4,333 cycles paged at `LANES = 1`; 3,361 and 3,355 paged at two and three lanes, 2,111 and 1,589 resident | bench, workload; `make test-lanes` on 6dfb650 |
 | lanes | 1 to 3, the count nearest 22,000 cells | 1 (31,124 cells at the first synthesis) | [lane count](runs/lane_count.rst) |
 | memory BIST | March C- on 21 macros in under 12,000 cycles, fail bit per macro | 2,627 cycles; a fault in one macro flags that macro only | bench, mbist and mbist_fault |
 | broadcast | all partitions in one cycle, at most 4 after issue | 2 cycles, asserted in every bench run | bench |
-| partition cells | planned 22,000 (size check 33,000) | 25,484 in sign-off's count | part-r16 |
-| top cells | planned 63,000 (size check 94,500) | 60,047 in sign-off's count (65,010 synthesized) | top-r24 |
-| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,319 um2 | part-r16, top-r24 |
-| partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r16 |
-| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,080 scan flip-flops (8,873 on `clk`, 207 on `ring_clk`) in 8 chains of 1,135** | top-r24, `scripts/check_scan.py` |
-| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r16, top-r24 |
-| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each); at two and three lanes 18 of 18 (`make test-lanes`) | part-r16, top-r24; `make test-lanes` on af94810 |
-| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.9% and 97.5% | part-r16, top-r24 |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r16, top-r24 |
-| DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r16, top-r24 |
-| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.41% (VSS); top 1.67% (VDD) and 1.83% (VSS); sum 2.37% | part-r16, top-r24 |
-| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | partition 46.3 ps, top 21.9 ps at SS (sign-off `clocks`) | part-r16, top-r24 |
-| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | 43.9 ps between single flip-flops at SS and 42.9 ps at FF, 7.5 ps between the group means at SS (8.6 ps at FF), in `func` and `mbist` | `scripts/clock_report.tcl` on part-r16, top-r24 |
+| partition cells | planned 22,000 (size check 33,000) | 25,484 in sign-off's count | part-r20 |
+| top cells | planned 63,000 (size check 94,500) | 60,047 in sign-off's count (65,010 synthesized) | top-r30 |
+| die area | partition at most 15,348 um2, top at most 108,231 um2 | 15,347 um2 and 107,319 um2 | part-r20, top-r30 |
+| partition flip-flops and chains | 8 chains of at most 1,000 | 5,531 in 8 chains of 691 and 692 | part-r20 |
+| top flip-flops and chains | at most 8,000 (`ring_clk` behind a lockup latch on one chain), 8 chains of at most 1,000 | **9,080 scan flip-flops (8,873 on `clk`, 207 on `ring_clk`) in 8 chains of 1,135** | top-r30, `scripts/check_scan.py` |
+| SLVT share | at most 25% of cells | 0% in the partition and the top | part-r20, top-r30 |
+| testbench | every run passes on the RTL and the netlists | 16 of 16 on the top RTL, 15 of 15 on the partition; gate-level runs of both levels pass (24 of 24 each); at two and three lanes 18 of 18 (`make test-lanes`) | part-r20, top-r30; `make test-lanes` on af94810 |
+| coverage | 90% of lines and branches | partition 97.5% and 95.9%, top 98.9% and 97.5% | part-r20, top-r30 |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 16 of 20; top 30 of 30 and 18 of 20; each survivor answered in `doc/checks.rst`, section "Surviving mutants" | part-r20, top-r30 |
+| DRC, LVS, equivalence, rtl, routing | sign-off | all pass at both levels | part-r20, top-r30 |
+| static IR drop | 1.0% partition plus 2.0% top | partition 0.54% (VDD) and 0.41% (VSS); top 1.67% (VDD) and 1.83% (VSS); sum 2.37% | part-r20, top-r30 |
+| port skew at each level | 5% of the period (53.3 ps) at the port flip-flops | partition 46.3 ps, top 21.6 ps at SS (sign-off `clocks`) | part-r20, top-r30 |
+| clock skew across levels | 5% of the period (53.3 ps) at the partitions' port flip-flops | 43.1 ps between single flip-flops at SS and 41.9 ps at FF, 6.7 ps between the group means at SS (7.7 ps at FF), in `func` and `mbist` | `scripts/clock_report.tcl` on part-r20, top-r30 |
 
 ## Using the repository
 
